@@ -1,0 +1,606 @@
+=====================================
+GLV line modulator data path
+=====================================
+
+``glv_datapath`` turns the raster DMA's binary strips into drive codes for one
+1,024-pixel grating-light-valve modulator. Every accepted drum tick produces one
+frame of 1,024 ten-bit codes, 16 codes per core clock cycle, a fixed number of
+cycles after the tick. The block is built flat as one level in IHP SG13G2 with
+ten SRAM macros and about 31,000 standard cells, and is closed at 115.2 MHz at
+the slow corner (1.08 V, 125 C).
+
+This document is the specification. Where it and the integration notes differ,
+this document applies.
+
+Ports
+=====
+
+All ports are scalars or packed vectors. Inputs are driven by ``sg13g2_buf_4``
+and outputs are loaded with 20 fF in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 115.2 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - north
+     - core reset, active low, asserted asynchronously
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - north
+     - register clock, 50 MHz, asynchronous to ``core_clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     -
+     - north
+     - register reset, active low, asserted asynchronously
+   * - ``rs_data``
+     - in
+     - 32
+     - core
+     - west
+     - raster line word
+   * - ``rs_valid``
+     - in
+     - 1
+     - core
+     - west
+     - raster word valid
+   * - ``rs_last``
+     - in
+     - 1
+     - core
+     - west
+     - last word of a strip
+   * - ``rs_ready``
+     - out
+     - 1
+     - core
+     - west
+     - raster word accepted when high with ``rs_valid``
+   * - ``drum_tick``
+     - in
+     - 1
+     - core
+     - north
+     - one-cycle pulse, one per exposed column
+   * - ``drv_code``
+     - out
+     - 160
+     - core
+     - east
+     - sixteen 10-bit drive codes
+   * - ``drv_valid``
+     - out
+     - 1
+     - core
+     - east
+     - codes valid
+   * - ``drv_frame_start``
+     - out
+     - 1
+     - core
+     - east
+     - first beat of a frame
+   * - ``reg_req``
+     - in
+     - 1
+     - reg
+     - north
+     - register request
+   * - ``reg_we``
+     - in
+     - 1
+     - reg
+     - north
+     - write when high, read when low
+   * - ``reg_addr``
+     - in
+     - 12
+     - reg
+     - north
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - reg
+     - north
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - reg
+     - north
+     - one-cycle acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - reg
+     - north
+     - read data, valid with ``reg_ack``
+   * - ``scan_en``
+     - in
+     - 1
+     - test
+     - south
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - test
+     - south
+     - test mode (reset synchronisers bypassed)
+   * - ``scan_in``
+     - in
+     - 8
+     - test
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - test
+     - south
+     - scan chain outputs
+
+In the RTL the scan outputs are tied low and the scan inputs are unread. Scan
+insertion after the floorplan connects them.
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``core_clk``
+     - ``reg_clk``
+     - ``scan_en``, ``test_mode``
+   * - ``func``
+     - 8.68 ns
+     - 20.0 ns
+     - 0, 0
+   * - ``shift``
+     - 50 ns
+     - 50 ns
+     - 1, 1
+
+The two clocks are asynchronous. Setup uncertainty is 0.26 ns on ``core_clk``
+and 0.6 ns on ``reg_clk``, hold uncertainty 50 ps, with 5% derates early and
+late on cells and nets.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchroniser (``reset_sync``) in its own domain. In test mode the synchroniser is
+bypassed and the reset pin drives the domain directly.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum low time, with both clocks running
+     - reason
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles (138.9 ns)
+     - covers four ``reg_clk`` cycles, so a request that the register side drops
+       around the reset has reached the core's synchroniser before the core
+       leaves reset
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles (80 ns)
+     - covers nine ``core_clk`` cycles, so the core sees the request fall and drops
+       its acknowledge before the register side can raise a new request
+
+While ``core_rst_n`` or its synchroniser holds the core in reset, ``rs_ready``,
+``drv_valid`` and ``drv_frame_start`` are low, ``drv_code`` is zero, ticks are
+ignored and no register request is acknowledged. A core reset clears CONTROL,
+STATUS, the tick count, the strip count, both halves (returned to the
+formatter), the tile and the BLEND and ramp tables. The corner-turn and gain
+memories keep their contents.
+
+While ``reg_rst_n`` or its synchroniser holds the register side in reset,
+``reg_ack`` is low and ``reg_rdata`` is zero, and no request is taken. A register
+reset clears nothing in the core domain.
+
+Both resets together behave as each alone. After each reset ends, a request
+presented in the first cycle is performed normally once the core is out of
+reset.
+
+Strip format and corner turn
+============================
+
+A strip is 64 columns of 1,024 lines. The DMA sends half 0 (columns 0 to 31) as
+1,024 line words, then half 1 (columns 32 to 63), 2,048 words in all, with
+``rs_last`` on the last. Bit b of line word w is column 32h+b of line w mod 1024,
+with h = w div 1024.
+
+A word is transferred in a cycle in which ``rs_valid`` and ``rs_ready`` are both
+high. ``rs_ready`` is registered and does not depend on ``rs_valid`` in the same
+cycle.
+
+Formatter
+---------
+
+The formatter (``raster_formatter``) collects 32 line words, lines 32k to
+32k+31 of one half h, in a 32x32-bit flop tile and writes 32 column words. Column
+word (c, k) holds lines 32k to 32k+31 of column c = 32h+b, bit j being line
+32k+j. It is stored in bank k mod 4 of the fill half at address
+``{c[5:0], k[4:2]}``, so a column's 32 words rotate through the four banks. The
+tile shifts in the other direction in alternate blocks, so the column words of
+one block leave as the line words of the next block enter, and the tile accepts
+a word every cycle. At the end of a strip the formatter shifts the last block
+out by itself, with ``rs_ready`` low for at most 34 cycles.
+
+A strip ends at its 2,048th word or at ``rs_last``, whichever comes first. If
+they disagree (``rs_last`` before the 2,048th word, or no ``rs_last`` on it), the
+sticky FRAMING status bit is set and the strip is marked bad. The next word
+starts the next strip. The contents of a bad strip's half are undefined and are
+never shown.
+
+A strip whose last word is accepted in cycle n is full, and can be shown by an
+accepted tick, from cycle n+40 on. With a half free and the DMA offering a word
+every cycle, a strip of 2,048 words is accepted in at most 2,048+34 cycles.
+
+Halves and strip numbers
+------------------------
+
+The corner-turn memory (``corner_turn``) has two halves, A and B, each of four
+512x32 banks (2,048 words of 32 bits, one strip). Each half is in one of these
+states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - owner
+     - meaning
+   * - FREE
+     - formatter
+     - empty, can take the next strip
+   * - FILLING
+     - formatter
+     - the formatter is writing strip s
+   * - FULL
+     - scheduler
+     - strip s is complete, good or bad, and not shown yet
+   * - SHOWN
+     - scheduler
+     - strip s is the one being shown (frames read it)
+
+Strips are numbered from 0 in arrival order, bad ones included, from the
+moment LOAD rises. The formatter starts a strip in a FREE half, half A first when
+both are free. With no FREE half, ``rs_ready`` stays low.
+
+Loading is controlled by the LOAD bit of CONTROL. While LOAD is low the
+formatter accepts raster words (``rs_ready`` high) and discards them, so that an
+old DMA transfer can drain. It also holds the tile empty and the strip count at
+0, and a FILLING half returns to FREE. LOAD is cleared by a core reset, by a
+falling ENABLE and by a write of 0. Software sets LOAD once the old transfer has
+ended, then starts the new one, so an exposure always starts with its own strip
+0. Strips 0 and 1 can be loaded before ENABLE rises.
+
+A falling ENABLE clears LOAD, lets a frame in flight finish unchanged, and then
+returns every FULL or SHOWN half to the formatter (FREE).
+
+Frame scheduling
+================
+
+A rising ENABLE clears the tick count T. Every tick while ENABLE is high
+increments T, accepted or not, so the drum position and the image stay aligned
+whatever happens. The tick that finds count T belongs to period P = T div 64
+and column c = T mod 64, and period P shows strip P. T is 32 bits wide and
+wraps after 2^32 ticks (about 79 minutes at the peak column rate). Software must
+clear ENABLE before that.
+
+A tick less than 80 cycles after the last accepted one (n - m < 80 for a tick in
+cycle n and the last accepted tick in cycle m) is early. It sets the sticky
+TICK_EARLY, increments T, sends no frame and changes no half. The first tick
+after ENABLE rises is accepted. With ENABLE low, or the core in reset, ticks are
+ignored and T does not count.
+
+At each accepted tick, in period P and column c, the scheduler first returns to
+the formatter (FREE) every FULL or SHOWN half whose strip is older than P. No
+frame reads such a half, because the last accepted tick was at least 80 cycles
+ago and a frame reads its half for 64 cycles. A FILLING half is never returned.
+The scheduler then applies the first row that matches.
+
+.. list-table:: Scheduling rules
+   :header-rows: 1
+
+   * - situation
+     - frame
+     - action
+   * - a SHOWN half holds strip P
+     - column c of that half
+     -
+   * - a FULL half holds strip P, good
+     - column c of that half
+     - the half becomes SHOWN
+   * - a FULL half holds strip P, bad
+     - dark
+     - the half returns to the formatter (FREE)
+   * - no half holds strip P in any state, and the strip count is above P
+     - dark
+     - none (strip P was bad and its half has been returned)
+   * - otherwise (strip P is not full yet)
+     - dark
+     - sticky UNDERRUN
+
+Notes on the rules:
+
+* A strip preloaded into the second half stays FULL until its own period,
+  because only strips older than P are returned. The first swap never discards
+  it.
+* A bad strip's half is returned at the first accepted tick of its period, so
+  the next strip loads during that period and only period P is dark.
+* A strip that is still filling when its period starts gives dark frames with
+  UNDERRUN. Once complete and older than P it is returned at the next accepted
+  tick. Later strips keep their numbers, so every later strip is shown in its
+  own period.
+* The strip count is the number of strips started since LOAD rose. It and P
+  (T[31:6]) are 26 bits wide and are compared as unsigned numbers.
+
+Frames
+======
+
+Every frame, dark ones included, sends its first code exactly L cycles after its
+tick: ``drum_tick`` high in cycle n gives ``drv_frame_start`` high in cycle n+L.
+``drv_valid`` is high for 64 beats, cycles n+L to n+L+63, and low otherwise.
+``drv_frame_start`` is high only on the first beat. Beat g carries group g,
+pixels 16g to 16g+15, and code i of a beat is ``drv_code[10i+9:10i]``, pixel
+16g+i. ``drv_code`` is zero whenever ``drv_valid`` is low. Frames leave in tick
+order, and the output never stalls. A dark frame's codes are all zero.
+
+L is 9. It is frozen at the trial netlist and never changes after that.
+
+Pipeline
+--------
+
+Edge E0 is the clock edge that ends cycle n, in which ``drum_tick`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - E0
+     - scheduler decision from ``drum_tick``; read address, one-hot bank and half
+       select registered
+   * - E1
+     - the corner-turn bank samples the address; gain address registered
+   * - E2
+     - bank capture register beside each bank's pins (32 flops a bank, clock
+       gated); the gain macros sample
+   * - E3
+     - 8:1 one-hot select into the column word register with its neighbour bits;
+       gain capture register
+   * - E4
+     - group unpack into the lane input registers (3-bit pattern, gain, ramp
+       factor, dark flag)
+   * - E5
+     - blend lookup and weight x gain (10 x 8 bits)
+   * - E6, E7
+     - x ramp (18 x 9 bits) in two stages, then rounding
+   * - E8
+     - saturation into the output register (``drv_*``), seen in cycle n+9
+
+The stages shown are for group 0. Group g follows g cycles later. A corner-turn
+word holds two groups (32 pixels), so word k+1 is read before group 2k+1 is
+unpacked, for its neighbour bit: words 0 and 1 back to back, then one word every
+two cycles. The bank select of the four-bank halves is decoded at E0 and applied
+at E3 from registers, so it adds no stage.
+
+Calibration arithmetic
+======================
+
+For pixel (line) i of the column, with p[-1] = p[1024] = 0, the pattern is the
+3-bit number {p[i-1], p[i], p[i+1]} (p[i-1] the most significant bit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - width
+     - value
+   * - W
+     - 10 bits
+     - BLEND[pattern]
+   * - G
+     - 8 bits
+     - GAIN[i], unity 128
+   * - R
+     - 9 bits
+     - LEFT_RAMP[i] for i < 32, RIGHT_RAMP[i-992] for i >= 992, otherwise 256
+       (unity)
+   * - code
+     - 10 bits
+     - min(1023, (W x G x R + 2^14) >> 15)
+
+The products are exact (W x G needs 18 bits, W x G x R 27 bits). A dark frame's
+codes are 0 regardless of the tables.
+
+Register port
+=============
+
+A request holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable until
+``reg_ack``, a one-cycle pulse of ``reg_clk``. For a read, ``reg_rdata`` is valid in
+the ``reg_ack`` cycle. ``reg_rdata`` is zero in every other cycle, and in the
+acknowledge of a write. If ``reg_req`` is high in the cycle after ``reg_ack``, that
+is a new request.
+
+Register map
+------------
+
+Addresses are word addresses. Reserved bits read 0 and are ignored on write.
+An address outside the map is acknowledged, reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x000
+     - CONTROL
+     - 0 ENABLE, 1 LOAD
+     - read, write
+     - 0
+     - ENABLE starts the exposure (tick count cleared on rising); LOAD lets the
+       formatter store strips
+   * - 0x001
+     - STATUS
+     - 0 UNDERRUN, 1 TICK_EARLY, 2 FRAMING
+     - read, write one to clear
+     - 0
+     - sticky error bits
+   * - 0x100 to 0x107
+     - BLEND[0..7]
+     - 9:0
+     - read, write
+     - 0
+     - blend weight for each 3-bit pattern
+   * - 0x200 to 0x21F
+     - LEFT_RAMP[0..31]
+     - 8:0
+     - read, write
+     - 0
+     - stitch ramp for pixels 0 to 31
+   * - 0x220 to 0x23F
+     - RIGHT_RAMP[0..31]
+     - 8:0
+     - read, write
+     - 0
+     - stitch ramp for pixels 992 to 1023
+   * - 0x400 to 0x4FF
+     - GAIN[0..255]
+     - 31:0
+     - read, write
+     - none (memory)
+     - word w holds the gains of pixels 4w to 4w+3, pixel 4w+j in bits 8j+7 to 8j
+
+A status bit that is set in the same cycle as a write of one to it stays set.
+A write of CONTROL that both sets LOAD and clears ENABLE leaves LOAD clear.
+
+Crossing
+--------
+
+Every register lives in the core domain. The request crosses from ``reg_clk``
+to ``core_clk`` as a four-phase level handshake through ``sync_bit``
+synchronisers, and the acknowledge returns the same way. Request and
+acknowledge return to 0, which is also their reset value.
+
+* The register side captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` into flops
+  without reset when it raises its request level, and only then. It raises the
+  request only while its synchronised acknowledge is low.
+* The core side performs the access once when it sees the synchronised request
+  high and its own acknowledge low, loads the read data into flops without
+  reset, and then raises its acknowledge. It drops the acknowledge when the
+  synchronised request is low. It answers only while out of reset and holds the
+  acknowledge low in reset.
+* The register side pulses ``reg_ack`` with the read data, and drops its request,
+  when its synchronised acknowledge rises.
+
+Because the held payload has no reset, a reset of either side alone never
+changes the address, data or write flag that the other side is using. A request
+in flight when the core resets is performed once after the core leaves reset
+(its earlier effect on registers is cleared by the reset, and a table write is
+idempotent). A request in flight when the register side resets is performed at
+most once and is not acknowledged.
+
+Table access
+------------
+
+A read or write of BLEND, LEFT_RAMP, RIGHT_RAMP or GAIN waits until no frame is
+in flight, so no frame sees a table word change and the gain macros have one
+user at a time. A frame is in flight from its accepted tick until its last code
+leaves (L+63 = 72 cycles). The early-tick threshold of 80 cycles leaves at least
+seven cycles between frames for an access. A tick takes priority over an access
+that has not started. CONTROL and STATUS never wait. A multi-word table update
+spans frames unless it is made with ENABLE low.
+
+Sizing
+======
+
+The corner-turn memory delivers 32 pixels a read and the gain memory eight
+gains a read from each of two macros, so the data path is 16 pixels wide and
+the lanes parameter ``LANES`` is 16. A frame takes 64 beats, against 128 cycles
+between ticks at the peak column rate.
+
+Cell counts by unit from the first synthesis, and the estimates at other values
+of ``LANES``, are recorded in the section Trial synthesis below once the trial
+netlist exists.
+
+Clock gating and scan
+=====================
+
+Clock gates (``clock_gate``, the kit's ``sg13g2_slgcp_1`` with its test enable
+on ``scan_en``) gate each lane, the formatter tile, each bank capture group and
+each table write group. Scan is full. Flops are swapped for scan flops after the
+floorplan and stitched by placement after a first global placement into eight
+chains, each within one clock domain: chains 0 to 6 hold the ``core_clk``
+flops in about equal parts and chain 7 holds the ``reg_clk`` flops. No chain
+ends on a synchroniser's first stage. In test mode the reset synchronisers are
+bypassed. Memory enables are held off while ``scan_en`` is high.
+
+Memories
+========
+
+Ten macros from the kit: eight ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (halves A and
+B, banks 0 to 3) and two ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (gains). Each half
+holds 2,048 x 32 bits, as the two withdrawn ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+did. The gains lie in the two 64x64 macros, word g of macro m holding pixels
+16g+8m to 16g+8m+7, byte j at bits 8j+7 to 8j. GAIN register word w is therefore
+macro (w div 2) mod 2, word w div 4, bits 32(w mod 2)+31 to 32(w mod 2), written
+with the macro's bit mask.
+
+Every macro sits behind a wrapper (``sram_512x32``, ``sram_64x64``). Its BIST
+ports are tied inactive and ``A_DLY`` is tied high.
+
+The build's memory list is written at set-up from the installed kit without the
+1024x32 shape, and nothing else is changed. Synthesis stops with an error that
+names any instance of that shape.
+
+Instance names
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+   * - ``u_core_reset``, ``u_reg_reset``
+     - ``reset_sync``
+   * - ``u_register_port``
+     - ``register_port`` (register side, crossing and core side of the handshake)
+   * - ``u_control_registers``
+     - ``control_registers`` (CONTROL, STATUS, BLEND and ramps, table access)
+   * - ``u_formatter``
+     - ``raster_formatter``
+   * - ``u_corner_turn``
+     - ``corner_turn`` (eight ``sram_512x32``)
+   * - ``u_column_reader``
+     - ``column_reader``
+   * - ``u_gain_memory``
+     - ``gain_memory`` (two ``sram_64x64``)
+   * - ``gen_lane[i].u_lane``
+     - ``calibration_lane``
+   * - ``u_scheduler``
+     - ``frame_scheduler``
