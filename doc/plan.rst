@@ -604,3 +604,87 @@ Instance names
      - ``calibration_lane``
    * - ``u_scheduler``
      - ``frame_scheduler``
+
+Floorplan
+=========
+
+The outline is a rectangle with a 1.6:1 aspect ratio, wide, sized for 54%
+starting utilization: synthesized standard-cell area plus macro area, over the
+core area less the keep-out. The keep-out is a square at the south-east corner
+whose side is a quarter of the die height. It holds nothing of the block on any
+layer: rows are cut, placement and every routing layer are blocked there before
+the grid is built, and rails and straps end at its edges.
+
+.. code-block:: text
+
+    north: drum_tick, reg_*, clocks, resets
+    +------------------------------------------------------------------+
+    |fmt | A0 R0      A1 R0 | register port,     |  G0 R0                |
+    |    | channel A        | control            |  gain channel         |
+    |    | A2 MX      A3 MX |                    |  G1 MX                |
+    W    | B0 R0      B1 R0 | column reader      |  lanes 0..15 in a     E
+    |    | channel B        | (8:1 select)       |  column along the     |
+    |    | B2 MX      B3 MX |                    |  east edge  +---------|
+    |    |                  |                    |             |keep-out |
+    +------------------------------------------------------------------+
+    south: scan_*, test_mode (west of the keep-out)
+
+The formatter sits at the west edge by the raster pins and writes both halves.
+Each half's four banks face one channel, which holds the write drivers and the
+bank capture registers. The back-to-back macro rows between the halves are
+covered by a full placement blockage. The column reader sits east of the strips
+between the two channels. The lanes form a column along the east edge, lane 0
+northmost, so each lane's codes leave straight east above the keep-out. The gain
+pair sits north of the lanes. Macros are placed R0 or MX, so their Metal4 supply
+pins run upright and their pins, all on one long edge, face a channel.
+
+The pin order for the raster and driver neighbours is a committed file from
+which the flow places the pins. The driver pins lie between the top of the
+keep-out and the gain pair's halo, lane 0 at the top.
+
+Power and layers
+================
+
+Metal1 rails, Metal5 straps across the core and TopMetal1 straps form the grid,
+outside the keep-out. Each macro gets a Metal5 macro grid placed from its own
+supply bands, with a strap inside every VDD!, VDDARRAY! and VSS! band (the
+64x64's VDDARRAY! band is only 18.9 um tall). The block's supply pins are its
+TopMetal1 straps. Nothing is drawn on TopMetal2, which belongs to the chip
+supply. Signals route on Metal2 to TopMetal1. The static drop limit is 3% per
+rail, with the feed points at the crossings of the chip's TopMetal2 supply
+straps, whose pitch the integration notes state.
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - note
+   * - raster inputs and ``rs_ready``
+     - 3.5 ns outside, 5.18 ns inside less uncertainty
+     - input and output registers beside the west pins
+   * - ``drum_tick``
+     - 3.1 ns outside
+     - drives the E0 decision directly, about 5.3 ns inside
+   * - driver bus
+     - 4.3 ns outside
+     - output register beside the east pins
+   * - register port
+     - 8 ns each way on ``reg_clk``
+     - register side beside the north pins
+   * - 512x32 read (E1 to E2)
+     - clock to DOUT about 6.4 ns at the slow corner
+     - capture register beside each bank's pins, no logic before it
+   * - 64x64 read (E2 to E3)
+     - clock to DOUT about 5.2 ns at the slow corner
+     - capture register beside the macro
+   * - crossings
+     - bounded by a maximum delay, with no hold check
+     - request, acknowledge and held payload between the clocks
+
+The uncertainty and 5% derate leave about 7.9 ns of logic in a core cycle at
+the slow corner. Hold into the SRAMs needs delay cells at the fast corner, so the
+flow repairs hold with a margin of 0.1 ns there.

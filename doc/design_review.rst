@@ -1,0 +1,143 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, clock and power plans, and the design's
+own hazards. A second review of the plan added cases S1 to S5. Each row gives the
+failing case, its severity, the fix now in the specification (or the reason for
+none) and the test or run that covers it. Bench runs are named by their
+plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A toggle handshake under a reset of one domain: a core reset alone clears
+       the acknowledge toggle, the register side sees a phantom acknowledge and
+       the core performs the held write again (ENABLE re-enables itself).
+     - serious
+     - Four-phase level handshake, request and acknowledge return to 0 (their
+       reset value). The register side raises a request only while its
+       synchronised acknowledge is low, the core answers only out of reset.
+       Minimum reset lengths cover the other side's synchroniser.
+     - register crossing model; bench reset runs in each handshake cycle
+   * - R2
+     - A skipped swap or a discarded strip shifted every later strip by a
+       period.
+     - serious
+     - Strips numbered in arrival order, bad ones included. Period P shows strip
+       P. Every accepted tick applies the first matching rule, and a missed swap
+       is retried at every later accepted tick. A strip ends at its 2,048th word
+       or ``rs_last``.
+     - strip ownership model; bench framing and early-tick runs
+   * - R3
+     - An early tick at column 0 swapped halves and handed a half still being
+       read to the formatter.
+     - serious
+     - An early tick never changes a half. The 80-cycle threshold exceeds the
+       64 cycles in which a frame reads its half.
+     - strip ownership model; bench early-tick run (tick at column 0)
+   * - R4
+     - LANES below 16 broke the latency and the early-tick bound.
+     - serious
+     - The data path is 16 wide because the memories deliver 16 pixels and 16
+       gains a cycle. LANES is 16, decided from the trial synthesis counts.
+     - trial synthesis count by unit (specification, section Trial synthesis)
+   * - R5
+     - TopMetal1 straps at any pitch under 312 um crossed the south-east
+       keep-out and lay over the process monitor.
+     - serious
+     - Rows cut and every layer blocked over the keep-out before the grid is
+       built. Rails and straps end at its edges.
+     - floorplan check in CI (keep-out empty on every layer)
+   * - R6
+     - The latency was counted from an internal edge. At the ports it was 10,
+       the limit.
+     - minor
+     - L is defined port to port. ``drum_tick`` drives the decision directly,
+       giving L = 9.
+     - bench latency check on every frame
+   * - R7
+     - Table accesses starved at tick spacings of 64 to 73 cycles.
+     - minor
+     - A tick under 80 cycles after the last accepted one is early, which leaves
+       at least seven free cycles after each frame.
+     - bench table-access run at 80-cycle ticks
+   * - R8
+     - A multi-word table update cannot be atomic to frames.
+     - minor
+     - The guarantee is per word. A consistent multi-word update is made with
+       ENABLE low (interface, section Where requests meet).
+     - bench table-access run
+   * - R9
+     - With no flush on ENABLE, a new job showed the old job's strips.
+     - minor
+     - A falling ENABLE returns every full or shown half after the frame in
+       flight and clears LOAD.
+     - bench ENABLE run
+   * - R10
+     - A late strip made the next strip underrun too, at half a word a cycle.
+     - minor
+     - The tile alternates its shift direction and accepts a word every cycle.
+     - bench underrun and late-strip run
+   * - R11
+     - The east pin span is about 700 um, not 900.
+     - minor
+     - Driver pins lie between the keep-out and the gain pair's halo, about
+       4.3 um apart.
+     - floorplan check in CI (pin sides)
+   * - R12
+     - The gain macros' 18.9 um VDDARRAY! band can miss every core-wide Metal5
+       strap.
+     - minor
+     - A Metal5 macro grid for each macro, placed from its own supply bands.
+     - sign-off grid and macros checks
+   * - S1
+     - Raster words left over from the old exposure loaded as strips 0 and 1 of
+       the next one after ENABLE fell, because the formatter fills while ENABLE
+       is low. A core reset mid-strip did the same with the rest of the strip.
+     - serious
+     - LOAD control bit, cleared by a core reset, a falling ENABLE or a write.
+       While it is low, raster words are accepted and discarded. Software sets
+       it after the old transfer has ended.
+     - strip ownership model; bench ENABLE run
+   * - S2
+     - A bad strip's half was returned only at the next period, so the next good
+       strip could not load and its first columns went dark with UNDERRUN.
+     - serious
+     - A bad strip's half returns at the first accepted tick of its period. The
+       rest of that period is dark by the rule for an ended strip, without
+       UNDERRUN.
+     - strip ownership model; bench framing run
+   * - S3
+     - The first swap returned the other half, which held the preloaded strip 1,
+       so period 1 was dark.
+     - serious
+     - An accepted tick returns only halves whose strip is older than P. A
+       preloaded later strip stays full until its period.
+     - strip ownership model; bench preload run
+   * - S4
+     - A reset of the register side alone cleared the held address, data and
+       write flag while the core still saw the request, so the core could
+       perform a mix (a control write with gain data).
+     - serious
+     - The held payload and the core's read data are flops without reset,
+       loaded only when a request or acknowledge is raised. The toggle wording
+       is gone.
+     - register crossing model; bench reset runs
+   * - S5
+     - A partly filled old strip matched the rule for an older strip, which set
+       no UNDERRUN and returned a half still being filled, so every later strip
+       was numbered one too high.
+     - serious
+     - Only full or shown halves are returned as older than P. A filling strip
+       falls to the last rule and sets UNDERRUN.
+     - strip ownership model; bench underrun run

@@ -1,0 +1,197 @@
+==========================
+Interface of glv_datapath
+==========================
+
+This document gives what is seen at the ports and registers of ``glv_datapath``,
+fully enough to verify the block from outside. Widths, the register map, the
+arithmetic and the scheduling rules are those of the specification. Cycle
+numbers count ``core_clk`` cycles unless ``reg_clk`` is named.
+
+Raster stream
+=============
+
+A word is transferred in each ``core_clk`` cycle in which ``rs_valid`` and
+``rs_ready`` are both high. ``rs_data`` and ``rs_last`` are sampled with it.
+``rs_ready`` is a register output and never depends on ``rs_valid`` in the same
+cycle. A word offered while ``rs_ready`` is low is not taken and must be held.
+
+.. list-table:: ``rs_ready``
+   :header-rows: 1
+
+   * - condition
+     - ``rs_ready``
+   * - core in reset
+     - low
+   * - LOAD low
+     - high (words are accepted and discarded)
+   * - LOAD high, a strip is filling and its last block is not being shifted out
+     - high
+   * - LOAD high, end of a strip, last block being shifted out
+     - low for at most 34 cycles
+   * - LOAD high, no strip filling and no half FREE
+     - low
+
+A strip whose last word is accepted in cycle n can be shown by a tick accepted in
+cycle n+40 or later. A tick accepted in cycles n+1 to n+39 may find the strip
+either full or not yet full.
+
+A strip ends at its 2,048th word or at the word with ``rs_last`` high, whichever
+comes first. FRAMING is set when the two disagree, one cycle or more after the
+ending word and before the strip could be shown.
+
+Drum tick
+=========
+
+``drum_tick`` is sampled at every ``core_clk`` edge. Each cycle in which it is
+high is one tick, so a tick two cycles long is two ticks, the second one early.
+
+.. list-table:: What a tick does
+   :header-rows: 1
+
+   * - condition in the tick's cycle
+     - T
+     - frame
+     - status
+   * - core in reset, or ENABLE low
+     - unchanged
+     - none
+     - none
+   * - ENABLE high, fewer than 80 cycles after the last accepted tick
+     - T+1
+     - none
+     - TICK_EARLY
+   * - ENABLE high, otherwise (accepted)
+     - T+1
+     - per the scheduling rules, for period T div 64 and column T mod 64
+     - UNDERRUN when the last rule applies
+
+The first tick after ENABLE rises is accepted and has T = 0.
+
+Driver bus
+==========
+
+An accepted tick in cycle n gives ``drv_frame_start`` high in cycle n+9 and
+``drv_valid`` high in cycles n+9 to n+72. In beat g (cycle n+9+g) code i
+(``drv_code[10i+9:10i]``) is pixel 16g+i of the frame's column. Between frames
+``drv_valid`` and ``drv_frame_start`` are low and ``drv_code`` is zero. A dark
+frame has the same timing with every code zero. Because accepted ticks are at
+least 80 cycles apart, frames never overlap.
+
+A core reset in the middle of a frame ends it at once: ``drv_valid`` falls with
+the reset and the rest of the frame is never sent.
+
+Register port
+=============
+
+Transfer
+--------
+
+The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+and holds all four until ``reg_ack`` is high for one ``reg_clk`` cycle. A read's
+data is on ``reg_rdata`` in that cycle. ``reg_rdata`` is zero in every other
+cycle. The request can be withdrawn only by ``reg_rst_n``.
+
+An access to CONTROL, STATUS or an unmapped address takes about three
+``reg_clk`` cycles plus four ``core_clk`` cycles to be performed, and the same
+again for the acknowledge to return. An access to a table also waits for the
+next gap between frames (at most 72 cycles).
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - table access (BLEND, ramps, GAIN) while a frame is in flight
+     - performed after the frame's last code, before the next accepted tick's
+       frame reads any table. No frame sees a table word change.
+   * - table access and a tick in the same cycle
+     - the tick is handled first and the access waits for the gap after its
+       frame
+   * - a tick while a table access is being performed
+     - the access completes first (it takes at most two cycles), then the tick
+       is handled as usual. Accepted ticks at least 80 cycles apart always leave
+       that time.
+   * - multi-word table update with ENABLE high
+     - each word is updated between two frames. Frames in between see a mix of
+       old and new words. For an atomic update, clear ENABLE first.
+   * - write of 1 to a STATUS bit in the cycle in which its event recurs
+     - the bit stays set
+   * - write of CONTROL with ENABLE rising and a tick within the write's crossing
+     - the order is free: the tick is either ignored (old value) or is tick 0
+       (new value)
+   * - write of CONTROL clearing ENABLE while a frame is in flight
+     - the frame finishes unchanged. Ticks from the write on are ignored. Halves
+       holding strips return to the formatter after the frame.
+   * - write of CONTROL setting LOAD while a raster word is offered
+     - the order is free: words before the write takes effect are discarded,
+       the first word after it is word 0 of strip 0
+   * - write of CONTROL clearing LOAD in the middle of a strip
+     - the filling strip is abandoned and its half returns to the formatter. No
+       status is set. Strips already full are kept.
+   * - ``core_rst_n`` while a register request waits in the core
+     - the request is performed once after the core leaves reset and is then
+       acknowledged
+   * - ``core_rst_n`` after the core performed a request, before the register
+       side saw the acknowledge
+     - the register state is reset. The request is performed again after the
+       core leaves reset and acknowledged once. A table write is thereby
+       repeated with the same data.
+   * - ``reg_rst_n`` in any cycle of a transfer
+     - ``reg_ack`` does not pulse for it. The core performs the request at most
+       once, with exactly the address, data and write flag that were presented
+       (never a mix). A request presented in the first cycle after the register
+       side leaves reset is performed and acknowledged normally.
+   * - both resets together
+     - as a core reset followed by a register reset. No request survives.
+   * - ENABLE low and ticks
+     - ticks are ignored and T holds
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - ports during reset
+     - cleared
+     - kept
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - ``rs_ready``, ``drv_valid``, ``drv_frame_start`` low, ``drv_code`` zero, no
+       request acknowledged
+     - CONTROL, STATUS, T, strip count, half states, tile, BLEND, ramps
+     - corner-turn and gain memories, the register side's request
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - ``reg_ack`` low, ``reg_rdata`` zero
+     - the register side's request and acknowledge
+     - everything in the core domain
+
+The core leaves reset two ``core_clk`` edges after ``core_rst_n`` rises, and the
+register side two ``reg_clk`` edges after ``reg_rst_n`` rises. A request presented
+in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is taken once the
+register side has left reset.
+
+Status bits
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - set when
+   * - UNDERRUN
+     - an accepted tick finds strip P neither shown, full, bad nor ended (the
+       last scheduling rule)
+   * - TICK_EARLY
+     - a tick with ENABLE high comes less than 80 cycles after the last accepted
+       tick
+   * - FRAMING
+     - a strip's ``rs_last`` and its 2,048th word disagree, while LOAD is high
+
+Every bit is sticky until a write of one to it, or a core reset.
