@@ -141,3 +141,40 @@ plusargs.
      - Only full or shown halves are returned as older than P. A filling strip
        falls to the last rule and sets UNDERRUN.
      - strip ownership model; bench underrun run
+   * - P1
+     - Found by the strip ownership model: ENABLE falls and rises again while a
+       frame is in flight, and the next tick, taken as the first of the new
+       exposure, put a second frame on the driver bus and read the old half.
+     - serious
+     - A tick less than 80 cycles after the last accepted tick is early across
+       ENABLE changes too.
+     - strip ownership model (case first_tick_during_frame)
+   * - P2
+     - Found by the strip ownership model: LOAD cleared and set again kept the
+       full halves, whose strip 0 of the old load was then shown as the new
+       strip 0.
+     - serious
+     - A rising LOAD returns every full half.
+     - strip ownership model (case load_rise_keeps_full_halves)
+   * - P3
+     - Found by the strip ownership model: LOAD set while ENABLE stays high
+       restarted the strip count below P, so every later period went dark.
+     - minor
+     - Such a write leaves LOAD unchanged.
+     - strip ownership model (case load_rise_with_enable_high)
+   * - P4
+     - Found by the register crossing model: the register side raised the
+       answered request again in the ``reg_ack`` cycle, after a core reset had
+       lowered the acknowledge, and the repeat's acknowledge answered the next
+       request.
+     - serious
+     - A request is raised only while the synchronised acknowledge and
+       ``reg_ack`` are both low.
+     - register crossing model (case raise_in_acknowledge_cycle)
+   * - P5
+     - Found by the register crossing model: a core reset after the access
+       could still give ``reg_ack`` without a second access, against the
+       specification's "performed once after reset".
+     - minor
+     - The specification gives both outcomes, and the interface lists them.
+     - register crossing model (case core_reset_after_access)

@@ -65,7 +65,8 @@ high is one tick, so a tick two cycles long is two ticks, the second one early.
      - per the scheduling rules, for period T div 64 and column T mod 64
      - UNDERRUN when the last rule applies
 
-The first tick after ENABLE rises is accepted and has T = 0.
+The first tick after ENABLE rises has T = 0. It is accepted unless it comes less
+than 80 cycles after the last accepted tick, before ENABLE fell.
 
 Driver bus
 ==========
@@ -130,15 +131,17 @@ Where requests meet
        the first word after it is word 0 of strip 0
    * - write of CONTROL clearing LOAD in the middle of a strip
      - the filling strip is abandoned and its half returns to the formatter. No
-       status is set. Strips already full are kept.
+       status is set. Full strips are kept until LOAD rises again, which
+       returns them unshown.
+   * - write of CONTROL setting LOAD while ENABLE is high before and after it
+     - LOAD is left unchanged
    * - ``core_rst_n`` while a register request waits in the core
      - the request is performed once after the core leaves reset and is then
        acknowledged
-   * - ``core_rst_n`` after the core performed a request, before the register
-       side saw the acknowledge
-     - the register state is reset. The request is performed again after the
-       core leaves reset and acknowledged once. A table write is thereby
-       repeated with the same data.
+   * - ``core_rst_n`` after the core performed a request, before ``reg_ack``
+     - the register state is reset. Either ``reg_ack`` pulses and the request is
+       not performed again (its effect is lost with the reset), or the request is
+       performed again after the core leaves reset and then acknowledged once.
    * - ``reg_rst_n`` in any cycle of a transfer
      - ``reg_ack`` does not pulse for it. The core performs the request at most
        once, with exactly the address, data and write flag that were presented

@@ -198,9 +198,10 @@ bypassed and the reset pin drives the domain directly.
      - reason
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles (138.9 ns)
-     - covers four ``reg_clk`` cycles, so a request that the register side drops
-       around the reset has reached the core's synchroniser before the core
-       leaves reset
+     - covers four ``reg_clk`` cycles, so the register side's acknowledge
+       synchroniser has passed the low acknowledge, and any ``reg_ack`` for the
+       acknowledge that the reset removed has been given, before the core leaves
+       reset
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles (80 ns)
      - covers nine ``core_clk`` cycles, so the core sees the request fall and drops
@@ -290,7 +291,11 @@ Loading is controlled by the LOAD bit of CONTROL. While LOAD is low the
 formatter accepts raster words (``rs_ready`` high) and discards them, so that an
 old DMA transfer can drain. It also holds the tile empty and the strip count at
 0, and a FILLING half returns to FREE. LOAD is cleared by a core reset, by a
-falling ENABLE and by a write of 0. Software sets LOAD once the old transfer has
+falling ENABLE and by a write of 0. When LOAD rises, every FULL half returns to
+FREE, so strips of an earlier load are never shown under the new numbering. A
+write that would set LOAD while ENABLE is high before and after it leaves LOAD
+unchanged, because a strip count restarted under a running tick count would
+number every new strip below P. Software sets LOAD once the old transfer has
 ended, then starts the new one, so an exposure always starts with its own strip
 0. Strips 0 and 1 can be loaded before ENABLE rises.
 
@@ -309,9 +314,12 @@ clear ENABLE before that.
 
 A tick less than 80 cycles after the last accepted one (n - m < 80 for a tick in
 cycle n and the last accepted tick in cycle m) is early. It sets the sticky
-TICK_EARLY, increments T, sends no frame and changes no half. The first tick
-after ENABLE rises is accepted. With ENABLE low, or the core in reset, ticks are
-ignored and T does not count.
+TICK_EARLY, increments T, sends no frame and changes no half. This holds across
+ENABLE changes too: a tick less than 80 cycles after the last accepted tick is
+early even when ENABLE has fallen and risen since, because that tick's frame may
+still be on the driver bus. After a core reset the first tick with ENABLE high
+is accepted. With ENABLE low, or the core in reset, ticks are ignored and T does
+not count.
 
 At each accepted tick, in period P and column c, the scheduler first returns to
 the formatter (FREE) every FULL or SHOWN half whose strip is older than P. No
@@ -497,7 +505,9 @@ An address outside the map is acknowledged, reads 0 and ignores writes.
      - word w holds the gains of pixels 4w to 4w+3, pixel 4w+j in bits 8j+7 to 8j
 
 A status bit that is set in the same cycle as a write of one to it stays set.
-A write of CONTROL that both sets LOAD and clears ENABLE leaves LOAD clear.
+A write of CONTROL that both sets LOAD and clears ENABLE leaves LOAD clear. A
+write that sets LOAD while ENABLE is high before and after it leaves LOAD
+unchanged.
 
 Crossing
 --------
@@ -509,7 +519,9 @@ acknowledge return to 0, which is also their reset value.
 
 * The register side captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` into flops
   without reset when it raises its request level, and only then. It raises the
-  request only while its synchronised acknowledge is low.
+  request only while its synchronised acknowledge and ``reg_ack`` are both low.
+  In the ``reg_ack`` cycle the requester still holds the answered request, so
+  raising then would perform it twice.
 * The core side performs the access once when it sees the synchronised request
   high and its own acknowledge low, loads the read data into flops without
   reset, and then raises its acknowledge. It drops the acknowledge when the
@@ -520,10 +532,12 @@ acknowledge return to 0, which is also their reset value.
 
 Because the held payload has no reset, a reset of either side alone never
 changes the address, data or write flag that the other side is using. A request
-in flight when the core resets is performed once after the core leaves reset
-(its earlier effect on registers is cleared by the reset, and a table write is
-idempotent). A request in flight when the register side resets is performed at
-most once and is not acknowledged.
+that the core has not yet performed when it resets is performed once after the
+core leaves reset. A request that it has performed is either acknowledged
+without being performed again (its effect is cleared by the reset) or performed
+again after the reset and then acknowledged. A request in flight when the
+register side resets is performed at most once and is not acknowledged. An
+access that the core finishes after the request has fallen is not acknowledged.
 
 Table access
 ------------
