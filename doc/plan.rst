@@ -399,7 +399,7 @@ Edge E0 is the clock edge that ends cycle n, in which ``drum_tick`` is high.
        gain capture register
    * - E4
      - group unpack into the lane input registers (3-bit pattern, gain, ramp
-       factor, dark flag)
+       factor)
    * - E5
      - blend lookup and weight x gain (10 x 8 bits)
    * - E6, E7
@@ -407,6 +407,8 @@ Edge E0 is the clock edge that ends cycle n, in which ``drum_tick`` is high.
    * - E8
      - saturation into the output register (``drv_*``), seen in cycle n+9
 
+A dark frame runs through the same stages. Its dark flag is held once per frame
+in the scheduler and clears the lanes' output registers, so its codes are 0.
 The stages shown are for group 0. Group g follows g cycles later. A corner-turn
 word holds two groups (32 pixels), so word k+1 is read before group 2k+1 is
 unpacked, for its neighbour bit: words 0 and 1 back to back, then one word every
