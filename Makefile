@@ -1,0 +1,165 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := place
+MAKEFLAGS += --no-print-directory
+
+TOP := glv_datapath
+THREADS := 8
+BUILD := build
+KIT_BUILD := $(BUILD)/kit
+FLOW_BUILD := $(BUILD)/flow
+REPORTS := $(FLOW_BUILD)/reports
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+PYTHON := python3
+STAMP := $(PYTHON) scripts/stamp.py
+
+include tools/tools.mk
+
+-include $(KIT_BUILD)/memories.mk $(FLOW_BUILD)/outline.mk
+MACRO_SLOW_LIBS = $(foreach macro,$(FLOW_MACROS),$(MEMORY_SLOW_$(macro)))
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SC_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || cat rtl/files.f)
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+ORFS_HOME := $(FLOW_BUILD)/orfs
+ORFS_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/$(TOP)/base
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_HOME) \
+  FLOW_BUILD=$(FLOW_BUILD) KIT_BUILD=$(KIT_BUILD) NUM_CORES=$(THREADS) $(ORFS_TOOL)
+SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
+FLOORPLAN_HOOKS := flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+  flow/macros.tcl flow/post_macros.tcl flow/pins.tcl flow/regions.tcl flow/pin_order.txt flow/tapcell.tcl flow/pdn.tcl flow/write_def.tcl
+PLACE_HOOKS := flow/stitch.tcl flow/repair_place.tcl flow/report_place.tcl
+PLACE_WORST_SLACK := -0.43
+
+.PHONY: tools setup synth floorplan place check-floorplan picture early eqcheck bench model signoff ci clean
+.PHONY: do-synth do-floorplan do-place do-eqcheck do-picture
+
+# programs
+tools:
+	for program in $(PYTHON) $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) signoff openroad; do \
+	  command -v $$program > /dev/null || { echo "$$program is not installed"; exit 1; }; \
+	done
+
+# kit
+setup:
+	$(STAMP) $(KIT_BUILD)/setup.stamp --inputs scripts/setup_memories.py \
+	  --outputs $(KIT_BUILD)/memories.mk $(KIT_BUILD)/memories.txt $(KIT_BUILD)/withdrawn.sv \
+	  -- $(PYTHON) scripts/setup_memories.py --out $(KIT_BUILD)
+
+# synthesis
+synth: setup
+	$(STAMP) $(FLOW_BUILD)/synth.stamp --inputs $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl flow/outline.py \
+	  scripts/cells_by_unit.py $(KIT_BUILD)/memories.mk $(KIT_BUILD)/withdrawn.sv \
+	  --outputs $(SYNTH_NETLIST) $(FLOW_BUILD)/outline.mk -- $(MAKE) do-synth
+
+do-synth:
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/outline.* && mkdir -p $(FLOW_BUILD)/synth $(REPORTS)
+	printf '%s\n' $(RTL_FILES) > $(FLOW_BUILD)/synth/files.f
+	DESIGN_NAME=$(TOP) NUM_CORES=$(THREADS) SYNTH_OUT=$(FLOW_BUILD)/synth RTL_FILE_LIST=$(FLOW_BUILD)/synth/files.f \
+	  SYNTH_SDC=constraints/func.sdc MEMORY_LIST=$(KIT_BUILD)/memories.txt WITHDRAWN_PORTS=$(KIT_BUILD)/withdrawn.sv \
+	  SC_SLOW_LIB=$(SC_SLOW_LIB) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+	  $(SYNTH_RUN) 2>&1 | tee $(FLOW_BUILD)/synth/synth.log
+	$(PYTHON) flow/outline.py --netlist $(SYNTH_NETLIST) --liberty $(SC_SLOW_LIB) --memories $(KIT_BUILD)/memories.txt \
+	  --mk $(FLOW_BUILD)/outline.mk --json $(FLOW_BUILD)/outline.json --report $(REPORTS)/outline.txt
+	$(PYTHON) scripts/cells_by_unit.py --netlist $(SYNTH_NETLIST) --liberty $(SC_SLOW_LIB) \
+	  $$(awk '!/^#/ {print "--liberty", $$3}' $(KIT_BUILD)/memories.txt) --out $(REPORTS)/cells_by_unit.txt
+
+# floorplan: outline, keep-out, scan flops, macros, pins, rows and grid
+floorplan: synth
+	$(STAMP) $(FLOW_BUILD)/floorplan.stamp --inputs $(SYNTH_NETLIST) $(FLOW_BUILD)/outline.mk $(CONSTRAINTS) $(FLOORPLAN_HOOKS) \
+	  --outputs $(FLOW_BUILD)/floorplan/$(TOP).odb $(FLOW_BUILD)/floorplan/$(TOP).def -- $(MAKE) do-floorplan
+
+do-floorplan:
+	rm -rf $(ORFS_HOME) $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/place && mkdir -p $(ORFS_RESULTS) $(FLOW_BUILD)/floorplan
+	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc floorplan
+	cp $(ORFS_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/floorplan/$(TOP).odb
+	$(ORFS) run RUN_SCRIPT=flow/write_def.tcl STAGE_ODB=2_floorplan.odb STAGE_DEF=$(CURDIR)/$(FLOW_BUILD)/floorplan/$(TOP).def
+
+# placement through global placement, scan stitching and legalisation
+place: floorplan
+	$(STAMP) $(FLOW_BUILD)/place.stamp --inputs $(FLOW_BUILD)/floorplan/$(TOP).odb $(PLACE_HOOKS) \
+	  --outputs $(FLOW_BUILD)/place/$(TOP).odb $(FLOW_BUILD)/place/$(TOP).def $(FLOW_BUILD)/place/$(TOP).v \
+	  -- $(MAKE) do-place
+
+PLACE_CHECKS := $(REPORTS)/check_setup_place.txt $(REPORTS)/illegal_place.txt $(REPORTS)/grid_vdd.txt \
+  $(REPORTS)/grid_vss.txt
+
+do-place:
+	rm -rf $(FLOW_BUILD)/place $(ORFS_RESULTS)/3_* $(PLACE_CHECKS) && mkdir -p $(FLOW_BUILD)/place $(REPORTS)
+	$(ORFS) -o $(ORFS_RESULTS)/2_floorplan.odb -o $(ORFS_RESULTS)/2_floorplan.sdc place
+	cp $(ORFS_RESULTS)/3_place.odb $(FLOW_BUILD)/place/$(TOP).odb
+	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl PLACE_DEF=$(CURDIR)/$(FLOW_BUILD)/place/$(TOP).def \
+	  PLACE_NETLIST=$(CURDIR)/$(FLOW_BUILD)/place/$(TOP).v \
+	  PLACE_REPORT=$(CURDIR)/$(REPORTS)/timing_place.txt PLACE_PATHS=$(CURDIR)/$(REPORTS)/paths_place.txt \
+	  PLACE_CHECKS=$(CURDIR)/$(REPORTS)/check_setup_place.txt PLACE_ILLEGAL=$(CURDIR)/$(REPORTS)/illegal_place.txt \
+	  PLACE_GRID_VDD=$(CURDIR)/$(REPORTS)/grid_vdd.txt PLACE_GRID_VSS=$(CURDIR)/$(REPORTS)/grid_vss.txt \
+	  PLACE_CONGESTION=$(CURDIR)/$(REPORTS)/congestion_place.rpt 2>&1 | tee $(FLOW_BUILD)/place/report.log
+	grep -h -A12 "^Layer  *Resource" $(FLOW_BUILD)/place/report.log | tail -13 > $(REPORTS)/overflow_place.txt
+	$(PYTHON) scripts/check_flow.py --logs $(ORFS_HOME)/logs/ihp-sg13g2/$(TOP)/base/[123]_*.log \
+	  $(FLOW_BUILD)/place/report.log --empty $(REPORTS)/check_setup_place.txt \
+	  --absent $(REPORTS)/illegal_place.txt $(REPORTS)/grid_vdd.txt $(REPORTS)/grid_vss.txt \
+	  --timing $(REPORTS)/timing_place.txt --worst-slack $(PLACE_WORST_SLACK)
+	head -5 $(REPORTS)/timing_place.txt
+
+# floorplan and scan targets, on the placed layout and on a bad input that must fail
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --memories $(KIT_BUILD)/memories.txt \
+  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+check-floorplan: place
+	$(CHECK_FLOORPLAN) --def $(FLOW_BUILD)/place/$(TOP).def --outline $(FLOW_BUILD)/outline.json --stitched
+	if $(CHECK_FLOORPLAN) --def tests/cases/keepout_cell.def --outline tests/cases/keepout_cell.json \
+	  --settings tests/cases/keepout_cell.mk > $(REPORTS)/check_floorplan_bad.txt; then \
+	  echo "FAIL  the check passed tests/cases/keepout_cell.def"; exit 1; fi
+	grep -q "^FAIL  keep-out  *cell u_astray" $(REPORTS)/check_floorplan_bad.txt
+	echo "PASS  the check fails tests/cases/keepout_cell.def on its keep-out"
+
+# equivalence of the placed netlist with the RTL
+eqcheck: place
+	$(STAMP) $(FLOW_BUILD)/eqcheck.stamp --inputs $(FLOW_BUILD)/place/$(TOP).v $(RTL_FILES) tools/equivalence.sh \
+	  --outputs $(FLOW_BUILD)/eqcheck/report.json -- $(MAKE) do-eqcheck
+
+# a make of its own, which reads the memory list and the outline written by the steps before
+do-eqcheck:
+	$(EQUIV_RUN) $(TOP) $(FLOW_BUILD)/place/$(TOP).v $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/eqcheck \
+	  $(FLOW_BUILD)/synth/files.f $(SC_SLOW_LIB) $(MACRO_SLOW_LIBS)
+
+# a picture of the placed layout, drawn by OpenROAD itself from the DEF
+picture: place
+	$(MAKE) do-picture
+
+do-picture:
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  MACRO_LEFS="$(foreach macro,$(FLOW_MACROS),$(MEMORY_LEF_$(macro)))" PICTURE_DEF=$(FLOW_BUILD)/place/$(TOP).def \
+	  PICTURE=$(REPORTS)/place.png openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/place/picture.log 2>&1
+
+# sign-off
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place/$(TOP).def --out $(BUILD)/signoff-early -j $(THREADS)
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci -j $(THREADS)
+
+model:
+	command -v rumur > /dev/null || apt-get install -y rumur || (apt-get update && apt-get install -y rumur)
+	bash protocol/run_models.sh
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+CI_GOALS := bench check-floorplan eqcheck early
+
+ci:
+	passed=0; failed=0; \
+	for goal in $(CI_GOALS); do \
+	  if $(MAKE) $$goal; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: make $$goal failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(KIT_BUILD) $(FLOW_BUILD) $(BUILD)/signoff-ci $(BUILD)/signoff-early

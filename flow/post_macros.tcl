@@ -1,0 +1,2 @@
+source flow/pins.tcl
+source flow/regions.tcl
