@@ -28,3 +28,47 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into eight chains after a first global placement"
+
+# test ports, the project's own budgets: a fifth of the clock period outside the block, in both modes
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 1.7]
+output_ns = [0.0, 1.7]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# functional ports keep their functional budgets while shifting
+[[timing.port]]
+name = ["rs_data*", "rs_valid", "rs_last"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["rs_ready"]
+modes = ["shift"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["drum_tick"]
+modes = ["shift"]
+input_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["drv_*"]
+modes = ["shift"]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["reg_ack", "reg_rdata*"]
+modes = ["shift"]
+output_ns = [0.0, 8.0]
