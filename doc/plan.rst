@@ -561,8 +561,102 @@ the lanes parameter ``LANES`` is 16. A frame takes 64 beats, against 128 cycles
 between ticks at the peak column rate.
 
 Cell counts by unit from the first synthesis, and the estimates at other values
-of ``LANES``, are recorded in the section Trial synthesis below once the trial
-netlist exists.
+of ``LANES``, are recorded in the section Trial synthesis below.
+
+Trial synthesis
+===============
+
+The first synthesis of the full RTL at 16 lanes, with registers kept and no
+buffers counted, gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - area (um2)
+   * - 16 calibration lanes
+     - 21,409 (1,312 to 1,460 each, mean 1,338)
+     - 1,760
+     - 270,803
+   * - raster formatter
+     - 3,553
+     - 1,065
+     - 72,817
+   * - control registers
+     - 983
+     - 661
+     - 36,600
+   * - register port
+     - 1,044
+     - 116
+     - 14,747
+   * - frame scheduler
+     - 575
+     - 134
+     - 10,795
+   * - corner turn (without macros)
+     - 560
+     - 256
+     - 15,080
+   * - column reader
+     - 420
+     - 68
+     - 6,722
+   * - gain memory (without macros)
+     - 233
+     - 140
+     - 7,575
+   * - top level and reset synchronisers
+     - 832
+     - 4
+     - 6,281
+   * - total
+     - 29,609
+     - 4,204
+     - 441,418
+
+The non-lane logic comes to 8,200 cells. Below 16 lanes a gearbox is needed in
+front of the lanes, because the memories deliver 16 pixels and 16 gains a cycle.
+It holds two groups of lane inputs (32 pixels of 20 bits, about 640 flops) and
+selects each lane's pixel from them, about 1,500 cells in all. This figure is an
+estimate from the register count, not a synthesis result.
+
+.. list-table:: Cells by lane count
+   :header-rows: 1
+
+   * - LANES
+     - cells
+     - beats a frame
+     - note
+   * - 16
+     - 29,609
+     - 64
+     - synthesized
+   * - 15
+     - about 29,800
+     - 69
+     - estimate, gearbox about 1,540
+   * - 14
+     - about 28,400
+     - 74
+     - estimate, gearbox about 1,480
+   * - 13
+     - about 27,000
+     - 79
+     - estimate, gearbox about 1,420
+   * - 12
+     - about 25,600
+     - 86
+     - estimate, gearbox about 1,360
+
+The values nearest 31,000 cells are 15 and 16, about 200 cells apart, which is
+well inside the error of the gearbox estimate. ``LANES`` is 16. At 15 the
+gearbox stage would bring L to 10, the limit, and a frame would be in flight
+for 78 cycles, leaving two cycles of the 80-cycle early window for a table
+access. At 16 the data path needs no gearbox, L is 9 and a frame is in flight
+for 72 cycles.
 
 Clock gating and scan
 =====================

@@ -72,3 +72,10 @@ input_ns = [0.0, 8.0]
 name = ["reg_ack", "reg_rdata*"]
 modes = ["shift"]
 output_ns = [0.0, 8.0]
+
+# the withdrawn 1024x32 shape must stop synthesis
+[[fault]]
+name = "withdrawn_shape"
+patch = "tests/faults/withdrawn_shape.patch"
+command = "make synth"
+says = "withdrawn memory shape instantiated"
