@@ -33,7 +33,7 @@ FLOORPLAN_HOOKS := flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/floorp
 PLACE_HOOKS := flow/stitch.tcl flow/repair_place.tcl flow/report_place.tcl
 PLACE_WORST_SLACK := -0.43
 
-.PHONY: tools setup synth floorplan place check-floorplan picture early eqcheck bench model signoff ci clean
+.PHONY: tools setup synth floorplan place check-floorplan picture early eqcheck bench xprop model signoff ci clean
 .PHONY: do-synth do-floorplan do-place do-eqcheck do-picture
 
 # programs
@@ -142,7 +142,11 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place/$(TOP).def --out $(BUILD)/signoff-early -j $(THREADS)
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)
+
+# no control output unknown after reset, in a four-state simulation
+xprop:
+	bash scripts/check_xprop.sh
 
 model:
 	command -v rumur > /dev/null || apt-get install -y rumur || (apt-get update && apt-get install -y rumur)
@@ -151,7 +155,7 @@ model:
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
-CI_GOALS := bench check-floorplan eqcheck early
+CI_GOALS := bench xprop check-floorplan eqcheck early
 
 ci:
 	passed=0; failed=0; \
