@@ -374,7 +374,8 @@ pixels 16g to 16g+15, and code i of a beat is ``drv_code[10i+9:10i]``, pixel
 16g+i. ``drv_code`` is zero whenever ``drv_valid`` is low. Frames leave in tick
 order, and the output never stalls. A dark frame's codes are all zero.
 
-L is 9. It is frozen at the trial netlist and never changes after that.
+L is 9. It was frozen at the trial netlist, whose placed timing met the core
+clock with +0.56 ns, and it never changes.
 
 Pipeline
 --------
@@ -751,6 +752,40 @@ pins run upright and their pins, all on one long edge, face a channel.
 The pin order for the raster and driver neighbours is a committed file from
 which the flow places the pins. The driver pins lie between the top of the
 keep-out and the gain pair's halo, lane 0 at the top.
+
+Outline derivation
+------------------
+
+The trial netlist has 441,418 um2 of standard cells, and the ten macros take
+8 x 79,720 + 2 x 50,489 = 738,737 um2 (512x32: 416.64 x 191.34 um, 64x64:
+784.48 x 64.36 um). At 54% the core less the keep-out must hold
+(441,418 + 738,737) / 0.54 = 2,185,500 um2. With a 1.6:1 die of height H, a
+core margin of about 7.6 um on each side and a keep-out of (H/4)^2, H comes to
+about 1,209 um. The height is rounded to a multiple of 15.12 um (four rows), so
+that the keep-out's edge lies on a row edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - die
+     - 1,935.36 x 1,209.60 um, aspect 1.6000
+   * - core
+     - (7.68, 7.56) to (1,927.68, 1,202.04) um, 2,293,402 um2
+   * - keep-out
+     - 302.40 um square at the south-east corner, 86,895 um2 of the core
+   * - starting utilization
+     - 53.49% of the core less the keep-out
+   * - macro channels
+     - 210.8 um between the rows of each half, formatter column 120 um at the
+       west edge
+   * - pins
+     - west 35 (4.2 um pitch), north 84 (1.92 um pitch), east 162 (4.2 um pitch,
+       between the keep-out and the gain pair), south 18
+
+These figures come from the trial netlist. The outline is fixed at RTL freeze
+and is not resized for later netlists.
 
 Power and layers
 ================
