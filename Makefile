@@ -33,8 +33,8 @@ FLOORPLAN_HOOKS := flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/floorp
 PLACE_HOOKS := flow/stitch.tcl flow/repair_place.tcl flow/report_place.tcl
 PLACE_WORST_SLACK := -0.43
 
-.PHONY: tools setup synth floorplan place check-floorplan picture early eqcheck bench xprop model signoff ci clean
-.PHONY: do-synth do-floorplan do-place do-eqcheck do-picture
+.PHONY: tools setup synth floorplan place check-floorplan picture early equivalence bench xprop model signoff ci clean
+.PHONY: do-synth do-floorplan do-place do-equivalence do-picture
 
 # programs
 tools:
@@ -119,13 +119,13 @@ check-floorplan: place
 	echo "PASS  the check fails tests/cases/keepout_cell.def on its keep-out"
 
 # equivalence of the placed netlist with the RTL
-eqcheck: place
-	$(STAMP) $(FLOW_BUILD)/eqcheck.stamp --inputs $(FLOW_BUILD)/place/$(TOP).v $(RTL_FILES) tools/equivalence.sh \
-	  --outputs $(FLOW_BUILD)/eqcheck/report.json -- $(MAKE) do-eqcheck
+equivalence: place
+	$(STAMP) $(FLOW_BUILD)/equivalence.stamp --inputs $(FLOW_BUILD)/place/$(TOP).v $(RTL_FILES) tools/equivalence.sh \
+	  --outputs $(FLOW_BUILD)/equivalence/report.json -- $(MAKE) do-equivalence
 
 # a make of its own, which reads the memory list and the outline written by the steps before
-do-eqcheck:
-	$(EQUIV_RUN) $(TOP) $(FLOW_BUILD)/place/$(TOP).v $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/eqcheck \
+do-equivalence:
+	$(EQUIV_RUN) $(TOP) $(FLOW_BUILD)/place/$(TOP).v $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/equivalence \
 	  $(FLOW_BUILD)/synth/files.f $(SC_SLOW_LIB) $(MACRO_SLOW_LIBS)
 
 # a picture of the placed layout, drawn by OpenROAD itself from the DEF
@@ -155,7 +155,7 @@ model:
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
-CI_GOALS := bench xprop check-floorplan eqcheck early
+CI_GOALS := bench xprop check-floorplan equivalence early
 
 ci:
 	passed=0; failed=0; \

@@ -38,7 +38,7 @@ MASK64 = (1 << 64) - 1
 
 
 class ScenarioError(Exception):
-    """The events break a rule that the specification leaves to the user."""
+    """The events break a rule of use, such as a tick too soon after a strip ends."""
 
 
 def pixel_code(weight, gain, ramp):
@@ -233,7 +233,6 @@ class Datapath:
         self.tick_count = 0
         self.strip_count = 0
         self.last_accepted = None
-        self.first_tick = False
         self.halves = [Half("A"), Half("B")]
         self.filling = None
         self.strip_words = 0
@@ -267,6 +266,7 @@ class Datapath:
     def _write_control(self, data):
         enable = bool(data & ENABLE)
         load = bool(data & LOAD)
+        self._settle(self.cycle, strict=False)
         if self.enable and not enable:
             self.enable = False
             self._load_falls()
@@ -274,15 +274,19 @@ class Datapath:
                 if half.state in (FULL, SHOWN):
                     half.free()
             return
+        if self.load and not load:
+            self._load_falls()
+        elif load and not self.load and not (self.enable and enable):
+            # a rising LOAD returns strips of an earlier load; under a running
+            # exposure it is refused
+            self.load = True
+            self.strip_count = 0
+            for half in self.halves:
+                if half.state == FULL:
+                    half.free()
         if enable and not self.enable:
             self.enable = True
             self.tick_count = 0
-            self.first_tick = True
-        if self.load and not load:
-            self._load_falls()
-        elif load and not self.load:
-            self.load = True
-            self.strip_count = 0
 
     def _load_falls(self):
         self.load = False
@@ -322,11 +326,11 @@ class Datapath:
             self.filling = None
             self.strip_words = 0
 
-    def _settle(self, cycle):
+    def _settle(self, cycle, strict=True):
         for half in self.halves:
             if half.state == FILLING and half.ended is not None:
                 waited = cycle - half.ended
-                if waited >= READY_CYCLES:
+                if waited >= READY_CYCLES or not strict:
                     half.state = FULL
                 elif waited > 0:
                     raise ScenarioError(
@@ -342,12 +346,10 @@ class Datapath:
             return None
         tick = self.tick_count
         self.tick_count = (self.tick_count + 1) & TICK_MASK
-        early = (not self.first_tick and self.last_accepted is not None
-                 and cycle - self.last_accepted < EARLY_CYCLES)
-        if early:
+        # the last accepted tick counts across ENABLE changes, up to a core reset
+        if self.last_accepted is not None and cycle - self.last_accepted < EARLY_CYCLES:
             self.status |= TICK_EARLY
             return "early"
-        self.first_tick = False
         self.last_accepted = cycle
         self._settle(cycle)
         period = (tick >> 6) & COUNT_MASK

@@ -218,6 +218,36 @@ class Scheduling(unittest.TestCase):
         self.assertEqual(frames[66].codes[1], 800)
         self.assertEqual(self.model.status, 0)
 
+    def test_load_rules(self):
+        self.strip(1)
+        self.events.append((self.cycle, "write", glv.CONTROL, 0))
+        self.events.append((self.cycle + 10, "write", glv.CONTROL, glv.LOAD))
+        self.cycle += 20
+        self.strip(2)
+        self.start(1)
+        self.events.append((self.first_tick + 100, "write", glv.CONTROL, glv.ENABLE))
+        self.events.append((self.first_tick + 200, "write", glv.CONTROL, glv.ENABLE | glv.LOAD))
+        self.events.append((self.first_tick + 300, "read", glv.CONTROL))
+        results = glv.play(self.model, self.events)
+        frames = [result for event, result in results if event[1] == "tick"]
+        # the strip of the first load went back when LOAD rose again
+        self.assertEqual(frames[0].codes[1], 100)
+        # LOAD is refused under a running exposure
+        self.assertEqual([result for event, result in results if event[1] == "read"], [glv.ENABLE])
+
+    def test_early_across_enable_changes(self):
+        self.strip(1)
+        self.start(1)
+        tick = self.first_tick
+        self.events.append((tick + 10, "write", glv.CONTROL, 0))
+        self.events.append((tick + 30, "write", glv.CONTROL, glv.ENABLE))
+        self.events.append((tick + 60, "tick"))
+        self.events.append((tick + 140, "tick"))
+        frames = self.frames()
+        self.assertEqual(frames[1], "early")
+        self.assertEqual((frames[2].tick, frames[2].dark), (1, True))
+        self.assertEqual(self.model.status, glv.TICK_EARLY | glv.UNDERRUN)
+
     def test_status_write_one_to_clear(self):
         self.model.status = glv.UNDERRUN | glv.FRAMING
         self.model.write(5, glv.STATUS, glv.UNDERRUN | glv.TICK_EARLY | 0xF0)
@@ -229,8 +259,8 @@ class Scheduling(unittest.TestCase):
         self.assertEqual(self.model.read(11, glv.BLEND + 2), 0)
 
     def test_tick_too_soon_after_a_strip_is_refused(self):
+        self.events.append((5, "write", glv.CONTROL, glv.LOAD | glv.ENABLE))
         last = self.strip(1)
-        self.events.append((last + 5, "write", glv.CONTROL, glv.LOAD | glv.ENABLE))
         self.events.append((last + 20, "tick"))
         with self.assertRaises(ScenarioError):
             self.frames()

@@ -16,6 +16,7 @@ sys.path.insert(0, str(ROOT))
 from model import glv  # noqa: E402
 
 VECTORS = ROOT / "tb" / "vectors"
+CASES = ROOT / "tests" / "cases" / "bench"
 SEED = 20261225
 STRIPS = 4
 PRELOADED = 2
@@ -126,12 +127,21 @@ def files():
     table_writes = tables(rng)
     strip_words = strips(rng)
     frames = expected_frames(table_writes, strip_words)
+    frame_lines = lines_frames(frames)
+    # bad input for the bench: frame 100 is expected with one code one higher
+    wrong = frames[100]
+    wrong.codes = list(wrong.codes)
+    wrong.codes[517] += 1
+    bad_lines = list(frame_lines)
+    bad_lines[100] = lines_frames([wrong])[0]
     return {
-        "workload_plan.hex": render(lines_plan(), "strips, preloaded strips, ticks, tick spacing"),
-        "workload_tables.hex": render(lines_tables(table_writes), "register address, data"),
-        "workload_strips.hex": render(lines_strips(strip_words), "line words, strip after strip"),
-        "workload_frames.hex": render(lines_frames(frames),
-                                      "strip (ff dark), column, FNV-1a of the 1,024 codes"),
+        VECTORS / "workload_plan.hex": render(lines_plan(), "strips, preloaded strips, ticks, tick spacing"),
+        VECTORS / "workload_tables.hex": render(lines_tables(table_writes), "register address, data"),
+        VECTORS / "workload_strips.hex": render(lines_strips(strip_words), "line words, strip after strip"),
+        VECTORS / "workload_frames.hex": render(frame_lines,
+                                                "strip (ff dark), column, FNV-1a of the 1,024 codes"),
+        CASES / "workload_frames_one_code_off.hex": render(
+            bad_lines, "as workload_frames.hex, but pixel 517 of frame 100 one higher: the bench must fail"),
     }
 
 
@@ -141,17 +151,17 @@ def main():
     arguments = parser.parse_args()
     wanted = files()
     if arguments.check:
-        stale = [name for name, text in wanted.items()
-                 if not (VECTORS / name).is_file() or (VECTORS / name).read_text() != text]
+        stale = [str(path.relative_to(ROOT)) for path, text in wanted.items()
+                 if not path.is_file() or path.read_text() != text]
         if stale:
             print("gen_vectors: out of date: " + ", ".join(stale), file=sys.stderr)
             return 1
         print(f"gen_vectors: {len(wanted)} files up to date")
         return 0
-    VECTORS.mkdir(parents=True, exist_ok=True)
-    for name, text in wanted.items():
-        (VECTORS / name).write_text(text)
-    print(f"gen_vectors: wrote {len(wanted)} files to {VECTORS.relative_to(ROOT)}")
+    for path, text in wanted.items():
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text(text)
+    print(f"gen_vectors: wrote {len(wanted)} files")
     return 0
 
 
