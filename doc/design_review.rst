@@ -28,7 +28,7 @@ plusargs.
        reset value). The register side raises a request only while its
        synchronised acknowledge is low, the core answers only out of reset.
        Minimum reset lengths cover the other side's synchroniser.
-     - register crossing model; bench reset runs in each handshake cycle
+     - register crossing model; bench runs core_reset, reg_reset and both_resets
    * - R2
      - A skipped swap or a discarded strip shifted every later strip by a
        period.
@@ -37,14 +37,14 @@ plusargs.
        P. Every accepted tick applies the first matching rule, and a missed swap
        is retried at every later accepted tick. A strip ends at its 2,048th word
        or ``rs_last``.
-     - strip ownership model; bench framing and early-tick runs
+     - strip ownership model; bench runs framing and early
    * - R3
      - An early tick at column 0 swapped halves and handed a half still being
        read to the formatter.
      - serious
      - An early tick never changes a half. The 80-cycle threshold exceeds the
        64 cycles in which a frame reads its half.
-     - strip ownership model; bench early-tick run (tick at column 0)
+     - strip ownership model; bench run early (tick at column 0)
    * - R4
      - LANES below 16 broke the latency and the early-tick bound.
      - serious
@@ -64,30 +64,30 @@ plusargs.
      - minor
      - L is defined port to port. ``drum_tick`` drives the decision directly,
        giving L = 9.
-     - bench latency check on every frame
+     - latency assertion and check on every frame of every bench run
    * - R7
      - Table accesses starved at tick spacings of 64 to 73 cycles.
      - minor
      - A tick under 80 cycles after the last accepted one is early, which leaves
        at least seven free cycles after each frame.
-     - bench table-access run at 80-cycle ticks
+     - bench run tables (ticks 80 cycles apart)
    * - R8
      - A multi-word table update cannot be atomic to frames.
      - minor
      - The guarantee is per word. A consistent multi-word update is made with
        ENABLE low (interface, section Where requests meet).
-     - bench table-access run
+     - bench run tables
    * - R9
      - With no flush on ENABLE, a new job showed the old job's strips.
      - minor
      - A falling ENABLE returns every full or shown half after the frame in
        flight and clears LOAD.
-     - bench ENABLE run
+     - bench run enable
    * - R10
      - A late strip made the next strip underrun too, at half a word a cycle.
      - minor
      - The tile alternates its shift direction and accepts a word every cycle.
-     - bench underrun and late-strip run
+     - bench run underrun
    * - R11
      - The east pin span is about 700 um, not 900.
      - minor
@@ -108,7 +108,7 @@ plusargs.
      - LOAD control bit, cleared by a core reset, a falling ENABLE or a write.
        While it is low, raster words are accepted and discarded. Software sets
        it after the old transfer has ended.
-     - strip ownership model; bench ENABLE run
+     - strip ownership model; bench run enable (stale words discarded)
    * - S2
      - A bad strip's half was returned only at the next period, so the next good
        strip could not load and its first columns went dark with UNDERRUN.
@@ -116,14 +116,14 @@ plusargs.
      - A bad strip's half returns at the first accepted tick of its period. The
        rest of that period is dark by the rule for an ended strip, without
        UNDERRUN.
-     - strip ownership model; bench framing run
+     - strip ownership model; bench run framing
    * - S3
      - The first swap returned the other half, which held the preloaded strip 1,
        so period 1 was dark.
      - serious
      - An accepted tick returns only halves whose strip is older than P. A
        preloaded later strip stays full until its period.
-     - strip ownership model; bench preload run
+     - strip ownership model; bench runs workload, underrun and early (strip 1 preloaded and shown in period 1)
    * - S4
      - A reset of the register side alone cleared the held address, data and
        write flag while the core still saw the request, so the core could
@@ -132,7 +132,7 @@ plusargs.
      - The held payload and the core's read data are flops without reset,
        loaded only when a request or acknowledge is raised. The toggle wording
        is gone.
-     - register crossing model; bench reset runs
+     - register crossing model; bench runs reg_reset and both_resets
    * - S5
      - A partly filled old strip matched the rule for an older strip, which set
        no UNDERRUN and returned a half still being filled, so every later strip
@@ -140,7 +140,7 @@ plusargs.
      - serious
      - Only full or shown halves are returned as older than P. A filling strip
        falls to the last rule and sets UNDERRUN.
-     - strip ownership model; bench underrun run
+     - strip ownership model; bench run underrun (strip stalled after 700 words)
    * - P1
      - Found by the strip ownership model: ENABLE falls and rises again while a
        frame is in flight, and the next tick, taken as the first of the new
@@ -148,20 +148,20 @@ plusargs.
      - serious
      - A tick less than 80 cycles after the last accepted tick is early across
        ENABLE changes too.
-     - strip ownership model (case first_tick_during_frame)
+     - strip ownership model (case first_tick_during_frame); bench run enable
    * - P2
      - Found by the strip ownership model: LOAD cleared and set again kept the
        full halves, whose strip 0 of the old load was then shown as the new
        strip 0.
      - serious
      - A rising LOAD returns every full half.
-     - strip ownership model (case load_rise_keeps_full_halves)
+     - strip ownership model (case load_rise_keeps_full_halves); bench run enable
    * - P3
      - Found by the strip ownership model: LOAD set while ENABLE stays high
        restarted the strip count below P, so every later period went dark.
      - minor
      - Such a write leaves LOAD unchanged.
-     - strip ownership model (case load_rise_with_enable_high)
+     - strip ownership model (case load_rise_with_enable_high); bench run enable
    * - P4
      - Found by the register crossing model: the register side raised the
        answered request again in the ``reg_ack`` cycle, after a core reset had
@@ -170,11 +170,11 @@ plusargs.
      - serious
      - A request is raised only while the synchronised acknowledge and
        ``reg_ack`` are both low.
-     - register crossing model (case raise_in_acknowledge_cycle)
+     - register crossing model (case raise_in_acknowledge_cycle); bench runs core_reset and both_resets
    * - P5
      - Found by the register crossing model: a core reset after the access
        could still give ``reg_ack`` without a second access, against the
        specification's "performed once after reset".
      - minor
      - The specification gives both outcomes, and the interface lists them.
-     - register crossing model (case core_reset_after_access)
+     - register crossing model (case core_reset_after_access); bench run core_reset

@@ -833,3 +833,76 @@ Timing budgets
 The uncertainty and 5% derate leave about 7.9 ns of logic in a core cycle at
 the slow corner. Hold into the SRAMs needs delay cells at the fast corner, so the
 flow repairs hold with a margin of 0.1 ns there.
+
+Verification
+============
+
+A Python reference model (``model/glv.py``) gives every code of every frame,
+the dark frames and the status bits from cycle-stamped register writes,
+accepted raster words, ticks and core resets. The self-checking bench was
+written from this specification by someone other than the RTL's author. It
+drives and samples only the ports, holds a SystemVerilog copy of the reference
+model, and compares the workload's codes with digests that the Python model
+writes into ``tb/vectors``.
+
+Every run checks the latency of every frame (``drum_tick`` in cycle n, frame
+start in cycle n+9), 64 beats of ``drv_valid``, zero codes outside frames, the
+codes, the ``rs_ready`` rules, STATUS, and that no port accepts a transfer in
+reset. A frame ticked while a table write crosses must match the old or the new
+tables as a whole.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - run
+     - cases
+   * - workload
+     - strips and ticks 128 cycles apart over three swaps, strip 1 preloaded,
+       table and status reads; prints ``FIGURE frame_cycles`` and
+       ``FIGURE latency_cycles``
+   * - underrun
+     - a late strip, a strip stalled after 700 words (UNDERRUN in its period and
+       the next), later strips in their own periods
+   * - early
+     - ticks with ENABLE low, a two-cycle tick, early ticks at 40 and 79 cycles
+       and at column 0
+   * - framing
+     - a missing and an early ``rs_last``: only those periods dark, no UNDERRUN
+   * - enable
+     - ENABLE falling with a frame in flight, stale words discarded while LOAD is
+       low, the new job's own strip 0, LOAD cleared mid-strip, LOAD refused
+       under a running exposure, an early tick after an ENABLE toggle, a rising
+       LOAD returning old strips
+   * - tables
+     - ticks 80 cycles apart with BLEND, ramp and GAIN writes and reads
+   * - core_reset, reg_reset, both_resets
+     - each reset alone and both, in mid-traffic and in every cycle of a
+       register transfer at the minimum length, and a request in the first
+       cycle after each reset
+   * - registers
+     - unmapped addresses, reserved bits, write-one-to-clear against a set in
+       the same cycle, every table word, the test-mode reset bypass
+
+One parameterised sequence, ``pulse_after(trigger, pulse, cycles)``, serves the
+frame latency check on ``core_clk`` and the one-cycle acknowledge check on
+``reg_clk`` in the four-state simulator. The installed Verilator rejects
+``sequence`` declarations, so its runs, which sign-off uses, check the same
+properties with ``$past`` instead.
+
+The bench does not reach the 32-bit wrap of T or the 26-bit strip-count
+compare, never raises ``scan_en``, and checks the test-mode reset bypass on the
+core side only.
+
+Mutants that survive the runs, with the reason found for each:
+
+* ``count_flips`` never reset: the register is cleared in the first cycle after
+  reset anyway, because ENABLE is then low, so no output can differ.
+* ``frame_age[5]`` stuck at 1 in the column reader's early load of the next
+  neighbour bit: the early load is overwritten before it is used.
+* an extra corner-turn read on odd frame ages: no output uses the data read.
+* ``read_enable[7]`` inverted in one bank's enable: the bank reads the same
+  address a cycle earlier, and the captured word is the same.
+
+Own checks beyond sign-off: the four-state reset check (``make xprop``), the
+protocol models (``make model``), the floorplan and scan check on the placed
+layout, and the scan shift and clock-tree checks on the layout.
