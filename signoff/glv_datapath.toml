@@ -2,10 +2,13 @@ include = "signoff/glv_datapath.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow/final/glv_datapath"
+
 [files]
 synth = "build/flow/synth/glv_datapath.v"
-def = "build/flow/final/glv_datapath.def"
-gds = "build/flow/final/glv_datapath.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -79,3 +82,37 @@ name = "withdrawn_shape"
 patch = "tests/faults/withdrawn_shape.patch"
 command = "make synth"
 says = "withdrawn memory shape instantiated"
+
+# register crossing, a four-phase handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request"]
+reason = "the request level enters the core through the two flops of u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.acknowledge"]
+reason = "the acknowledge level returns through the two flops of u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_we", "u_register_port.held_addr", "u_register_port.held_wdata"]
+reason = "the payload is loaded only when the request rises and is held until the acknowledge has fallen, so the core reads it behind the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_hold"]
+reason = "the read data is loaded before the acknowledge rises and is held until the next request, so the register side reads it behind the synchronised acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins bypass the synchronisers and drive each domain's clear pins directly, so the tester controls them"
