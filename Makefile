@@ -30,11 +30,11 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
 FLOORPLAN_HOOKS := flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/post_macros.tcl flow/pins.tcl flow/regions.tcl flow/pin_order.txt flow/tapcell.tcl flow/pdn.tcl flow/write_def.tcl
-PLACE_HOOKS := flow/stitch.tcl flow/repair_place.tcl flow/report_place.tcl
+PLACE_HOOKS := flow/stitch.tcl flow/free_regions.tcl flow/repair_place.tcl flow/report_place.tcl
 PLACE_WORST_SLACK := -0.43
 
-.PHONY: tools setup synth floorplan place check-floorplan picture early equivalence bench xprop model signoff ci clean
-.PHONY: do-synth do-floorplan do-place do-equivalence do-picture
+.PHONY: tools setup synth floorplan place cts route final layout check-floorplan check-tm2 check-flow power-sources timing picture early equivalence bench xprop model signoff ci clean
+.PHONY: do-synth do-floorplan do-place do-cts do-route do-final do-equivalence do-picture
 
 # programs
 tools:
@@ -106,6 +106,83 @@ do-place:
 	  --timing $(REPORTS)/timing_place.txt --worst-slack $(PLACE_WORST_SLACK)
 	head -5 $(REPORTS)/timing_place.txt
 
+# clock tree, with timing repair after it against the built tree's port budgets
+CTS_HOOKS := flow/cts.mk flow/post_cts.tcl flow/report_stage.tcl tools/tools.mk
+REPORT_STAGE = $(ORFS) run RUN_SCRIPT=flow/report_stage.tcl
+
+cts: place
+	$(STAMP) $(FLOW_BUILD)/cts.stamp --inputs $(FLOW_BUILD)/place/$(TOP).odb $(CONSTRAINTS) $(CTS_HOOKS) \
+	  --outputs $(FLOW_BUILD)/cts/$(TOP).odb $(FLOW_BUILD)/cts/$(TOP).def -- $(MAKE) do-cts
+
+do-cts:
+	rm -rf $(FLOW_BUILD)/cts $(ORFS_RESULTS)/[456]_* && mkdir -p $(FLOW_BUILD)/cts
+	cp $(FLOW_BUILD)/place/$(TOP).odb $(ORFS_RESULTS)/3_place.odb
+	$(ORFS) -o $(ORFS_RESULTS)/3_place.odb -o $(ORFS_RESULTS)/3_place.sdc cts
+	cp $(ORFS_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts/$(TOP).odb
+	$(REPORT_STAGE) STAGE_ODB=4_cts.odb STAGE_DEF=$(CURDIR)/$(FLOW_BUILD)/cts/$(TOP).def STAGE_PARASITICS=placement \
+	  STAGE_REPORT=$(CURDIR)/$(REPORTS)/timing_cts.txt STAGE_PATHS=$(CURDIR)/$(REPORTS)/paths_cts.txt \
+	  2>&1 | tee $(FLOW_BUILD)/cts/report.log
+	$(PYTHON) scripts/check_flow.py --logs $(ORFS_HOME)/logs/ihp-sg13g2/$(TOP)/base/4_*.log $(FLOW_BUILD)/cts/report.log \
+	  --timing $(REPORTS)/timing_cts.txt --worst-slack 0.0
+	head -7 $(REPORTS)/timing_cts.txt
+
+# global and detailed routing, antenna repair and fill
+ROUTE_HOOKS := flow/route.mk flow/pre_global_route.tcl flow/antennas.tcl flow/report_stage.tcl
+
+route: cts
+	$(STAMP) $(FLOW_BUILD)/route.stamp --inputs $(FLOW_BUILD)/cts/$(TOP).odb $(CONSTRAINTS) $(ROUTE_HOOKS) \
+	  --outputs $(FLOW_BUILD)/route/$(TOP).odb $(FLOW_BUILD)/route/$(TOP).def -- $(MAKE) do-route
+
+do-route:
+	rm -rf $(FLOW_BUILD)/route $(ORFS_RESULTS)/[56]_* && mkdir -p $(FLOW_BUILD)/route
+	cp $(FLOW_BUILD)/cts/$(TOP).odb $(ORFS_RESULTS)/4_cts.odb
+	$(ORFS) -o $(ORFS_RESULTS)/4_cts.odb -o $(ORFS_RESULTS)/4_cts.sdc route
+	cp $(ORFS_RESULTS)/5_route.odb $(FLOW_BUILD)/route/$(TOP).odb
+	grep -h -A12 "^Layer  *Resource" $(ORFS_HOME)/logs/ihp-sg13g2/$(TOP)/base/5_1_grt.log | tail -13 > $(REPORTS)/overflow_route.txt
+	$(REPORT_STAGE) STAGE_ODB=5_route.odb STAGE_DEF=$(CURDIR)/$(FLOW_BUILD)/route/$(TOP).def STAGE_PARASITICS=extracted \
+	  STAGE_REPORT=$(CURDIR)/$(REPORTS)/timing_route.txt STAGE_PATHS=$(CURDIR)/$(REPORTS)/paths_route.txt \
+	  2>&1 | tee $(FLOW_BUILD)/route/report.log
+	$(PYTHON) scripts/check_flow.py --logs $(ORFS_HOME)/logs/ihp-sg13g2/$(TOP)/base/5_*.log $(FLOW_BUILD)/route/report.log \
+	  --route-log $(ORFS_HOME)/logs/ihp-sg13g2/$(TOP)/base/5_2_route.log \
+	  --timing $(REPORTS)/timing_route.txt --worst-slack 0.0 --worst-hold 0.0
+	head -7 $(REPORTS)/timing_route.txt
+
+# final database, DEF, netlist and the GDS merged with the cells' and memories' layouts
+FINAL := $(FLOW_BUILD)/final/$(TOP)
+
+final: route
+	$(STAMP) $(FLOW_BUILD)/final.stamp --inputs $(FLOW_BUILD)/route/$(TOP).odb \
+	  --outputs $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds -- $(MAKE) do-final
+
+do-final:
+	rm -rf $(FLOW_BUILD)/final $(ORFS_RESULTS)/6_* && mkdir -p $(FLOW_BUILD)/final
+	cp $(FLOW_BUILD)/route/$(TOP).odb $(ORFS_RESULTS)/5_route.odb
+	$(ORFS) -o $(ORFS_RESULTS)/5_route.odb -o $(ORFS_RESULTS)/5_route.sdc finish
+	for kind in odb def v gds; do cp $(ORFS_RESULTS)/6_final.$$kind $(FINAL).$$kind; done
+	$(PYTHON) scripts/check_flow.py --logs $(ORFS_HOME)/logs/ihp-sg13g2/$(TOP)/base/6_*.log
+
+layout: final
+
+# no TopMetal2 in the final layout, and the spacing check on a bad layout that must fail
+check-tm2: final
+	$(PYTHON) scripts/check_tm2.py --gds $(FINAL).gds --none
+	$(PYTHON) tests/cases/tm2_close.py $(REPORTS)/tm2_close.gds
+	if $(PYTHON) scripts/check_tm2.py --gds $(REPORTS)/tm2_close.gds > $(REPORTS)/check_tm2_bad.txt; then \
+	  echo "FAIL  the check passed the layout of tests/cases/tm2_close.py"; exit 1; fi
+	grep -q "^FAIL  TM2.bR  3.000 um" $(REPORTS)/check_tm2_bad.txt
+	echo "PASS  the check fails the layout of tests/cases/tm2_close.py on TM2.bR"
+
+# the flow check on a routing log that ends with violations, which it must fail
+check-flow:
+	if $(PYTHON) scripts/check_flow.py --logs tests/cases/route_violations.log --route-log tests/cases/route_violations.log \
+	  > $(REPORTS)/check_flow_bad.txt; then echo "FAIL  the check passed tests/cases/route_violations.log"; exit 1; fi
+	grep -q "^FAIL  detailed routing ends with 12 violations" $(REPORTS)/check_flow_bad.txt
+	echo "PASS  the check fails tests/cases/route_violations.log"
+
+# supply feed points where the chip's TopMetal2 straps would cross the block's TopMetal1 straps
+power-sources: final
+	$(PYTHON) scripts/power_sources.py --def $(FINAL).def --pitch 200 > $(FLOW_BUILD)/final/power_sources.toml
+
 # floorplan and scan targets, on the placed layout and on a bad input that must fail
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --memories $(KIT_BUILD)/memories.txt \
   --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -128,18 +205,27 @@ do-equivalence:
 	$(EQUIV_RUN) $(TOP) $(FLOW_BUILD)/place/$(TOP).v $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/equivalence \
 	  $(FLOW_BUILD)/synth/files.f $(SC_SLOW_LIB) $(MACRO_SLOW_LIBS)
 
-# a picture of the placed layout, drawn by OpenROAD itself from the DEF
-picture: place
-	$(MAKE) do-picture
+# pictures of the placed and the final layout, drawn by OpenROAD itself from the DEF
+picture: final
+	$(MAKE) do-picture PICTURE_STAGE=place PICTURE_RESOLUTION=1.3
+	$(MAKE) do-picture PICTURE_STAGE=final PICTURE_RESOLUTION=2.0
+
+PICTURE_STAGE := final
+PICTURE_RESOLUTION := 2.0
 
 do-picture:
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  MACRO_LEFS="$(foreach macro,$(FLOW_MACROS),$(MEMORY_LEF_$(macro)))" PICTURE_DEF=$(FLOW_BUILD)/place/$(TOP).def \
-	  PICTURE=$(REPORTS)/place.png openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/place/picture.log 2>&1
+	  MACRO_LEFS="$(foreach macro,$(FLOW_MACROS),$(MEMORY_LEF_$(macro)))" PICTURE_DEF=$(FLOW_BUILD)/$(PICTURE_STAGE)/$(TOP).def \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE=$(REPORTS)/$(PICTURE_STAGE).png \
+	  openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/$(PICTURE_STAGE)/picture.log 2>&1
+	test -s $(REPORTS)/$(PICTURE_STAGE).png
 
 # sign-off
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place/$(TOP).def --out $(BUILD)/signoff-early -j $(THREADS)
+
+timing: final
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(BUILD)/signoff-timing -j $(THREADS)
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j $(THREADS)

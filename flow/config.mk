@@ -40,12 +40,10 @@ export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/stitch.tcl
+export PRE_RESIZE_TCL = flow/free_regions.tcl
 export POST_RESIZE_TCL = flow/repair_place.tcl
 export SCAN_CHAINS = 8
 
-# clock tree and repair
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/post_cts.tcl
-export CTS_CLUSTER_SIZE = 8
-export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+# clock tree, routing and the final layout, in files of their own so that a change there keeps the placement
+include flow/cts.mk
+include flow/route.mk

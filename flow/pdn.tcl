@@ -9,15 +9,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid, whose TopMetal1 straps are the block's supply pins
-# each Metal5 strap lies over a rail of its own net, nine rows from the other net's, so that the rails' via stacks
-# pass through metal of their own net
+# the rails join TopMetal1 directly. A Metal5 strap laid along a rail gets a via stack down its whole length,
+# which no vertical wire on Metal2 or Metal4 can cross, so the core has no Metal5 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 75.6 -offset 10.24 -spacing 31.82
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # the y span shared by all Metal4 shapes of a macro's supply pin, in R0
 proc supply_band {master pin} {

@@ -4,4 +4,4 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 1.3 $::env(PICTURE)
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)

@@ -13,8 +13,10 @@ def main():
     parser.add_argument("--logs", nargs="+", required=True)
     parser.add_argument("--empty", nargs="*", default=[], help="reports that must exist and be empty")
     parser.add_argument("--absent", nargs="*", default=[], help="fault files that must not exist")
-    parser.add_argument("--timing", required=True)
-    parser.add_argument("--worst-slack", type=float, required=True)
+    parser.add_argument("--timing")
+    parser.add_argument("--worst-slack", type=float, default=0.0)
+    parser.add_argument("--worst-hold", type=float)
+    parser.add_argument("--route-log", help="detailed routing log, whose last check must find no violation and no antenna fault")
     arguments = parser.parse_args()
 
     failures = []
@@ -40,12 +42,35 @@ def main():
             first = (Path(name).read_text().strip().splitlines() or [""])[0]
             failures.append(f"{name} holds faults: {first[:160]}")
 
-    timing = Path(arguments.timing).read_text() if Path(arguments.timing).is_file() else ""
-    match = re.search(r"^setup wns, slow: (-?[\d.]+) ns", timing, re.M)
-    if not match:
-        failures.append(f"no setup slack in {arguments.timing}")
-    elif float(match.group(1)) < arguments.worst_slack:
-        failures.append(f"setup slack {match.group(1)} ns at placement, the least allowed is {arguments.worst_slack} ns")
+    summary = ""
+    if arguments.route_log:
+        text = Path(arguments.route_log).read_text(errors="replace") if Path(arguments.route_log).is_file() else ""
+        counts = re.findall(r"Number of violations = (\d+)", text)
+        antennas = re.findall(r"Found (\d+) net violations", text)
+        if not counts or not antennas:
+            failures.append(f"no violation count or antenna count in {arguments.route_log}")
+        elif int(counts[-1]) or int(antennas[-1]):
+            failures.append(f"detailed routing ends with {counts[-1]} violations and {antennas[-1]} antenna faults")
+        else:
+            summary = "; routed without violations or antenna faults"
+
+    if arguments.timing:
+        timing = Path(arguments.timing).read_text() if Path(arguments.timing).is_file() else ""
+        match = re.search(r"^setup wns, slow: (-?[\d.]+) ns", timing, re.M)
+        if not match:
+            failures.append(f"no setup slack in {arguments.timing}")
+        elif float(match.group(1)) < arguments.worst_slack:
+            failures.append(f"setup slack {match.group(1)} ns, the least allowed is {arguments.worst_slack} ns")
+        else:
+            summary += f"; setup slack {match.group(1)} ns"
+        if arguments.worst_hold is not None:
+            match = re.search(r"^hold wns, fast: (-?[\d.]+) ns", timing, re.M)
+            if not match:
+                failures.append(f"no hold slack in {arguments.timing}")
+            elif float(match.group(1)) < arguments.worst_hold:
+                failures.append(f"hold slack {match.group(1)} ns, the least allowed is {arguments.worst_hold} ns")
+            else:
+                summary += f", hold slack {match.group(1)} ns"
 
     for failure in failures[:40]:
         print(f"FAIL  {failure}")
@@ -54,7 +79,7 @@ def main():
     if failures:
         return 1
     print(f"PASS  flow logs and reports: no errors, unmatched constraints, unconstrained endpoints, illegal cells or macros, "
-          f"or unconnected supplies; setup slack {match.group(1)} ns")
+          f"or unconnected supplies{summary}")
     return 0
 
 
