@@ -14,6 +14,7 @@ PYTHON := python3
 STAMP := $(PYTHON) scripts/stamp.py
 
 include tools/tools.mk
+include scripts/checks.mk
 
 -include $(KIT_BUILD)/memories.mk $(FLOW_BUILD)/outline.mk
 MACRO_SLOW_LIBS = $(foreach macro,$(FLOW_MACROS),$(MEMORY_SLOW_$(macro)))
@@ -182,6 +183,8 @@ check-flow:
 # supply feed points where the chip's TopMetal2 straps would cross the block's TopMetal1 straps
 power-sources: final
 	$(PYTHON) scripts/power_sources.py --def $(FINAL).def --pitch 200 > $(FLOW_BUILD)/final/power_sources.toml
+	{ sed -n 1,2p signoff/power_sources.toml; cat $(FLOW_BUILD)/final/power_sources.toml; } > $(FLOW_BUILD)/final/power_sources.committed
+	cmp -s $(FLOW_BUILD)/final/power_sources.committed signoff/power_sources.toml || { echo "signoff/power_sources.toml differs from the final layout's feed points"; exit 1; }
 
 # floorplan and scan targets, on the placed layout and on a bad input that must fail
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --memories $(KIT_BUILD)/memories.txt \
@@ -211,7 +214,7 @@ picture: final
 	$(MAKE) do-picture PICTURE_STAGE=final PICTURE_RESOLUTION=2.0
 
 PICTURE_STAGE := final
-PICTURE_RESOLUTION := 2.0
+PICTURE_RESOLUTION := 4.0
 
 do-picture:
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -238,8 +241,20 @@ model:
 	command -v rumur > /dev/null || apt-get install -y rumur || (apt-get update && apt-get install -y rumur)
 	bash protocol/run_models.sh
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# equivalence of the routed netlist with the RTL
+equivalence-final: final
+	$(EQUIV_RUN) $(TOP) $(FINAL).v $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/equivalence-final \
+	  $(FLOW_BUILD)/synth/files.f $(SC_SLOW_LIB) $(MACRO_SLOW_LIBS)
+
+# the project's own checks of the final layout, then the whole sign-off run
+signoff: final
+	$(MAKE) xprop check-tm2 check-flow power-sources equivalence-final
+	$(MAKE) do-check-scan SCAN_NETLIST=$(FINAL).v
+	$(CHECK_FLOORPLAN) --def $(FINAL).def --outline $(FLOW_BUILD)/outline.json --stitched --final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) check-clock-tree CLOCK_DB=$(FINAL).odb CLOCK_SPEF=$(BUILD)/signoff/$(TOP)/parasitics/typ_1p20V_25C.spef || status=1; \
+	exit $$status
 
 CI_GOALS := bench xprop check-floorplan equivalence early
 

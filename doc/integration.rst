@@ -38,9 +38,11 @@ Supply
 
 The block's supply pins are its TopMetal1 straps (VDD and VSS), which run north
 to south. The block draws nothing on TopMetal2. The chip's TopMetal2 supply
-straps are assumed to run east to west across the block at a pitch of 200 um,
-VDD and VSS alternating, and to join the block's TopMetal1 straps at every
-crossing of the same net. The static drop of 3% per rail is measured with the
+straps are assumed to run east to west across the block, VDD every 200 um
+(at y = 50 um + 200k um from the block's south edge) and VSS midway between
+them, and to join the block's TopMetal1 straps at every crossing of the same
+net. ``signoff/power_sources.toml`` lists these crossings, 148 for VDD and 146
+for VSS. The static drop of 3% per rail is measured with the
 feed points at those crossings. A chip grid with a wider pitch must be
 re-checked. Any TopMetal2 line wider than 5 um must keep 5 um from its
 neighbours where they run side by side for more than 50 um.

@@ -745,7 +745,10 @@ Each half's four banks face one channel, which holds the write drivers and the
 bank capture registers. The back-to-back macro rows between the halves are
 covered by a full placement blockage. The column reader sits east of the strips
 between the two channels. The lanes form a column along the east edge, lane 0
-northmost, so each lane's codes leave straight east above the keep-out. The gain
+northmost, so each lane's codes leave straight east above the keep-out. Each
+lane is held to a band level with its own output pins through global placement
+only. The bands are then freed, so that legalisation and the clock tree can put
+leaf clock buffers inside the lanes. The gain
 pair sits north of the lanes. Macros are placed R0 or MX, so their Metal4 supply
 pins run upright and their pins, all on one long edge, face a channel.
 
@@ -790,8 +793,13 @@ and is not resized for later netlists.
 Power and layers
 ================
 
-Metal1 rails, Metal5 straps across the core and TopMetal1 straps form the grid,
-outside the keep-out. Each macro gets a Metal5 macro grid placed from its own
+Metal1 rails and TopMetal1 straps (4 um wide, 75.6 um apart for each net) form
+the core grid, outside the keep-out, and the rails join the straps by via
+stacks at each crossing. Metal5 carries only the macro grids. A Metal5 strap laid
+along a rail takes a via stack down its whole length, which closes Metal2 and
+Metal4 to vertical routes; core Metal5 straps every 37.8 um had pushed the
+vertical routes onto TopMetal1 and left the global route 20,230 tracks over
+capacity. Each macro gets a Metal5 macro grid placed from its own
 supply bands, with a strap inside every VDD!, VDDARRAY! and VSS! band (the
 64x64's VDDARRAY! band is only 18.9 um tall). The block's supply pins are its
 TopMetal1 straps. Nothing is drawn on TopMetal2, which belongs to the chip

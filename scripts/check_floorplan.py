@@ -65,6 +65,13 @@ def points(tokens):
             found.append(("point", x, y))
             last = (x, y)
             index = close + 1
+        elif tokens[index] == "RECT":
+            # a patch of metal, given relative to the last point
+            if tokens[index + 1] != "(" or tokens[index + 6] != ")" or last[0] is None:
+                raise Unparsed(" ".join(tokens[index:index + 7]))
+            left, bottom, right, top = (int(token) for token in tokens[index + 2:index + 6])
+            found.append(("rect", last[0] + left, last[1] + bottom, last[0] + right, last[1] + top))
+            index += 7
         elif tokens[index] in ("+", "SHAPE", "MASK", "STYLE") or tokens[index - 1] in ("SHAPE", "MASK", "STYLE"):
             index += 1
         else:
@@ -93,6 +100,9 @@ def wires(body, layer_widths, special):
         sequence = points(rest[:cut])
         previous = None
         for item in sequence:
+            if item[0] == "rect":
+                shapes.append((layer,) + item[1:])
+                continue
             if item[0] == "via":
                 if previous:
                     vias.append((layer, previous[0], previous[1]))
@@ -265,7 +275,8 @@ def check(arguments):
     hard = [blockage for blockage in design["blockages"] if not blockage[1]]
     if not any(kind == "placement" and covers(box, keepout) for kind, soft, *box in hard):
         failures.append("no placement blockage covers it")
-    for layer in layers:
+    # the flow's last stage drops routing blockages; by then the emptiness above is what counts
+    for layer in layers if not arguments.final else []:
         if not any(kind == layer and covers(box, keepout) for kind, soft, *box in hard):
             failures.append(f"no routing blockage covers it on {layer}")
     report("keep-out", failures[:20] + ([f"and {len(failures) - 20} more"] if len(failures) > 20 else []))
@@ -460,6 +471,7 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--stitched", action="store_true", help="the scan chains must be stitched")
+    parser.add_argument("--final", action="store_true", help="a final layout, whose routing blockages are gone")
     parser.add_argument("--lowest", default="Metal2")
     parser.add_argument("--highest", default="TopMetal1")
     arguments = parser.parse_args()

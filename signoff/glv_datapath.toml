@@ -1,4 +1,4 @@
-include = "signoff/glv_datapath.limits.toml"
+include = ["signoff/glv_datapath.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
