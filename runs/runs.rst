@@ -37,6 +37,33 @@ route's total over capacity.
      - 20,230
      -
      - 441,418 before repair
+   * - place-2
+     - 89f8642
+     - global placement, scan stitched
+     - +0.658
+     - 0
+     - -0.102 (ideal clocks)
+     - 4
+     -
+     - about 519,600
+   * - route-1
+     - before 89f8642
+     - final GDS
+     - +0.332
+     - 0
+     - +0.019
+     - 41
+     - 0
+     - 550,930
+   * - route-2
+     - 89f8642
+     - final GDS, whole sign-off run signoff-1
+     - +1.047
+     - 0
+     - +0.063
+     - 6 at routing
+     - 0
+     - 544,465
 
 synth-1
 =======
@@ -79,3 +106,95 @@ layout work.
     Metal5          401690        113719           28.31%             5 /  0 / 694
     TopMetal1        33392         31408           94.06%             0 /  6 / 10129
     Total          1178274        366871           31.14%             9 / 21 / 20230
+
+place-2
+=======
+
+The congestion of place-1 came from the power grid, not from the data path.
+Each core Metal5 strap lay along a Metal1 rail of its net, so the grid builder
+made one via stack about 1,625 um long down the strap's whole length. That was
+a wall every 37.8 um that no vertical Metal2 or Metal4 wire could cross, so
+vertical routes climbed to TopMetal1 to pass each wall. Demand maps drawn per
+layer from the route guides showed the TopMetal1 overflow in rows at the Metal5
+strap pitch, and the DEF's via arrays confirmed it. At the tightest spot only
+14 nets crossed on TopMetal1, mostly of the register port and control
+registers, so neither the 256 capture bits nor BLEND was the cause.
+
+The core grid now has no Metal5 straps: the rails join the TopMetal1 straps
+directly, and Metal5 is left to the macro grids. Overflow at placement fell
+from 20,230 to 4 and the estimated wire length from 3.49 m to 2.76 m. Two
+attempts that did not help are kept here: the closing notes' layer adjustments
+(0.65, 0.5 and 0.15) with the old grid gave 20,490, and a flat 0.15 gave 16,521.
+Keeping Metal5 straps between the rails stopped the grid builder (PDN-0179).
+
+route-1
+=======
+
+The first routed layout met setup and hold and routed without violations, but
+failed the clock check: 63 register clock pins had up to 192 ps of slew at the
+typical corner, against 150 ps. The lane bands, which hold each lane level with
+its output pins, also held the legaliser, which pushed cells of no group (the
+lanes' leaf clock buffers) out of the band rows, up to 330 um from their flops.
+
+route-2
+=======
+
+The lane bands are freed after global placement, before the resize and
+legalisation steps. The core clock tree's skew fell from 348 to 133 ps, its
+register clock-pin slew at the slow corner from 295 to 145 ps, and its wire
+from 154 to 102 mm. The tree is clustered by eight within 60 um, with -max_skew
+and -max_slew of 0.15 ns. The eight bank SRAM clock pins arrive 15 to 110 ps
+before their capture flops at the slow corner.
+
+The whole sign-off run signoff-1 on this layout passed every check but
+``record``, which needs a recorded run. It gives these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ns)
+     - hold WNS (ns)
+   * - func
+     - slow
+     - +1.047
+     - +0.253
+   * - func
+     - typical
+     - +2.767
+     - +0.140
+   * - func
+     - fast
+     - +3.569
+     - +0.063
+   * - shift
+     - slow
+     - +1.047
+     - +0.253
+   * - shift
+     - typical
+     - +3.976
+     - +0.140
+   * - shift
+     - fast
+     - +5.554
+     - +0.070
+
+.. code-block:: text
+
+    PASS  slack        39 of 39 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for glv_datapath
+    figures: power_mw=22.738 clock_skew_ns=0.173 clock_slew_ps=91.991 router_violations=0
+             drc_violations=0 utilisation_pct=55.95 cell_area_um2=544465
+
+The worst hold slack is into the bank SRAMs' address pins at the fast corner.
+signoff-1 fed the grid over every TopMetal1 pin shape, which gave 0.06% of
+drop. The feed points at the chip's assumed TopMetal2 straps came in the next
+run.
