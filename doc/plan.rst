@@ -659,6 +659,16 @@ for 78 cycles, leaving two cycles of the 80-cycle early window for a table
 access. At 16 the data path needs no gearbox, L is 9 and a frame is in flight
 for 72 cycles.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 888be45. The first full layout pass, through clock
+tree, routing, GDS and a whole sign-off run in both modes, called for no RTL
+change: its congestion and clock-slew faults lay in the power grid and the
+placement settings. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test. The outline of the section Floorplan,
+derived from the trial netlist, is fixed with it.
+
 Clock gating and scan
 =====================
 

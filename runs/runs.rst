@@ -64,6 +64,15 @@ route's total over capacity.
      - 6 at routing
      - 0
      - 544,465
+   * - signoff-2
+     - 9fa813d
+     - final GDS, whole sign-off run, SIGNOFF PASS
+     - +1.047
+     - 0
+     - +0.063
+     - 6 at routing
+     - 0
+     - 544,465
 
 synth-1
 =======
@@ -198,3 +207,50 @@ The worst hold slack is into the bank SRAMs' address pins at the fast corner.
 signoff-1 fed the grid over every TopMetal1 pin shape, which gave 0.06% of
 drop. The feed points at the chip's assumed TopMetal2 straps came in the next
 run.
+
+signoff-2
+=========
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit 9fa813d rebuilt nothing (every
+stage's inputs were unchanged since route-2), ran the project's own checks and
+the whole sign-off run, and wrote runs/signoff.csv. The layout is route-2's.
+The static drop now comes from the 148 VDD and 146 VSS feed points where the
+chip's assumed TopMetal2 straps cross the block's TopMetal1 straps.
+
+.. code-block:: text
+
+    PASS  slack        39 of 39 items passed, 129 s
+    PASS  clocks       16 of 16 items passed, 202 s
+    PASS  ir           2 of 2 items passed, 410 s
+            note: static, with ideal supplies: VDD at the 148 points of power.sources;
+                  VSS at the 146 points of power.sources
+    PASS  mutants      2 of 2 items passed, 434 s
+    PASS  lvs          11 of 11 items passed, 466 s
+    PASS  drc          3 of 3 items passed, 1068 s
+            note: density was not checked
+    SIGNOFF PASS glv_datapath: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+.. list-table:: Own checks in the same run
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset check
+     - pass, 264 cycles
+   * - TopMetal2
+     - no TopMetal2 shape in the GDS; the bad input fails on TM2.bR
+   * - equivalence of the routed netlist
+     - pass, scan enable held at 0
+   * - scan shift
+     - eight chains (6 x 589, 587, 83 flops) shifted without a mismatch; both
+       broken netlists fail
+   * - floorplan of the final layout
+     - aspect, utilization, keep-out, pins, macros, layers and scan pass
+   * - clock tree
+     - core_clk skew 109 ps at typical (4,121 flops), insertion 0.92 ns mean;
+       register clock-pin slew at most 92 ps against 150; fanout at most 8; the
+       tree without a leaf buffer fails
+
+Figures: static drop 0.059% (0.70 mV) at 22.7 mW, clock skew 173 ps and port
+skew 111 ps by sign-off's measure, 34,950 placed cells at 55.95% utilization,
+2.0 m of signal wire.
