@@ -178,3 +178,21 @@ plusargs.
      - minor
      - The specification gives both outcomes, and the interface lists them.
      - register crossing model (case core_reset_after_access); bench run core_reset
+   * - L1
+     - Found at the first placement: the plan's Metal5 straps across the core
+       each lay along a Metal1 rail, so the grid builder put a via stack down
+       the whole strap, a wall every 37.8 um for vertical Metal2 and Metal4
+       routes. TopMetal1 reached 94% and the global route was 20,230 tracks over
+       capacity.
+     - serious
+     - No Metal5 straps in the core. The rails join the TopMetal1 straps
+       directly, and Metal5 carries only the macro grids.
+     - runs place-2 and signoff-2 (overflow 4 at placement, router clean, drop
+       0.059%)
+   * - L2
+     - Found at the first routed layout: the lane bands held the legaliser,
+       which pushed the lanes' leaf clock buffers up to 330 um from their flops,
+       and 63 clock pins broke the 150 ps slew limit.
+     - minor
+     - The bands hold only through global placement.
+     - runs route-2 and signoff-2 (worst clock-pin slew 92 ps)
