@@ -19,7 +19,7 @@ beside their driver pins, and the empty keep-out at the south-east corner.
 ## Targets and results
 
 The block is signed off: `make signoff` on commit 9fa813d gave SIGNOFF PASS
-(run signoff-2 in runs/runs.rst, figures in runs/signoff.csv) and every own
+(run signoff-2 in Runs, figures in runs/signoff.csv) and every own
 check passed. Slack is the sign-off run's, on extracted parasitics with 5%
 derates and the specified uncertainties.
 
@@ -58,7 +58,8 @@ Open and known weak points:
   `$past` assertions.
 - Four mutants survive. Each is argued to change no output (specification,
   section Verification); none is proved.
-- The static drop rests on an assumed chip TopMetal2 grid (doc/integration.rst).
+- The static drop rests on an assumed chip TopMetal2 grid (Integration notes,
+  section Supply).
 - DRC density was not checked, and hold into the SRAMs has 63 ps in hand at the
   fast corner.
 - The bench does not reach the 32-bit wrap of the tick count, and the rtl check
@@ -67,7 +68,7 @@ Open and known weak points:
 ## Use
 
 The tools that the project needs are the sign-off command `signoff`; the
-synthesis, layout, simulation and equivalence programs named in tools/README.rst;
+synthesis, layout, simulation and equivalence programs named in Tools (in tools/);
 OpenROAD-flow-scripts with the ihp-sg13g2 platform; the IHP SG13G2 kit in
 `$PDK_ROOT`; Verilator, KLayout's Python module, Python 3 and, for `make model`,
 Rumur.
@@ -85,10 +86,11 @@ it from the committed files.
 
 ## Documents
 
-- doc/plan.rst, the specification, with floorplan and clocking
-- doc/interface.rst, what is seen at the ports and registers
-- doc/design_review.rst, the review table
-- doc/integration.rst, placement, supply, clocks and programming
-- runs/runs.rst, the table of runs and their records
-- protocol/README.rst, the protocol models
-- tools/README.rst, the programs and which runs each step
+- GLV line modulator data path, the specification, with floorplan and clocking
+  (doc/)
+- Interface of glv_datapath, what is seen at the ports and registers (doc/)
+- Design review, the review table (doc/)
+- Integration notes, placement, supply, clocks and programming (doc/)
+- Runs, the table of layout runs and their records (runs/)
+- Protocol models (protocol/)
+- Tools, the programs and which runs each step (tools/)
