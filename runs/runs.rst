@@ -73,6 +73,15 @@ route's total over capacity.
      - 6 at routing
      - 0
      - 544,465
+   * - signoff-3
+     - ac98da8
+     - clean checkout to GDS, whole sign-off run, SIGNOFF PASS
+     - +1.047
+     - 0
+     - +0.063
+     - 6 at routing
+     - 0
+     - 544,465
 
 synth-1
 =======
@@ -254,3 +263,18 @@ chip's assumed TopMetal2 straps cross the block's TopMetal1 straps.
 Figures: static drop 0.059% (0.70 mV) at 22.7 mW, clock skew 173 ps and port
 skew 111 ps by sign-off's measure, 34,950 placed cells at 55.95% utilization,
 2.0 m of signal wire.
+
+signoff-3
+=========
+
+A fresh clone of commit ac98da8, with an empty build folder and an empty home
+folder, ran ``make ci`` (five goals passed, 4 minutes) and then ``make signoff``.
+The flow rebuilt every stage from synthesis to the GDS and gave the same layout
+as route-2. The whole sign-off run passed every check, ``record`` included (17
+of 17 figures within 2% of runs/signoff.csv), and every own check passed.
+
+.. code-block:: text
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS glv_datapath: 31 passed; not applicable: frozen, rebuilt, levels
+    check_clock_tree: PASS

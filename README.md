@@ -20,7 +20,8 @@ beside their driver pins, and the empty keep-out at the south-east corner.
 
 The block is signed off: `make signoff` on commit 9fa813d gave SIGNOFF PASS
 (run signoff-2 in Runs, figures in runs/signoff.csv) and every own
-check passed. Slack is the sign-off run's, on extracted parasitics with 5%
+check passed. A fresh clone of commit ac98da8 rebuilt the layout from its
+committed files and passed again, the record check included (run signoff-3). Slack is the sign-off run's, on extracted parasitics with 5%
 derates and the specified uncertainties.
 
 | target | limit | measured | run |
