@@ -15,6 +15,7 @@ STAMP := $(PYTHON) scripts/stamp.py
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/paths.mk
 
 -include $(KIT_BUILD)/memories.mk $(FLOW_BUILD)/outline.mk
 MACRO_SLOW_LIBS = $(foreach macro,$(FLOW_MACROS),$(MEMORY_SLOW_$(macro)))
@@ -277,7 +278,8 @@ signoff: final
 	$(CHECK_FLOORPLAN) --def $(FINAL).def --outline $(FLOW_BUILD)/outline.json --stitched --final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) check-clock-tree CLOCK_DB=$(FINAL).odb CLOCK_SPEF=$(BUILD)/signoff/$(TOP)/parasitics/typ_1p20V_25C.spef || status=1; \
+	$(MAKE) check-clock-tree CLOCK_DB=$(FINAL).odb CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)/parasitics || status=1; \
+	$(MAKE) paths PATHS_DB=$(FINAL).odb PATHS_SPEF_DIR=$(BUILD)/signoff/$(TOP)/parasitics || status=1; \
 	exit $$status
 
 CI_GOALS := bench xprop check-floorplan equivalence early

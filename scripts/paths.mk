@@ -1,0 +1,42 @@
+# worst paths and worst slack by path class, on the final layout and the sign-off run's parasitics
+
+PATHS_DB ?= $(FLOW_BUILD)/final/$(TOP).odb
+PATHS_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
+PATHS_DIR := $(BUILD)/checks/paths
+PATHS_CLASSES ?=
+PATHS_TIMEOUT := 240
+PATHS_SLOW_LIBS = $(SC_SLOW_LIB) $(foreach macro,$(FLOW_MACROS),$(MEMORY_SLOW_$(macro)))
+PATHS_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(FLOW_MACROS),$(MEMORY_FAST_$(macro)))
+
+# one session: mode, check, corner, libraries
+PATHS_SESSION = status=0; \
+  PATHS_MODE=$(1) PATHS_CHECK=$(2) PATHS_LIBS="$(4)" PATHS_SPEF=$(PATHS_SPEF_DIR)/$(3).spef PATHS_DB=$(PATHS_DB) \
+  PATHS_CLASSES=$(PATHS_CLASSES) PATHS_OUT=$(PATHS_DIR)/$(1)_$(2) \
+  timeout $(PATHS_TIMEOUT) $(PNR_EXE) -exit -no_init -threads 2 scripts/path_classes.tcl \
+  > $(PATHS_DIR)/$(1)_$(2).log 2>&1 || status=$$?; \
+  echo $$status > $(PATHS_DIR)/$(1)_$(2).status
+
+.PHONY: paths do-paths
+
+# the report, then a class table with a missing port and a folder without SPEF, which must both fail
+paths:
+	$(MAKE) do-paths
+	if $(MAKE) do-paths PATHS_DIR=$(PATHS_DIR)/missing_port PATHS_CLASSES=tests/cases/path_classes_missing_port.tcl \
+	  > $(PATHS_DIR)/missing_port.txt 2>&1; then \
+	  echo "FAIL  the path report passed the class table of tests/cases/path_classes_missing_port.tcl"; exit 1; fi
+	tail -1 $(PATHS_DIR)/missing_port/report.txt | grep "^paths: FAIL .*no port matches rs_strobe"
+	if $(MAKE) do-paths PATHS_DIR=$(PATHS_DIR)/no_spef PATHS_SPEF_DIR=$(PATHS_DIR)/no_spef/parasitics \
+	  > $(PATHS_DIR)/no_spef.txt 2>&1; then \
+	  echo "FAIL  the path report passed a layout without parasitics"; exit 1; fi
+	tail -1 $(PATHS_DIR)/no_spef/report.txt | grep "^paths: FAIL .*missing file .*slow_1p08V_125C.spef"
+	echo "PASS  the path report fails a missing port and missing parasitics"
+	tail -1 $(PATHS_DIR)/report.txt
+
+do-paths:
+	rm -rf $(PATHS_DIR) && mkdir -p $(PATHS_DIR)
+	$(call PATHS_SESSION,func,setup,slow_1p08V_125C,$(PATHS_SLOW_LIBS))
+	$(call PATHS_SESSION,func,hold,fast_1p32V_m40C,$(PATHS_FAST_LIBS))
+	$(call PATHS_SESSION,shift,setup,slow_1p08V_125C,$(PATHS_SLOW_LIBS))
+	$(call PATHS_SESSION,shift,hold,fast_1p32V_m40C,$(PATHS_FAST_LIBS))
+	$(PYTHON) scripts/path_classes.py --dir $(PATHS_DIR) --top $(TOP) --db $(PATHS_DB) --spef-dir $(PATHS_SPEF_DIR) \
+	  --out $(PATHS_DIR)/report.txt
