@@ -15,6 +15,7 @@ STAMP := $(PYTHON) scripts/stamp.py
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/views.mk
 include scripts/paths.mk
 
 -include $(KIT_BUILD)/memories.mk $(FLOW_BUILD)/outline.mk
@@ -241,30 +242,6 @@ xprop:
 model:
 	command -v rumur > /dev/null || apt-get install -y rumur || (apt-get update && apt-get install -y rumur)
 	bash protocol/run_models.sh
-
-# hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
-# the abstract writer closes the keep-out and every layer over the die, so its obstructions are cut back to leave
-# the keep-out to the chip's process monitor and TopMetal2, on which the block draws nothing, to the chip's supply
-VIEWS := $(BUILD)/views
-VIEW_RUN = VIEW_ODB=$(FINAL).odb VIEW_DIR=$(VIEWS) VIEW_TOP=$(TOP) VIEW_RCX=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
-  VIEW_SDC=$(VIEWS)/common_views.sdc $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/views.tcl
-
-views: final
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	sed '/set_driving_cell/d' constraints/common.sdc > $(VIEWS)/common_views.sdc
-	VIEW_CORNER=none $(VIEW_RUN) > $(VIEWS)/extract.log 2>&1
-	$(PYTHON) scripts/open_keepout.py --lef $(VIEWS)/$(TOP).lef --outline $(FLOW_BUILD)/outline.json --open-layer TopMetal2 \
-	  --out $(VIEWS)/$(TOP).open.lef
-	mv $(VIEWS)/$(TOP).open.lef $(VIEWS)/$(TOP).lef
-	VIEW_CORNER=slow VIEW_LIBS="$(SC_SLOW_LIB) $(foreach macro,$(FLOW_MACROS),$(MEMORY_SLOW_$(macro)))" $(VIEW_RUN) > $(VIEWS)/slow.log 2>&1
-	VIEW_CORNER=typ VIEW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(FLOW_MACROS),$(MEMORY_TYP_$(macro)))" \
-	  $(VIEW_RUN) > $(VIEWS)/typ.log 2>&1
-	VIEW_CORNER=fast VIEW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(FLOW_MACROS),$(MEMORY_FAST_$(macro)))" \
-	  $(VIEW_RUN) > $(VIEWS)/fast.log 2>&1
-	cp $(FINAL).gds $(FINAL).v $(VIEWS)/
-	for view in $(TOP).gds $(TOP).v $(TOP).lef $(TOP).spef $(TOP).sdc $(TOP)_slow.lib $(TOP)_typ.lib $(TOP)_fast.lib; do \
-	  test -s $(VIEWS)/$$view || { echo "views: $$view is missing"; exit 1; }; done
-	ls -l $(VIEWS)
 
 # equivalence of the routed netlist with the RTL
 equivalence-final: final

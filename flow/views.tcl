@@ -1,26 +1,45 @@
+set step $::env(VIEW_STEP)
+set top $::env(VIEW_TOP)
+set directory $::env(VIEW_DIR)
+
 read_db $::env(VIEW_ODB)
 
-# parasitics and abstract, once
-if {$::env(VIEW_CORNER) eq "none"} {
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(VIEW_RCX)
-  write_spef $::env(VIEW_DIR)/$::env(VIEW_TOP).spef
-  write_abstract_lef $::env(VIEW_DIR)/$::env(VIEW_TOP).lef
+# abstract
+if {$step eq "abstract"} {
+  write_abstract_lef $directory/$top.abstract.lef
   exit
 }
 
-# timing model of one corner, in a session of its own
-# the constraints lose set_driving_cell here, which the model would otherwise add to every arc from the clock ports
-foreach lib $::env(VIEW_LIBS) {
+set mode $::env(VIEW_MODE)
+set corners {slow typ fast}
+
+# constraints of one mode, with every corner loaded
+# the port budgets take their reference pin from the built tree only when it is marked built, and the pin is chosen
+# as the register nearest the mean arrival at all three corners at once
+if {$step eq "constraints"} {
+  set_mode $mode
+  foreach corner $corners {
+    foreach lib $::env(VIEW_LIBS_$corner) {
+      read_liberty $lib
+    }
+    read_spef -name $corner $::env(VIEW_SPEF_$corner)
+  }
+  foreach corner $corners {
+    define_scene $corner -mode $mode -liberty $::env(VIEW_LIBS_$corner) -spef $corner
+  }
+  set ::clock_tree_built 1
+  source constraints/$mode.sdc
+  write_sdc -mode $mode $::env(VIEW_SDC)
+  exit
+}
+
+# timing model of one mode at one corner
+set corner $::env(VIEW_CORNER)
+foreach lib $::env(VIEW_LIBS_$corner) {
   read_liberty $lib
 }
-read_spef $::env(VIEW_DIR)/$::env(VIEW_TOP).spef
-set core_period 8.68
-set reg_period 20.0
-set test_setting 0
-source $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-write_timing_model -library_name $::env(VIEW_TOP)_$::env(VIEW_CORNER) $::env(VIEW_DIR)/$::env(VIEW_TOP)_$::env(VIEW_CORNER).lib
-if {$::env(VIEW_CORNER) eq "typ"} {
-  write_sdc $::env(VIEW_DIR)/$::env(VIEW_TOP).sdc
-}
+read_spef $::env(VIEW_SPEF_$corner)
+read_sdc $::env(VIEW_SDC)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+write_timing_model -library_name ${top}_${mode}_$corner $directory/${top}_${mode}_$corner.lib
