@@ -7,9 +7,10 @@ EQUIV_EXE ?= eqcheck
 SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
 
 # the layout flow's steps and the project's own scripts of OpenROAD commands
-# the tree builder's own bounds on skew and on the slew at register clock pins, in ns, join the flow's CTS_ARGS;
-# without a bound it spends skew on data paths
-CTS_TOOL_ARGS := -max_skew 0.15 -max_slew 0.15
+# the tree builder's own bound on skew, in ns, joins the flow's CTS_ARGS; without a bound it spends skew on data
+# paths. It takes its slew aim from the constraints' clock transition, and builds with buffers alone, since its
+# weak inverters behind the clock gates missed that transition at the slow corner.
+CTS_TOOL_ARGS := -max_skew 0.15 -no_inverters
 ORFS_TOOL = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 
 # equivalence of a netlist with the RTL
