@@ -37,8 +37,11 @@ FLOORPLAN_HOOKS := flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/floorp
 PLACE_HOOKS := flow/stitch.tcl flow/free_regions.tcl flow/repair_place.tcl flow/report_place.tcl
 PLACE_WORST_SLACK := -0.43
 
-.PHONY: views tools setup synth floorplan place cts route final layout check-floorplan check-tm2 check-flow power-sources timing picture early equivalence bench xprop model signoff ci clean
-.PHONY: do-synth do-floorplan do-place do-cts do-route do-final do-equivalence do-picture
+# the outline fixed at RTL freeze; synthesis still sizes one and reports it beside this
+DIE_HEIGHT := 1209.60
+
+.PHONY: views tools setup synth floorplan place cts route eco final layout check-floorplan check-tm2 check-flow power-sources timing picture early equivalence bench xprop model signoff ci clean
+.PHONY: do-synth do-floorplan do-place do-cts do-route do-eco do-final do-equivalence do-picture
 
 # programs
 tools:
@@ -67,7 +70,7 @@ do-synth:
 	  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
 	  $(SYNTH_RUN) 2>&1 | tee $(FLOW_BUILD)/synth/synth.log
 	$(PYTHON) flow/outline.py --netlist $(SYNTH_NETLIST) --liberty $(SC_SLOW_LIB) --memories $(KIT_BUILD)/memories.txt \
-	  --mk $(FLOW_BUILD)/outline.mk --json $(FLOW_BUILD)/outline.json --report $(REPORTS)/outline.txt
+	  --mk $(FLOW_BUILD)/outline.mk --json $(FLOW_BUILD)/outline.json --report $(REPORTS)/outline.txt --height $(DIE_HEIGHT)
 	$(PYTHON) scripts/cells_by_unit.py --netlist $(SYNTH_NETLIST) --liberty $(SC_SLOW_LIB) \
 	  $$(awk '!/^#/ {print "--liberty", $$3}' $(KIT_BUILD)/memories.txt) --out $(REPORTS)/cells_by_unit.txt
 
@@ -111,7 +114,7 @@ do-place:
 	head -5 $(REPORTS)/timing_place.txt
 
 # clock tree, with timing repair after it against the built tree's port budgets
-CTS_HOOKS := flow/cts.mk flow/post_cts.tcl flow/report_stage.tcl tools/tools.mk
+CTS_HOOKS := flow/cts.mk flow/post_cts.tcl flow/clock_slew.tcl flow/report_stage.tcl tools/tools.mk
 REPORT_STAGE = $(ORFS) run RUN_SCRIPT=flow/report_stage.tcl
 
 cts: place
@@ -131,7 +134,7 @@ do-cts:
 	head -7 $(REPORTS)/timing_cts.txt
 
 # global and detailed routing, antenna repair and fill
-ROUTE_HOOKS := flow/route.mk flow/pre_global_route.tcl flow/antennas.tcl flow/report_stage.tcl
+ROUTE_HOOKS := flow/route.mk flow/pre_global_route.tcl flow/antennas.tcl flow/decap.tcl flow/report_stage.tcl
 
 route: cts
 	$(STAMP) $(FLOW_BUILD)/route.stamp --inputs $(FLOW_BUILD)/cts/$(TOP).odb $(CONSTRAINTS) $(ROUTE_HOOKS) \
@@ -151,16 +154,33 @@ do-route:
 	  --timing $(REPORTS)/timing_route.txt --worst-slack 0.0 --worst-hold 0.0
 	head -7 $(REPORTS)/timing_route.txt
 
+# post-route ECO on extracted parasitics: clock transition, hold margin, incremental routing, antennas and fill
+# the hold margin stands a fifth over the 0.1 ns kept at the memories, for the scaled capacitance of the fast corner
+ECO_HOOKS := flow/eco.tcl flow/clock_slew.tcl flow/decap.tcl scripts/scale_spef.py
+ECO_HOLD_MARGIN := 0.12
+
+eco: route
+	$(STAMP) $(FLOW_BUILD)/eco.stamp --inputs $(FLOW_BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(ECO_HOOKS) \
+	  --outputs $(FLOW_BUILD)/eco/$(TOP).odb $(REPORTS)/eco.txt -- $(MAKE) do-eco
+
+do-eco:
+	rm -rf $(FLOW_BUILD)/eco && mkdir -p $(FLOW_BUILD)/eco $(REPORTS)
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl ECO_INPUT=$(CURDIR)/$(FLOW_BUILD)/route/$(TOP).odb \
+	  ECO_OUTPUT=$(CURDIR)/$(FLOW_BUILD)/eco/$(TOP).odb ECO_DIR=$(CURDIR)/$(FLOW_BUILD)/eco \
+	  ECO_REPORT=$(CURDIR)/$(REPORTS)/eco.txt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) 2>&1 | tee $(FLOW_BUILD)/eco/eco.log
+	$(PYTHON) scripts/check_flow.py --logs $(FLOW_BUILD)/eco/eco.log --route-log $(FLOW_BUILD)/eco/eco.log
+	cat $(REPORTS)/eco.txt
+
 # final database, DEF, netlist and the GDS merged with the cells' and memories' layouts
 FINAL := $(FLOW_BUILD)/final/$(TOP)
 
-final: route
-	$(STAMP) $(FLOW_BUILD)/final.stamp --inputs $(FLOW_BUILD)/route/$(TOP).odb \
+final: eco
+	$(STAMP) $(FLOW_BUILD)/final.stamp --inputs $(FLOW_BUILD)/eco/$(TOP).odb \
 	  --outputs $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds -- $(MAKE) do-final
 
 do-final:
 	rm -rf $(FLOW_BUILD)/final $(ORFS_RESULTS)/6_* && mkdir -p $(FLOW_BUILD)/final
-	cp $(FLOW_BUILD)/route/$(TOP).odb $(ORFS_RESULTS)/5_route.odb
+	cp $(FLOW_BUILD)/eco/$(TOP).odb $(ORFS_RESULTS)/5_route.odb
 	$(ORFS) -o $(ORFS_RESULTS)/5_route.odb -o $(ORFS_RESULTS)/5_route.sdc finish
 	for kind in odb def v gds; do cp $(ORFS_RESULTS)/6_final.$$kind $(FINAL).$$kind; done
 	$(PYTHON) scripts/check_flow.py --logs $(ORFS_HOME)/logs/ihp-sg13g2/$(TOP)/base/6_*.log

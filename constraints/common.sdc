@@ -6,6 +6,11 @@ set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.6 [get_clocks reg_clk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clock transition
+# held at every corner on every pin of both trees, sinks included; the specification, section Clock tree, derives it
+set_max_transition -clock_path 0.150 [get_clocks core_clk]
+set_max_transition -clock_path 0.150 [get_clocks reg_clk]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -850,7 +850,68 @@ Timing budgets
 
 The uncertainty and 5% derate leave about 7.9 ns of logic in a core cycle at
 the slow corner. Hold into the SRAMs needs delay cells at the fast corner, so the
-flow repairs hold with a margin of 0.1 ns there.
+flow repairs hold with a margin of 0.1 ns there, and the post-route ECO restores
+that margin on extracted parasitics.
+
+Clock tree
+==========
+
+Both trees are built from the kit's buffers of drive 4, 8 and 16, with no
+inverters, in clusters of at most eight sinks (the kit's fanout limit). The
+clock transition limit is 150 ps at every pin of both trees, sinks included, at
+every corner and in both modes. It stands in the constraints as a maximum
+transition on each clock's path and is derived as follows.
+
+* The flops' clock pins are characterized from 18.6 ps to 2.5 ns and the
+  512x32 macro's ``A_CLK`` up to 595 ps, so any limit under 500 ps keeps
+  every sink inside its tables.
+* What binds is the cost in the data paths. At the slow corner each 100 ps of
+  clock transition adds about 45 ps to a flop's clock-to-output delay, about
+  15 ps to its hold requirement and about 50 ps to the 512x32 macro's access
+  time (6.41 ns at 107 ps, 6.46 ns at 192 ps, 10 fF load). At 150 ps these
+  cost about 40 ps against a sharp edge, within the uncertainty of 0.26 ns.
+* The same 150 ps is the sign-off limit at the typical corner. Holding it at
+  the slow corner as well leaves the typical corner about 100 ps.
+
+The kit has one clock gate, ``sg13g2_slgcp_1``, of drive 1. Behind a gate the
+tree builder had placed a sixteen-fold buffer some 35 um away, whose 16 fF input
+took the gate's output to 148 ps at the slow corner, and long branches behind
+the gates reached 170 ps. After the tree is built, each clock buffer whose loads
+see more than 120 ps at the slow corner is sized up, and a gate over that aim
+gets a buffer of drive 4 placed at its own position. The aim is 0.8 of the
+limit, for what extraction adds to the placement estimate. The post-route ECO
+repeats the repair on extracted parasitics with an aim of 140 ps.
+
+The clock-tree check reads the slew at every pin of both trees, the insertion
+delay and the skew at each corner and mode on the sign-off run's extracted
+parasitics, and fails over the limit.
+
+Post-route ECO
+==============
+
+The flow repairs hold with a margin of 0.1 ns on global-route estimates. On
+the worst path into a 512x32 macro's ``A_DIN`` the estimate put 116 fF on the
+last wire where extraction found 70 fF, and it made the formatter's gated
+launch clock 62 ps later. Extracted, with the sign-off corners' capacitance
+(0.88 of nominal at the fast corner), the data arrived 115 ps earlier, and its
+sharper edge raised the macro's hold requirement from 303 to 329 ps, so the
+slack fell from 0.125 to 0.010 ns. The margin is lost to the estimate, not to
+routing detours. The ECO stage runs on the routed layout. It extracts it, scales the
+capacitance as sign-off does (1.12 slow, 0.88 fast), repairs the clock transition and then
+hold with a margin of 0.12 ns, legalizes the new cells, removes the wires of
+every net whose pins changed or moved, routes them again incrementally, repairs
+antennas, and puts back decoupling cells and fill. It reports the worst hold
+slack at each kind of memory input before and after. Later metal-only changes
+use the same stage.
+
+Decoupling
+==========
+
+The gaps left in the rows after placement and repair are filled with the kit's
+decoupling cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``, with
+``sg13g2_fill_2`` and ``sg13g2_fill_1`` in gaps under four sites) before
+detailed routing, so that the router's pin access allows for their Metal1.
+Plain fill takes what the router and the ECO leave.
 
 Verification
 ============

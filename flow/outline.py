@@ -67,6 +67,8 @@ def main():
     parser.add_argument("--mk", required=True)
     parser.add_argument("--json", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--height", type=float)
+    parser.add_argument("--most-utilisation", type=float, default=0.60)
     arguments = parser.parse_args()
 
     areas = liberty_areas(arguments.liberty)
@@ -92,6 +94,9 @@ def main():
             high = middle
     step = 4 * ROW_HEIGHT
     height = round(round(high / step) * step, 3)
+    sized_height = height
+    if arguments.height:
+        height = arguments.height
     width = round(round(ASPECT * height / (2 * SITE_WIDTH)) * 2 * SITE_WIDTH, 3)
     side = height / 4
     core = (MARGIN_X, MARGIN_Y, round(width - MARGIN_X, 3), round(height - MARGIN_Y, 3))
@@ -114,6 +119,7 @@ def main():
         "aspect": round(width / height, 4),
         "utilisation": round(utilisation, 4),
     }
+    figures["sized_height_um"] = sized_height
     Path(arguments.json).write_text(json.dumps(figures, indent=2) + "\n")
 
     Path(arguments.mk).write_text(
@@ -129,8 +135,11 @@ def main():
         f"core                 {core[0]} {core[1]} {core[2]} {core[3]}, {core_area:,.1f} um2\n"
         f"keep-out             side {side:.3f} um at the south-east corner, {keepout_area:,.1f} um2 of the core\n"
         f"utilization          {100 * utilisation:.2f}% of the core less the keep-out (target {100 * UTILISATION:.0f}%)\n"
+        f"sized height         {sized_height:.3f} um from this netlist, {height:.3f} um used\n"
     )
     print(Path(arguments.report).read_text(), end="")
+    if utilisation > arguments.most_utilisation:
+        sys.exit(f"outline: {100 * utilisation:.2f}% of the fixed outline's core is over {100 * arguments.most_utilisation:.0f}%")
 
 
 if __name__ == "__main__":

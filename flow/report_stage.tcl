@@ -32,7 +32,7 @@ puts $report "hold tns, fast: [format %.3f [total_negative_slack -min -corner fa
 set area 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && ![string match "sg13g2_fill*" [$master getName]]} {
+  if {![$master isBlock] && ![string match "sg13g2_fill*" [$master getName]] && ![string match "sg13g2_decap*" [$master getName]]} {
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
   }
 }

@@ -5,5 +5,6 @@ export POST_GLOBAL_ROUTE_TCL = flow/antennas.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 # detailed route and fill
-# plain fill only, since the kit's decap cells break its Metal1 spacing beside some cells
+# decoupling cells go in ahead of the router, plain fill after it
+export PRE_DETAIL_ROUTE_TCL = flow/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
