@@ -196,3 +196,28 @@ plusargs.
      - minor
      - The bands hold only through global placement.
      - runs route-2 and signoff-2 (worst clock-pin slew 92 ps)
+   * - L3
+     - Found by the clock-tree check on the sign-off parasitics of signoff-3:
+       with the clock transition held at every corner, 80 clock-network pins
+       were over 150 ps at the slow corner, worst 209 ps, behind drive-1
+       inverters and sixteen-fold buffers driven by the drive-1 clock gates.
+     - serious
+     - A tree of buffers of drive 4 to 16 only, with a slew repair after it
+       (specification, section Clock tree).
+     - run signoff-4 (worst 133 ps at the slow corner)
+   * - L4
+     - Found at the fast corner of signoff-3: hold into the memories had 63 ps
+       although the flow repairs with 0.1 ns, because the global-route
+       estimate gave the long wires into the macros more capacitance than
+       extraction finds.
+     - minor
+     - A post-route ECO repairs hold on the extracted layout (specification,
+       section Post-route ECO).
+     - run signoff-4 (worst at a memory input 156 ps)
+   * - L5
+     - Found by the path report: the worst setup slack of signoff-3, +1.047 ns
+       in both modes, was the register crossing under its 8 ns maximum delay,
+       not a path of the core period.
+     - minor
+     - None. The report now names the class that sets each worst slack.
+     - run signoff-4 (func set by a memory read, +1.170 ns; crossing +1.405 ns)

@@ -82,6 +82,15 @@ route's total over capacity.
      - 6 at routing
      - 0
      - 544,465
+   * - signoff-4
+     - 5548bb1
+     - new tree, decap, post-route ECO, whole sign-off run, SIGNOFF PASS
+     - +1.170
+     - 0
+     - +0.137
+     - 0 at the ECO's incremental route
+     - 0
+     - 558,387
 
 synth-1
 =======
@@ -278,3 +287,220 @@ of 17 figures within 2% of runs/signoff.csv), and every own check passed.
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS glv_datapath: 31 passed; not applicable: frozen, rebuilt, levels
     check_clock_tree: PASS
+
+signoff-4
+=========
+
+``make signoff SIGNOFF_FLAGS=--record`` on the tree of commit 5548bb1, after the
+specification's limits gained the outline as a goal and the constraints a clock
+transition limit of 150 ps on both clocks (specification, section Clock tree).
+
+Cause. On the layout of signoff-3, read on the sign-off parasitics at the slow
+corner, 80 clock-network pins were over 150 ps, worst 209 ps. They lay behind
+the drive-1 inverters that the tree builder had put after the register block's
+clock gates, at a sixteen-fold buffer driven straight by the drive-1 formatter
+tile gate, and on branches of up to 1 mm behind the gates. The tree is now
+built from buffers of drive 4 to 16 only, and a repair after it sizes up clock
+buffers whose loads see more than 120 ps at the slow corner and puts a drive-4
+buffer beside each clock gate over that aim. A trial with drive 4 and 8 only
+weakened the trunk (200 ps at its taps), and the flow's own long-wire repair
+put drive-1 buffers into the branches (also 200 ps), so both were dropped.
+
+Hold into the memories had 63 ps at the fast corner although the flow repairs
+with 0.1 ns. The worst path, into a 512x32 macro's ``A_DIN``, was read on the
+global-route estimate and on extraction scaled as sign-off does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst hold path into A_DIN[1], fast corner
+     - global-route estimate
+     - extracted
+   * - last wire's capacitance
+     - 116 fF
+     - 70 fF
+   * - launch clock at the flop's output
+     - 0.790 ns
+     - 0.728 ns
+   * - data arrival
+     - 1.080 ns
+     - 0.965 ns
+   * - capture clock at the macro
+     - 0.624 ns
+     - 0.596 ns
+   * - macro hold requirement
+     - 0.303 ns
+     - 0.329 ns
+   * - slack
+     - +0.125 ns
+     - +0.010 ns
+
+The margin is lost to the estimate, not to detours: the data arrives earlier and
+with a sharper edge, which raises the macro's own hold requirement. The new ECO
+stage repairs on the extracted layout and routes the change incrementally.
+
+.. code-block:: text
+
+    before the ECO, on the routed layout
+      setup wns, slow            1.102 ns
+      hold wns, fast             0.010 ns
+      hold, memory address       0.134 ns
+      hold, memory data          0.010 ns at ...gen_half[1].gen_bank[0].u_bank.u_macro/A_DIN[1]
+      hold, memory enable        0.084 ns at u_gain_memory.gen_macro[0].u_gain.u_macro/A_MEN
+      clock transition, slow     0.129 ns worst, 0 pins over 0.150 ns
+    after the ECO (508 hold buffers; detailed route 172 violations, then 0)
+      setup wns, slow            1.103 ns
+      hold wns, fast             0.144 ns
+      hold, memory address       0.187 ns
+      hold, memory data          0.178 ns
+      hold, memory enable        0.166 ns
+
+The gaps in the rows are now filled with the kit's decap cells before detailed
+routing (66,910 in the final DEF). The cells were said to break Metal1 spacing
+beside some cells; ``make decap-probe`` laid both decap cells beside every cell
+of the library and the kit's DRC found no marker, so no failing case exists to
+record. The whole layout routed and passed DRC with them.
+
+.. code-block:: text
+
+    PASS  electrical   19 of 19 items passed, 138 s
+    PASS  slack        39 of 39 items passed, 143 s
+    PASS  clocks       16 of 16 items passed, 199 s
+    PASS  lvs          11 of 11 items passed, 684 s
+    PASS  ir           2 of 2 items passed, 949 s
+    PASS  drc          3 of 3 items passed, 1609 s
+            note: density was not checked
+    SIGNOFF PASS glv_datapath: 30 passed; not applicable: frozen, rebuilt, levels, record
+    check_clock_tree: PASS
+    paths: PASS
+
+.. list-table:: Against signoff-3
+   :header-rows: 1
+
+   * - figure
+     - signoff-3
+     - signoff-4
+   * - setup slack, slow (sign-off)
+     - +1.047 ns
+     - +1.170 ns
+   * - hold slack, fast (sign-off)
+     - +0.063 ns
+     - +0.137 ns
+   * - worst hold at memory inputs, fast (path report)
+     - +0.063 ns (A_DIN)
+     - +0.156 ns (enables); address +0.187, data +0.191
+   * - worst clock-network slew, slow
+     - 209 ps, 80 pins over 150
+     - 133 ps, none over
+   * - core_clk skew at registers, slow / typical / fast
+     - 173 / 109 / 70 ps
+     - 176 / 125 / 90 ps
+   * - core_clk mean insertion, slow
+     - 1.481 ns
+     - 1.517 ns
+   * - cell area, without decap and fill
+     - 544,465 um2
+     - 558,387 um2
+   * - power at the workload
+     - 22.7 mW
+     - 24.6 mW (clock 5.0 mW)
+   * - static drop
+     - 0.059%
+     - 0.050% (0.61 mV)
+   * - DRC run time
+     - 1068 s
+     - 1609 s
+
+The power rose with the 508 hold buffers and the stronger tree (clock power
+5.0 mW). The skew at the registers rose with the buffer-only tree; its cause
+was not traced further, and sign-off's bound on the registers of port paths
+holds (port skew 103 ps).
+
+Worst paths (``make paths`` on the same parasitics, one session per mode and
+check). In func at the slow corner the worst setup path is now a memory read,
+period-bound: clock to ``A_DOUT[2]`` of bank 3 of half A into its bank capture,
++1.163 ns (6.764 ns access). The path report's own session reads 7 ps under
+sign-off's +1.170 ns, which is the figure of record. The worst flop-to-flop
+path is +1.177 ns, from a BLEND register to a lane's E5 product. In shift, and
+on the layout of signoff-3 in both modes, the worst setup path is the register
+crossing under its 8 ns maximum delay (``held_addr`` to ``read_hold``): +1.405
+ns here, +1.047 ns on signoff-3, which is why that figure did not move with
+the period. The worst hold path in both modes is a driver-bus output against
+its 0 ns outside hold budget, +0.090 ns.
+
+.. list-table:: Worst slack by path class, ns
+   :header-rows: 1
+
+   * - class
+     - func setup, slow
+     - func hold, fast
+     - shift setup, slow
+     - shift hold, fast
+   * - raster in / out
+     - +1.447 / +3.542
+     - +0.180 / +0.280
+     - +42.930 / +44.862
+     - +0.180 / +0.280
+   * - tick
+     - +1.673
+     - +0.201
+     - +42.993
+     - +0.201
+   * - driver bus
+     - +2.744
+     - +0.090
+     - +44.064
+     - +0.090
+   * - register port in / out
+     - +9.079 / +10.334
+     - +0.144 / +0.158
+     - +39.079 / +40.334
+     - +0.144 / +0.158
+   * - test ports in / out
+     - +5.250 / +4.424
+     - +0.169 / +0.186
+     - +38.306 / +37.480
+     - +0.169 / +0.186
+   * - core_clk register to register
+     - +1.177
+     - +0.137
+     - +42.497
+     - +0.137
+   * - reg_clk register to register
+     - +16.686
+     - +0.176
+     - +46.686
+     - +0.176
+   * - memory read
+     - +1.163
+     - +1.756
+     - +42.483
+     - +1.756
+   * - memory address / data / enables / masks
+     - +2.508 / +2.024 / +1.447 / +4.826
+     - +0.187 / +0.191 / +0.156 / none
+     - none
+     - none
+   * - crossing reg_clk to core_clk / back
+     - +1.404 / +7.012
+     - none (no hold check)
+     - +1.405 / +7.012
+     - none
+   * - reset ports
+     - +5.715
+     - none
+     - +2.647
+     - none
+   * - recovery and removal behind the synchronisers
+     - +4.710
+     - +0.185
+     - none
+     - none
+   * - clock-gate enables
+     - +1.673
+     - +0.363
+     - +2.481
+     - +0.363
+
+Not checked: metal density, dynamic drop, electromigration. The memory inputs have
+no path in shift, where ``scan_en`` holds the memory enables off.

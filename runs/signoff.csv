@@ -1,16 +1,16 @@
 name,figure,value
 glv_datapath,bench_frame_cycles,64
 glv_datapath,bench_latency_cycles,9
-glv_datapath,cell_area_um2,544465
+glv_datapath,cell_area_um2,558387
 glv_datapath,core_area_um2,2.2934e+06
 glv_datapath,die_area_um2,2.34101e+06
 glv_datapath,excepted_endpoints,5912
 glv_datapath,exceptions,7
-glv_datapath,hold_slack_ns,0.063062
+glv_datapath,hold_slack_ns,0.136577
 glv_datapath,max_delays_ns,8
 glv_datapath,period_ns,8.68
-glv_datapath,power_mw,22.7376
-glv_datapath,setup_slack_ns,1.04684
+glv_datapath,power_mw,24.599
+glv_datapath,setup_slack_ns,1.17029
 glv_datapath,synth_cells,29609
 glv_datapath,timed_endpoints,20182
-glv_datapath,wire_length_um,1.99611e+06
+glv_datapath,wire_length_um,2.0502e+06

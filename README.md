@@ -12,44 +12,49 @@ the gains) and about 30,000 standard cells, at 115.2 MHz at the slow corner.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of run signoff-2: the eight corner-turn banks in two halves on
+The routed layout of run signoff-4: the eight corner-turn banks in two halves on
 the west, the gain macros in the north-east, the lanes along the east edge
-beside their driver pins, and the empty keep-out at the south-east corner.
+beside their driver pins, and the empty keep-out at the south-east corner. Decap
+cells fill the gaps in the rows.
 
 ## Targets and results
 
-The block is signed off: `make signoff` on commit 9fa813d gave SIGNOFF PASS
-(run signoff-2 in Runs, figures in runs/signoff.csv) and every own
-check passed. A fresh clone of commit ac98da8 rebuilt the layout from its
-committed files and passed again, the record check included (run signoff-3). Slack is the sign-off run's, on extracted parasitics with 5%
-derates and the specified uncertainties.
+The block is signed off: `make signoff` on commit 5548bb1 gave SIGNOFF PASS
+(run signoff-4 in Runs, figures in runs/signoff.csv) and every own check
+passed. Slack is the sign-off run's, on extracted parasitics with 5% derates
+and the specified uncertainties.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup, func | 8.68 ns at slow, 1.08 V, 125 C | +1.047 ns worst slack, TNS 0 | signoff-2 |
-| hold, every mode and corner | 50 ps uncertainty | +0.063 ns worst (func, fast, into the SRAM addresses) | signoff-2 |
-| register clock and scan shift | 20 ns; 50 ns in shift | met in both modes at every corner | signoff-2 |
-| tick to first code | at most 10 cycles, equal in every frame | 9 in every frame of every bench run | signoff-2 |
-| frame length | at most 128 cycles | 64 | signoff-2 |
-| cells | about 31,000 (ceiling 62,000) | 29,609 synthesized, 34,950 placed | signoff-2 |
-| outline | 1.6:1 at 54% starting utilization | 1935.36 x 1209.60 um, 1.6000, 53.49% | synth-1 |
-| keep-out | square, a quarter of the height, south-east | 302.40 um, empty on every layer | signoff-2 |
-| pin edges | raster west, driver east, tick and registers north | as required, from the pin-order file | signoff-2 |
-| routing layers | Metal2 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS | signoff-2 |
-| static IR drop | 3% per rail | 0.059% (0.70 mV at 22.7 mW), fed at the chip's assumed straps | signoff-2 |
-| DRC and LVS | no violation | 0 and clean | signoff-2 |
-| withdrawn 1024x32 shape | synthesis fails on an instance | fails, naming all eight | signoff-2 (fault withdrawn_shape) |
+| core clock setup, func | 8.68 ns at slow, 1.08 V, 125 C | +1.170 ns worst slack (a memory read), TNS 0 | signoff-4 |
+| hold, every mode and corner | 50 ps uncertainty | +0.137 ns worst (func, fast) | signoff-4 |
+| hold at the memory inputs | 0.1 ns kept at the fast corner | +0.156 ns (enables), address +0.187, data +0.191 | signoff-4 (paths) |
+| register clock and scan shift | 20 ns; 50 ns in shift | met in both modes at every corner, worst +1.405 ns (register crossing) | signoff-4 |
+| tick to first code | at most 10 cycles, equal in every frame | 9 in every frame of every bench run | signoff-4 |
+| frame length | at most 128 cycles | 64 | signoff-4 |
+| cells | about 31,000 (ceiling 62,000) | 29,609 synthesized, 35,378 placed | signoff-4 |
+| outline | 1935.36 x 1209.60 um, fixed at RTL freeze | 2,341,011 um2, 1.6000, 56.56% placed | signoff-4 |
+| keep-out | square, a quarter of the height, south-east | 302.40 um, empty on every layer | signoff-4 |
+| pin edges | raster west, driver east, tick and registers north | as required, table in doc/ | signoff-4 |
+| routing layers | Metal2 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS | signoff-4 |
+| static IR drop | 3% per rail | 0.050% (0.61 mV at 24.6 mW), fed at the chip's assumed straps | signoff-4 |
+| DRC and LVS | no violation | 0 and clean, with 66,910 decap cells | signoff-4 |
+| withdrawn 1024x32 shape | synthesis fails on an instance | fails, naming all eight | signoff-4 (fault withdrawn_shape) |
 | latency across strip swaps | measured in every frame | 9 in every frame | bench |
-| full scan | eight chains, one clock domain each | 6 x 589, 587 and 83 flops, shifted in simulation | signoff-2 |
-| clock tree | skew bounded, clock-pin slew 150 ps at typical | 109 ps skew, 92 ps worst slew (own check) | signoff-2 |
+| full scan | eight chains, one clock domain each | 6 x 589, 587 and 83 flops, shifted in simulation | signoff-4 |
+| clock transition | 150 ps at every clock pin, every corner and mode | 133 ps worst (slow), on extracted parasitics (own check) | signoff-4 |
+| clock skew | bounded on port paths | core_clk 176 / 125 / 90 ps at slow / typical / fast (own check) | signoff-4 |
 
 ## What is closed and what is open
 
 Closed: the specification with both reviews' cases and the protocol models'
 findings, the RTL (frozen at commit 888be45), the reference model and the bench
 (ten runs, 100% of lines and branches, 28 of 30 and 18 of 20 mutants caught),
-constraints for both modes, the layout to a merged GDS, the hand-off views
-(`make views`), and the whole sign-off run with the project's own checks.
+constraints for both modes with the clock transition limit, the layout to a
+merged GDS with decap cells and a post-route ECO stage, the hand-off views by
+mode and corner with the abstract checked against the layout (`make views`),
+and the whole sign-off run with the project's own checks (clock tree on
+extracted parasitics at every corner and mode, worst paths by class).
 
 Open and known weak points:
 
@@ -60,11 +65,14 @@ Open and known weak points:
 - Four mutants survive. Each is argued to change no output (specification,
   section Verification); none is proved.
 - The static drop rests on an assumed chip TopMetal2 grid (Integration notes,
-  section Supply).
-- DRC density was not checked, and hold into the SRAMs has 63 ps in hand at the
-  fast corner.
+  section Supply). Dynamic drop, electromigration and metal density were not
+  checked.
+- The kit sets up one nominal extraction model, which sign-off scales for its
+  corners. The kit's min, nom and max rules made with open tools, left out of
+  its own set-up, give about 2.6 times the wire capacitance; the block was not
+  timed on them.
 - The bench does not reach the 32-bit wrap of the tick count, and the rtl check
-  rests 286 of 14,612 compare points (the lanes' multipliers) on random cycles.
+  rests 285 of 14,612 compare points (the lanes' multipliers) on random cycles.
 
 ## Use
 
@@ -77,10 +85,11 @@ Rumur.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench with coverage and mutants, four-state reset check, flow through global placement, floorplan check, equivalence of the placed netlist, early sign-off |
-| `make layout` | synthesis to the final GDS |
-| `make signoff` | the layout, the project's own checks and the whole sign-off run |
-| `make views` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC in build/views |
+| `make layout` | synthesis to the final GDS, through the post-route ECO |
+| `make signoff` | the layout, the project's own checks, the whole sign-off run, then the clock-tree check and the path report on its parasitics |
+| `make views` | after `make signoff`: GDS, LEF (checked against the DEF), netlist, SDC and Liberty for modes func and shift at three corners, SPEF per corner, pin table check |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make decap-probe` | the kit's decap cells beside every library cell under the kit's DRC (outside CI) |
 
 The test command is `make ci`. build/ holds every result, and `make` rebuilds
 it from the committed files.
@@ -91,7 +100,9 @@ it from the committed files.
   (doc/)
 - Interface of glv_datapath, what is seen at the ports and registers (doc/)
 - Design review, the review table (doc/)
-- Integration notes, placement, supply, clocks and programming (doc/)
+- Integration notes, views, placement, supply, clocks, boundary timing, resets,
+  test and programming (doc/)
+- Pin positions, generated from the final DEF (doc/)
 - Runs, the table of layout runs and their records (runs/)
 - Protocol models (protocol/)
 - Tools, the programs and which runs each step (tools/)
