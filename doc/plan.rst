@@ -866,12 +866,16 @@ transition on each clock's path and is derived as follows.
   512x32 macro's ``A_CLK`` up to 595 ps, so any limit under 500 ps keeps
   every sink inside its tables.
 * What binds is the cost in the data paths. At the slow corner each 100 ps of
-  clock transition adds about 45 ps to a flop's clock-to-output delay, about
+  clock transition adds about 50 ps to a flop's clock-to-output delay, about
   15 ps to its hold requirement and about 50 ps to the 512x32 macro's access
   time (6.41 ns at 107 ps, 6.46 ns at 192 ps, 10 fF load). At 150 ps these
   cost about 40 ps against a sharp edge, within the uncertainty of 0.26 ns.
+* The tree's cells reach it with room. A leaf cluster of eight flops within
+  60 um on a buffer of drive 4 or 8 stays under 100 ps at the slow corner (88
+  ps at worst in run signoff-4), so the limit binds only at the clock gates,
+  whose one size has drive 1, and on the longer branches behind them.
 * The same 150 ps is the sign-off limit at the typical corner. Holding it at
-  the slow corner as well leaves the typical corner about 100 ps.
+  the slow corner as well leaves the typical corner under 90 ps.
 
 The kit has one clock gate, ``sg13g2_slgcp_1``, of drive 1. Behind a gate the
 tree builder had placed a sixteen-fold buffer some 35 um away, whose 16 fF input
