@@ -2,58 +2,681 @@
 Integration notes
 =================
 
-``glv_datapath`` is delivered as one hard block with its GDS, LEF, Liberty at
-the slow, typical and fast corners, netlist, SPEF and SDC. This note gives what
-the chip needs to place, supply, clock and program it.
+``glv_datapath`` is delivered as one hard block with its GDS, abstract (LEF),
+routed netlist, Liberty models and constraints for each mode, and parasitics
+for each corner. This note gives what the chip needs to place, supply, clock,
+time, reset, test and program it.
+
+Figures measured on a layout name the run they come from (see Runs). Budgets,
+limits and sizes taken from the constraints, the specification or the floorplan
+hold for any layout of this outline.
+
+Views
+=====
+
+``make views`` writes the views from the final layout into build/views. The
+logs of the step are kept in build/views/logs and are not delivered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``glv_datapath.gds``
+     - layout, SRAM macros included
+   * - ``glv_datapath.lef``
+     - abstract: outline, signal pins, supply straps as pins, and obstructions
+       that leave the keep-out and TopMetal2 free (section Keep-out)
+   * - ``glv_datapath.v``
+     - routed netlist, scan chains included
+   * - ``glv_datapath_func.sdc``, ``glv_datapath_shift.sdc``
+     - constraints of each mode, self-contained, with the budgets of section
+       Boundary timing
+   * - ``glv_datapath_func_slow.lib``, ``_typ``, ``_fast``
+     - timing models of mode func at each corner
+   * - ``glv_datapath_shift_slow.lib``, ``_typ``, ``_fast``
+     - timing models of mode shift at each corner
+   * - ``glv_datapath_slow.spef``, ``_typ``, ``_fast``
+     - parasitics that the block was signed off and modelled with
+   * - ``pins.rst``
+     - pin table of the final layout, which must equal the document Pin
+       positions
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - ``reg_clk``
+     - use
+   * - func
+     - 0, 0
+     - 8.68 ns (115.2 MHz)
+     - 20.0 ns (50 MHz)
+     - normal operation
+   * - shift
+     - 1, 1
+     - 50 ns (20 MHz)
+     - 50 ns (20 MHz)
+     - scan shift (section Test)
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAM macros
+     - parasitics
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - the flow's nominal rules with capacitance scaled by 1.12 (max RC)
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - the flow's nominal rules
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C (the kit's fast view)
+     - the flow's nominal rules with capacitance scaled by 0.88 (min RC)
+
+Each Liberty model describes one mode at one corner, timed on the parasitics
+of that corner. The models are written without a driving cell on the inputs,
+so that the driver in the chip is timed into each input pin. The func models
+serve functional timing of the chip. The shift models are needed only for the
+chip's scan-shift timing.
+
+The kit sets up one extraction model, the nominal one, which the flow and
+sign-off use. Sign-off scales its capacitance for the slow and fast corners as
+the table shows. The kit also holds min, nom and max rule files made with open
+tools, which are left out of its own set-up. They give about 2.6 times the wire
+capacitance and were not used, and the block was not timed to closure under
+them.
 
 Placement and pins
 ==================
 
-The block is a rectangle with a 1.6:1 aspect ratio. The square at its
-south-east corner, a quarter of the block's height on a side, is left empty on
-every layer for the chip's process monitor. The raster DMA sits to the west and
-the driver serializer to the east. Pins lie on these edges.
+The block is a rectangle of 1,935.36 x 1,209.60 um (aspect 1.6:1), with its
+origin at the south-west corner. The raster DMA sits to the west and the driver
+serializer to the east. Pins lie on all four edges and the south-east corner
+holds the keep-out.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - pins
+     - layer
+     - count
+     - pitch (um)
+     - span of pin centres (um)
    * - west
-     - ``rs_data[31:0]``, ``rs_valid``, ``rs_last``, ``rs_ready``
+     - ``rs_valid``, ``rs_last``, ``rs_ready``, then ``rs_data[0]`` to
+       ``rs_data[31]``, north to south
+     - Metal3
+     - 35
+     - 4.20
+     - y 533.40 to 676.20
    * - north
-     - ``drum_tick``, register port, clocks and resets
+     - ``core_clk``, ``core_rst_n``, ``drum_tick``, ``reg_clk``, ``reg_rst_n``,
+       ``reg_req``, ``reg_we``, ``reg_ack``, ``reg_addr``, ``reg_wdata``,
+       ``reg_rdata``, west to east, bit 0 of each bus at its west end
+     - Metal2
+     - 84
+     - 1.92
+     - x 974.88 to 1,134.24
    * - east
-     - ``drv_code[159:0]``, ``drv_valid``, ``drv_frame_start``, between the top of
-       the keep-out and the gain memories, lane 0 at the top
+     - ``drv_frame_start``, ``drv_valid``, then ``drv_code[0]`` to
+       ``drv_code[159]``, north to south, so lane 0 (``drv_code[9:0]``) is at
+       the top
+     - Metal3
+     - 162
+     - 4.20
+     - y 329.70 to 1,005.90, between the keep-out and the gain macros
    * - south
-     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``, west of the
-       keep-out
+     - ``scan_en``, ``test_mode``, then ``scan_in[i]`` and ``scan_out[i]`` in
+       pairs for i = 0 to 7, west to east
+     - Metal2
+     - 18
+     - 90.72
+     - x 45.60 to 1,587.84, west of the keep-out
 
-The order of the west and east pins is in the committed pin-order file of the
-flow, which the neighbours' own pin placement can read.
+Every signal pin is one rectangle on the die edge, 0.20 um wide and 0.72 um
+long. The pin table (Pin positions) lists the position of each pin. It is
+generated from the final layout, whose pins the flow places from the committed
+pin-order file, which the neighbours' own pin placement can read.
+
+Keep-out
+--------
+
+The keep-out is the square from (1,632.96, 0) to (1,935.36, 302.40) um, 302.40
+um on a side (a quarter of the block height), at the south-east corner. It is
+left to the chip's process monitor. No row, cell, wire, via, rail or strap of
+the block lies in it on any layer. The four VDD and four VSS straps above it
+begin at y = 304.04 um, and the nearest pins are ``drv_code[159]`` (east edge,
+y = 329.70 um) and ``scan_out[7]`` (south edge, x = 1,587.84 um). The
+floorplan check of the final layout of run signoff-4 found it empty.
+
+In the abstract the obstructions are cut back around the keep-out, so the
+chip can place and route in it on all layers from Metal1 to TopMetal2. Over
+the rest of the block the abstract obstructs Metal1 to TopMetal1 and leaves
+TopMetal2 free. The keep-out touches the south and east edges of the block, so
+the monitor is reached from outside the block there.
 
 Supply
 ======
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS), which run north
-to south. The block draws nothing on TopMetal2. The chip's TopMetal2 supply
-straps are assumed to run east to west across the block, VDD every 200 um
-(at y = 50 um + 200k um from the block's south edge) and VSS midway between
-them, and to join the block's TopMetal1 straps at every crossing of the same
-net. ``signoff/power_sources.toml`` lists these crossings, 148 for VDD and 146
-for VSS. The static drop of 3% per rail is measured with the
-feed points at those crossings. A chip grid with a wider pitch must be
-re-checked. Any TopMetal2 line wider than 5 um must keep 5 um from its
-neighbours where they run side by side for more than 50 um.
+The core grid has Metal1 rails along the rows and TopMetal1 straps running
+north to south, joined by via stacks at each crossing. Metal5 carries only
+the macro grids. The block draws nothing on TopMetal2. Its supply pins are its
+TopMetal1 straps.
 
-Clocks and resets
-=================
+.. list-table:: TopMetal1 straps
+   :header-rows: 1
 
-``core_clk`` runs at 115.2 MHz and ``reg_clk`` at 50 MHz, with no phase relation.
-In scan shift both run at 20 MHz. Each reset is asserted asynchronously and
-must stay low for the minimum lengths of the specification (section Clocks,
-modes and resets) with both clocks running.
+   * - net
+     - width (um)
+     - pitch (um)
+     - straps
+     - x of strap centres (um)
+   * - VDD
+     - 4.0
+     - 75.6
+     - 26
+     - 21.28 + 75.6k, k = 0 to 25
+   * - VSS
+     - 4.0
+     - 75.6
+     - 25
+     - 59.08 + 75.6k, k = 0 to 24
+
+VDD and VSS straps alternate 37.8 um apart. They run the height of the core,
+except the four of each net that cross the width of the keep-out, which begin
+above it at y = 304.04 um.
+
+Chip grid and feed points
+-------------------------
+
+The chip's TopMetal2 supply straps are assumed to run east to west across the
+block, VDD at y = 50 + 200k um (k = 0 to 5) and VSS at y = 150 + 200k um, so
+each net has a 200 um pitch and the nets alternate at 100 um. Each is
+assumed to join every TopMetal1 strap of the same net that it crosses.
+``signoff/power_sources.toml`` lists these crossings: 148 for VDD (six lines
+of 26 straps, less the four short straps under each of the two lines at
+y = 50 and 250 um) and 146 for VSS (six lines of 25, less four at y = 150 um).
+The drop below was analysed with each crossing as a 4 um square feed point. A
+chip grid with a wider pitch, or one that misses crossings, must be analysed
+again.
+
+The kit recommends (rule TM2.bR) 5 um of space beside a TopMetal2 line wider
+than 5 um where two lines run side by side for more than 50 um.
+
+Drop and power
+--------------
+
+.. list-table:: Static drop, run signoff-4
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - limit
+     - where
+   * - VDD
+     - 0.605 mV (0.050%)
+     - 3% of 1.20 V
+     - ``u_gain_memory.gain[4]$_DFF_P_``, (1,130.83, 1,039.99) um
+   * - VSS
+     - 0.382 mV (0.032%)
+     - 3% of 1.20 V
+     - ``clkbuf_leaf_6_core_clk``, (1,302.96, 1,020.99) um
+
+The drop is static, at 1.20 V with the power below spread over the cells, and
+fed only at the points listed above.
+
+.. list-table:: Power at the typical corner, mode func, run signoff-4
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - clock tree
+     - 5.037
+   * - registers
+     - 10.084
+   * - logic
+     - 3.067
+   * - SRAM macros
+     - 6.410
+   * - total (internal 19.258, switching 5.282, leakage 0.059)
+     - 24.599
+
+The power rests on the switching activity of the workload run of the bench at
+115.2 MHz and 50 MHz: 31,410 ``core_clk`` cycles (272.6 us), in which ticks
+come 128 cycles apart (the peak column rate) once the tables and the first
+strips are loaded. The run sends 200 frames from 200 accepted ticks, stores
+8,192 raster words (four strips) and performs 1,198 register accesses, with
+``scan_en`` and ``test_mode`` low. Over the whole run that is one frame per
+157 cycles on average (31,410 / 200), and ``drv_valid`` is high in 40.8% of the
+cycles, against 50% at the peak rate. The activity comes from a simulation
+without cell delays, so glitch power is left out. Power was analysed at the
+typical corner only. The total includes the decoupling cells, whose leakage
+comes to 0.051 mW in the sign-off run's power per instance.
+
+The layout of run signoff-4 carries decoupling cells in the gaps of its rows:
+60,994 ``sg13g2_decap_8`` (3.36 x 3.78 um) and 5,916 ``sg13g2_decap_4``
+(1.92 x 3.78 um), 817,609 um2 in all. Their capacitance is not characterized
+in the cell library, so none is given here.
+
+Not analysed: dynamic drop, electromigration of the grid against the kit's
+current limits, and metal density, which the DRC of the sign-off run did not
+check.
+
+Clocks
+======
+
+``core_clk`` and ``reg_clk`` have no phase relation. Inside the block the
+request, acknowledge and payload that cross between them are bounded by a
+maximum delay of 8 ns, so the chip needs no relation between the two clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, func
+     - period, shift
+     - setup uncertainty
+     - hold uncertainty
+     - transition limit
+   * - ``core_clk``
+     - 8.68 ns
+     - 50 ns
+     - 0.26 ns
+     - 0.05 ns
+     - 0.150 ns
+   * - ``reg_clk``
+     - 20.0 ns
+     - 50 ns
+     - 0.60 ns
+     - 0.05 ns
+     - 0.150 ns
+
+The transition limit holds at every pin of both clock trees, from the input of
+the first tree cell to the clock pins of the registers and macros, at every
+corner and in both modes. It is set in the constraints on each clock, and the
+project's clock-tree check measures it on the extracted parasitics. In run
+signoff-4 the worst transition is 133 ps, on ``core_clk`` at the slow corner.
+The worst on ``reg_clk`` (116 ps at slow) lies at the inputs of its first two
+buffers, where it is set by the ``sg13g2_buf_4`` assumed at the pin.
+
+.. list-table:: Worst clock transition (ps), both modes, run signoff-4
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typ
+     - fast
+   * - ``core_clk``
+     - 133
+     - 87
+     - 68
+   * - ``reg_clk``
+     - 116
+     - 75
+     - 50
+
+The clock tree of the chip must therefore deliver each clock to its block pin
+with a transition of at most 150 ps at every corner, into the input
+capacitance given in the table Clock pins. The extracted wire from the pin to
+the first tree cells adds at most 2 ps. The limit stands in the delivered
+constraints of both modes, but not in the Liberty models, whose clock pins
+keep the maximum transition of the cell library.
+
+Insertion delay
+---------------
+
+The insertion delay is the arrival of the rising edge at the register clock
+pins, counted from the input of the ``sg13g2_buf_4`` that is assumed to drive
+the clock pin of the block. It therefore includes that driver's delay to the
+first tree cells, which is 33, 22 and 16 ps on ``core_clk`` and 79, 51 and
+34 ps on ``reg_clk`` at slow, typ and fast. These driver delays were computed
+in a timing session on the layout and parasitics of run signoff-4, with
+derates at 1. Skew is the maximum less the minimum. The figures below are
+those of the clock-tree check of run signoff-4 on the sign-off run's extracted
+parasitics, which also times with derates at 1. The mean clock arrivals of the
+sign-off run agree with them to within 1 ps. Both modes have the same tree.
+
+.. list-table:: Insertion delay at the register clock pins (ns), run signoff-4
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - minimum
+     - mean
+     - maximum
+     - skew
+   * - ``core_clk``
+     - slow
+     - 4,121
+     - 1.413
+     - 1.517
+     - 1.589
+     - 0.176
+   * - ``core_clk``
+     - typ
+     - 4,121
+     - 0.887
+     - 0.956
+     - 1.012
+     - 0.125
+   * - ``core_clk``
+     - fast
+     - 4,121
+     - 0.596
+     - 0.641
+     - 0.687
+     - 0.090
+   * - ``reg_clk``
+     - slow
+     - 83
+     - 0.362
+     - 0.366
+     - 0.369
+     - 0.007
+   * - ``reg_clk``
+     - typ
+     - 83
+     - 0.228
+     - 0.232
+     - 0.234
+     - 0.006
+   * - ``reg_clk``
+     - fast
+     - 83
+     - 0.152
+     - 0.154
+     - 0.157
+     - 0.005
+
+The port budgets of section Boundary timing count from the mean. The chip
+tree balances the registers of the neighbours to this mean insertion delay,
+for each clock at each corner, or takes the difference out of their budgets.
+
+.. list-table:: Clock pins, run signoff-4
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - input capacitance, pin and wire (fF)
+     - transition with ``sg13g2_buf_4`` (ps)
+   * - ``core_clk``
+     - slow
+     - 24.5 (16.2 and 8.3)
+     - 62
+   * - ``core_clk``
+     - typ
+     - 24.7 (17.3 and 7.4)
+     - 40
+   * - ``core_clk``
+     - fast
+     - 25.1 (18.6 and 6.5)
+     - 27
+   * - ``reg_clk``
+     - slow
+     - 60.0 (32.5 and 27.6)
+     - 116
+   * - ``reg_clk``
+     - typ
+     - 59.3 (34.7 and 24.6)
+     - 75
+   * - ``reg_clk``
+     - fast
+     - 58.9 (37.3 and 21.7)
+     - 50
+
+The first level of each tree is one ``sg13g2_buf_16`` on ``core_clk`` and two
+on ``reg_clk``. The capacitance is the larger of the rising and falling values
+of their inputs plus the extracted wire from the pin to them, as the
+clock-tree check of run signoff-4 reports it. The transition is the rising
+one, which is the slower, at the inputs of the first tree cells. It was
+computed in the same timing session as the driver delays above.
+
+Boundary timing
+===============
+
+Every input, the clocks included, is driven by ``sg13g2_buf_4`` (pin X) and
+every output is loaded with 20 fF, in both modes and at all corners. The
+budget of each port outside the block counts from the edge of its clock as it
+arrives at the registers of the block on average. The constraints refer each
+budget to the register whose clock arrival is nearest the mean insertion delay
+at each corner. The uncertainty and derates of the block are taken inside
+it.
+
+For an input, the neighbour's data must reach the pin no later than the
+outside maximum after that edge, and must not change before the outside
+minimum. For an output, the neighbour's path from the pin to its capturing
+register, its setup time and clock uncertainty included, must fit in
+the outside maximum, and its hold requirement referred to the pin must not
+exceed the outside minimum. Where the registers of the neighbour are not
+balanced to the mean insertion delay of the block, the difference comes out of
+these budgets.
+
+.. list-table:: Budgets outside the block, mode func
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - outside maximum (ns)
+     - outside minimum (ns)
+     - left inside (ns)
+   * - raster stream in
+     - ``rs_data[31:0]``, ``rs_valid``, ``rs_last``
+     - ``core_clk``
+     - 3.5
+     - 0.0
+     - 5.18
+   * - raster ready
+     - ``rs_ready``
+     - ``core_clk``
+     - 3.5
+     - 0.0
+     - 5.18
+   * - drum tick
+     - ``drum_tick``
+     - ``core_clk``
+     - 3.1
+     - 0.0
+     - 5.58
+   * - driver bus
+     - ``drv_code[159:0]``, ``drv_valid``, ``drv_frame_start``
+     - ``core_clk``
+     - 4.3
+     - 0.0
+     - 4.38
+   * - register port in
+     - ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``
+     - ``reg_clk``
+     - 8.0
+     - 0.0
+     - 12.0
+   * - register port out
+     - ``reg_ack``, ``reg_rdata[31:0]``
+     - ``reg_clk``
+     - 8.0
+     - 0.0
+     - 12.0
+   * - test ports, chains 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]`` (and ``scan_en``, ``test_mode``)
+     - ``core_clk``
+     - 1.736
+     - 0.0
+     - 6.944
+   * - test ports, chain 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``reg_clk``
+     - 4.0
+     - 0.0
+     - 16.0
+
+Inside is the period less the outside maximum, before the uncertainty. The
+test ports get a fifth of the period of their clock outside, which is 10 ns on
+both clocks in mode shift. Every other port keeps its func budget in mode
+shift. ``scan_en`` and ``test_mode`` are held constant in each mode, so no
+path from them is timed.
+
+The resets have no budget against a clock. Each reset pin is bounded by a
+maximum delay of 8 ns to each register it reaches, and its hold is not
+checked (section Resets).
+
+.. list-table:: Slack against the budgets (ns), mode func, run signoff-4
+   :header-rows: 1
+
+   * - interface
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+   * - raster stream in
+     - 1.447
+     - 3.570
+     - 0.585
+     - 0.180
+   * - raster ready
+     - 3.542
+     - 4.420
+     - 0.898
+     - 0.280
+   * - drum tick
+     - 1.673
+     - 3.912
+     - 0.564
+     - 0.201
+   * - driver bus
+     - 2.744
+     - 3.597
+     - 0.309
+     - 0.090
+   * - register port in
+     - 9.079
+     - 10.504
+     - 0.434
+     - 0.144
+   * - register port out
+     - 10.334
+     - 11.018
+     - 0.447
+     - 0.158
+   * - test ports in
+     - 5.250
+     - 6.146
+     - 0.566
+     - 0.169
+   * - test ports out
+     - 4.424
+     - 5.847
+     - 0.552
+     - 0.186
+   * - resets, under the maximum delay
+     - 5.715
+     - 7.060
+     - not checked
+     - not checked
+
+These are the worst slacks over the paths of each interface on the layout and
+extracted parasitics of run signoff-4, with the 5% derates and the clock
+uncertainty. Setup at slow and hold at fast are taken from the project's path
+report of that run. Setup at fast and hold at slow were computed with two more
+sessions of the same report script. The sign-off run's own timing of the
+output ports comes out up to 0.12 ns larger (+2.863 ns of setup on
+``drv_valid`` at slow, +0.141 ns of hold on ``drv_code[80]`` at fast), and the
+table keeps the smaller figures. In mode shift the test ports have 37.480 ns of
+setup slack at slow (``scan_out[4]``) and 0.169 ns of hold slack at fast
+(``scan_in[5]``), and the resets 2.647 ns under their maximum delay at slow.
+
+Inside the block, the hold slack at the SRAM inputs at the fast corner in run
+signoff-4 is +0.187 ns at the address, +0.191 ns at the data and +0.156 ns at
+the enables (``A_MEN``, ``A_WEN``, ``A_REN``). The layout keeps a margin
+of 0.1 ns there (the specification, section Timing budgets), which the
+post-route ECO restores on extracted parasitics.
+
+Drive and load
+--------------
+
+A neighbour must drive each input at least as strongly as ``sg13g2_buf_4``
+into the input loads below, and the wire and input pins on each output must not
+exceed 20 fF. A weaker driver or a larger load must be timed by the chip with
+the Liberty models of the block.
+
+.. list-table:: Ports at the slow corner, run signoff-4
+   :header-rows: 1
+
+   * - interface
+     - input capacitance, pin and wire (fF)
+     - transition at the pin (ps)
+   * - raster stream in
+     - 2.6 to 132.9 (``rs_data[2]``, 130.7 of it wire)
+     - up to 224
+   * - drum tick
+     - 20.4
+     - 56
+   * - register port in
+     - 3.2 to 18.2
+     - up to 53
+   * - test ports in
+     - 3.9 to 44.1 (``scan_en``)
+     - up to 92
+   * - resets
+     - 8.9 to 12.8
+     - up to 46
+   * - raster ready
+     -
+     - 244
+   * - driver bus
+     -
+     - 142 to 322 (``drv_code[131]``)
+   * - register port out
+     -
+     - 144 to 187
+   * - test ports out
+     -
+     - 106 to 310 (``scan_out[0]``)
+
+Inputs are shown with ``sg13g2_buf_4`` driving them and outputs with their
+20 fF load. The transition is the worse of rise and fall at the pin. The
+figures were computed in a timing session on the layout and slow-corner
+parasitics of run signoff-4.
+
+Resets
+======
+
+Each reset is asserted asynchronously, needs no clock to take effect, and is
+released through a two-flop synchroniser in its own domain. The core leaves
+reset two ``core_clk`` edges after ``core_rst_n`` rises, and the register side
+two ``reg_clk`` edges after ``reg_rst_n`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum low time, with both clocks running
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 16 ``core_clk`` cycles (138.9 ns)
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 4 ``reg_clk`` cycles (80 ns)
+
+The specification (section Clocks, modes and resets) sets no order between the
+two. Either reset can be asserted alone at any time, and the two can be
+released in either order or together. A register request presented in the
+first cycle after a release is performed normally once the core is out of
+reset.
+
+A release needs no timing relation to the clocks in mode func. In test mode
+the synchronisers are bypassed and each reset pin drives the clear pins of its
+domain directly, so both resets are held high while shifting.
 
 Programming sequence
 ====================
@@ -66,3 +689,95 @@ Programming sequence
    0 of strip 0.
 5. Read STATUS between exposures, or as often as needed. UNDERRUN, TICK_EARLY and
    FRAMING are sticky.
+
+Test
+====
+
+Scan is full: all 4,204 flops are on eight chains, each within one clock
+domain and without inversion. The SRAM macros are not on the
+chains, and their BIST ports are tied inactive inside the block.
+
+.. list-table:: Scan chains, run signoff-4
+   :header-rows: 1
+
+   * - chain
+     - scan input
+     - scan output
+     - clock
+     - flops
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``core_clk``
+     - 589
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``core_clk``
+     - 589
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``core_clk``
+     - 589
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``core_clk``
+     - 589
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``core_clk``
+     - 589
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``core_clk``
+     - 589
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``core_clk``
+     - 587
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``reg_clk``
+     - 83
+
+Shift procedure
+---------------
+
+1. With both clocks stopped, hold ``core_rst_n`` and ``reg_rst_n`` high and
+   set ``test_mode`` and ``scan_en`` high.
+2. Run ``core_clk`` and ``reg_clk`` at 50 ns (20 MHz). Each rising edge of a
+   chain's clock shifts the chain by one flop, taking ``scan_in[i]`` into its
+   first flop. ``scan_out[i]`` is the last flop's output.
+3. A full load or unload takes 589 cycles, the length of the longest chain.
+4. Stop the clocks before changing ``scan_en`` or ``test_mode``, whose
+   transitions are not timed.
+
+In normal operation ``scan_en`` and ``test_mode`` must be held low. There
+``scan_out[i]`` follows the last flop of chain i and ``scan_in`` is unused.
+
+.. list-table:: What the test controls do
+   :header-rows: 1
+
+   * - control
+     - resets
+     - clock gates
+     - SRAM enables
+   * - ``test_mode`` high
+     - synchronisers bypassed, reset pins drive the clear pins directly
+     - no effect
+     - no effect
+   * - ``scan_en`` high
+     - no effect
+     - all 97 clock gates pass the clock (test enable of ``sg13g2_slgcp_1``)
+     - held off, so the memories keep their contents
+
+The chains were traced in the routed netlist of run signoff-4 and shifted in
+a simulation of it without cell delays (717 cycles of 50 ns in mode shift)
+without a mismatch. A capture cycle (``scan_en`` low with ``test_mode`` high)
+is not a mode of the constraints, and its timing has not been analysed.

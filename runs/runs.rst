@@ -426,7 +426,11 @@ on the layout of signoff-3 in both modes, the worst setup path is the register
 crossing under its 8 ns maximum delay (``held_addr`` to ``read_hold``): +1.405
 ns here, +1.047 ns on signoff-3, which is why that figure did not move with
 the period. The worst hold path in both modes is a driver-bus output against
-its 0 ns outside hold budget, +0.090 ns.
+its 0 ns outside hold budget, +0.090 ns. On output ports the path report reads
+0.05 to 0.12 ns less slack than sign-off's own timing (``drv_code[80]`` hold
++0.090 against +0.141 ns at the fast corner); both count the budget from the
+mean clock arrival, and the cause of the difference was not traced. The table
+keeps the smaller figures.
 
 .. list-table:: Worst slack by path class, ns
    :header-rows: 1
