@@ -976,15 +976,32 @@ The bench does not reach the 32-bit wrap of T or the 26-bit strip-count
 compare, never raises ``scan_en``, and checks the test-mode reset bypass on the
 core side only.
 
-Mutants that survive the runs, with the reason found for each:
+Mutants that survive the runs, with the reason found for each. ``make
+mutant-proofs`` proves a survivor equal to the RTL with the equivalence program,
+sequentially from reset, and is seen to reject a real bug (``count_flips`` not
+cleared when ENABLE falls).
 
-* ``count_flips`` never reset: the register is cleared in the first cycle after
-  reset anyway, because ENABLE is then low, so no output can differ.
-* ``frame_age[5]`` stuck at 1 in the column reader's early load of the next
-  neighbour bit: the early load is overwritten before it is used.
-* an extra corner-turn read on odd frame ages: no output uses the data read.
-* ``read_enable[7]`` inverted in one bank's enable: the bank reads the same
-  address a cycle earlier, and the captured word is the same.
+* 21, ``count_flips`` never reset: proved equal from reset, with the other
+  units kept as boxes whose pins must match in every cycle. The proof starts
+  after one tick of each clock under reset; before that tick the register is
+  cleared anyway, because ENABLE is reset low.
+* 24, ``frame_age[5]`` stuck at 1 in the column reader's early load of the
+  next neighbour bit: the early load is overwritten at age 3 before it is
+  used. Not proved: the program gave no answer within its budget (three
+  attempts of up to 836 s), because after a core reset at age 2 the difference
+  lives on in a lane's pipeline through dark frames.
+* 95, ``frame_reading & ~frame_age[0]`` stuck at 1 in the corner-turn read
+  enable: the banks are also read after reset, in dark frames and on odd frame
+  ages, and no such read is captured into a load. Not proved: no answer within
+  590 s with the kit's memory model read in.
+* 102, ``read_enable[7]`` inverted in one bank's enable: the bank reads the
+  same address a cycle earlier, and the captured word is the same. Not proved:
+  no answer within 594 s with the kit's memory model read in.
+
+For 95 and 102 no sequence was found with ``scan_en`` low. With ``scan_en``
+high the held memory enable leaves an older read on a bank's output, so a code
+could differ; the RTL has no scan chains, so that case is argued and not
+tested.
 
 Own checks beyond sign-off: the four-state reset check (``make xprop``), the
 protocol models (``make model``), the floorplan and scan check on the placed

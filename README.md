@@ -62,8 +62,10 @@ Open and known weak points:
   parameterised sequence that serves the latency and handshake checks runs in
   the four-state simulator only; sign-off's Verilator runs use equivalent
   `$past` assertions.
-- Four mutants survive. Each is argued to change no output (specification,
-  section Verification); none is proved.
+- Four mutants survive the bench. One (21, a lost reset) is proved equal to
+  the RTL from reset by `make mutant-proofs`; for the other three (24, 95,
+  102) the equivalence program gave no answer within about ten minutes each,
+  and they stay argued only (specification, section Verification).
 - The static drop rests on an assumed chip TopMetal2 grid (Integration notes,
   section Supply). Dynamic drop, electromigration and metal density were not
   checked.
@@ -89,6 +91,7 @@ Rumur.
 | `make signoff` | the layout, the project's own checks, the whole sign-off run, then the clock-tree check and the path report on its parasitics |
 | `make views` | after `make signoff`: GDS, LEF (checked against the DEF), netlist, SDC and Liberty for modes func and shift at three corners, SPEF per corner, pin table check |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make mutant-proofs` | the proof that a surviving mutant equals the RTL, and a real bug that it must reject (outside CI) |
 | `make decap-probe` | the kit's decap cells beside every library cell under the kit's DRC (outside CI) |
 
 The test command is `make ci`. build/ holds every result, and `make` rebuilds
