@@ -91,6 +91,24 @@ route's total over capacity.
      - 0 at the ECO's incremental route
      - 0
      - 558,387
+   * - signoff-5
+     - 68ccaa1
+     - clean checkout to GDS and views, whole sign-off run, SIGNOFF PASS
+     - +1.170
+     - 0
+     - +0.137
+     - 0 at the ECO's incremental route
+     - 0
+     - 558,387
+   * - signoff-6
+     - 46f3cb7
+     - release 1.0: clean checkout to GDS and views, SIGNOFF PASS
+     - +1.170
+     - 0
+     - +0.137
+     - 0 at the ECO's incremental route
+     - 0
+     - 558,387
 
 synth-1
 =======
@@ -508,3 +526,82 @@ keeps the smaller figures.
 
 Not checked: metal density, dynamic drop, electromigration. The memory inputs have
 no path in shift, where ``scan_en`` holds the memory enables off.
+
+signoff-5
+=========
+
+A fresh clone of commit 68ccaa1, with an empty build folder and an empty home
+folder, ran ``make signoff`` and then ``make views``. The flow rebuilt every
+stage from synthesis through the ECO to the GDS and gave a final DEF identical
+to signoff-4's. Every sign-off figure equals signoff-4's except the bench's
+own run time. The whole run passed, ``record`` included, and so did every own
+check and ``make views``.
+
+release-1.0 (signoff-6)
+=======================
+
+Release 1.0 is commit 46f3cb7. A fresh clone of it, with an empty build folder
+and an empty home folder, ran ``make signoff`` and then ``make views`` in 28
+minutes on eight threads. The final DEF is again identical to signoff-4's, and
+every sign-off figure equals signoff-4's except the bench's run time, so the
+figures of signoff-4 in runs/signoff.csv, the README and the integration notes
+stand for the release.
+
+.. code-block:: text
+
+    PASS  electrical   19 of 19 items passed, 113 s
+    PASS  slack        39 of 39 items passed, 116 s
+    PASS  clocks       16 of 16 items passed, 183 s
+    PASS  lvs          11 of 11 items passed, 748 s
+    PASS  ir           2 of 2 items passed, 911 s
+    PASS  drc          3 of 3 items passed, 1451 s
+            note: density was not checked
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS glv_datapath: 31 passed; not applicable: frozen, rebuilt, levels
+    check_clock_tree: PASS
+    paths: PASS
+
+``make views`` then wrote and checked the hand-off views:
+
+.. code-block:: text
+
+    PASS  299 signal pins of the DEF in the LEF with their direction, layer and position
+    PASS  supply VDD (POWER): 26 TopMetal1 shapes as in the DEF, covering its 26 TopMetal1 straps
+    PASS  nothing of the abstract over the keep-out (1632.960 0.000 1935.360 302.400)
+    PASS  the abstract check fails the LEF with drv_code[0] moved
+    PASS  clock to output of func in ns: glv_datapath_func_slow.lib 0.712..3.392 glv_datapath_func_typ.lib 0.446..2.070 glv_datapath_func_fast.lib 0.299..1.327
+    PASS  doc/pins.rst matches the pins of build/flow/final/glv_datapath.def
+
+.. list-table:: Against signoff-3
+   :header-rows: 1
+
+   * - figure
+     - signoff-3
+     - release-1.0
+   * - setup slack, slow
+     - +1.047 ns (register crossing)
+     - +1.170 ns (memory read)
+   * - hold slack, fast
+     - +0.063 ns
+     - +0.137 ns
+   * - worst clock-network slew, slow
+     - 209 ps
+     - 133 ps
+   * - cell area without decap and fill
+     - 544,465 um2
+     - 558,387 um2
+   * - decap cells
+     - none
+     - 66,910
+   * - power at the workload
+     - 22.7 mW
+     - 24.6 mW
+   * - static drop
+     - 0.059%
+     - 0.050%
+   * - views
+     - func only, nominal SPEF
+     - func and shift at three corners, SPEF per corner, abstract checked
+
+Not checked in this run: metal density, dynamic drop and electromigration.
+Survivors 24, 95 and 102 of the mutant draw remain unproved.

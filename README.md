@@ -17,12 +17,33 @@ the west, the gain macros in the north-east, the lanes along the east edge
 beside their driver pins, and the empty keep-out at the south-east corner. Decap
 cells fill the gaps in the rows.
 
+## Release 1.0
+
+Release 1.0 is commit 46f3cb7. A clean checkout of it ran `make signoff` and
+then `make views`: SIGNOFF PASS with the record check, every own check passed,
+and the views were written and checked (run signoff-6 in Runs). Its final
+layout is identical to that of run signoff-4 (commit 5548bb1), from which the
+figures below come.
+
+Hand-off views, built by `make views` after `make signoff` into build/views:
+
+| view | files |
+|---|---|
+| layout | `glv_datapath.gds` |
+| abstract | `glv_datapath.lef`, checked against the final DEF |
+| netlist | `glv_datapath.v`, routed, scan chains included |
+| constraints | `glv_datapath_func.sdc`, `glv_datapath_shift.sdc` |
+| timing models | `glv_datapath_func_{slow,typ,fast}.lib`, `glv_datapath_shift_{slow,typ,fast}.lib` |
+| parasitics | `glv_datapath_{slow,typ,fast}.spef`, as signed off |
+| pin table | `pins.rst`, equal to the document Pin positions |
+
 ## Targets and results
 
 The block is signed off: `make signoff` on commit 5548bb1 gave SIGNOFF PASS
 (run signoff-4 in Runs, figures in runs/signoff.csv) and every own check
-passed. Slack is the sign-off run's, on extracted parasitics with 5% derates
-and the specified uncertainties.
+passed, and the clean checkouts of runs signoff-5 and signoff-6 repeated it.
+Slack is the sign-off run's, on extracted parasitics with 5% derates and the
+specified uncertainties.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -106,6 +127,7 @@ it from the committed files.
 - Integration notes, views, placement, supply, clocks, boundary timing, resets,
   test and programming (doc/)
 - Pin positions, generated from the final DEF (doc/)
-- Runs, the table of layout runs and their records (runs/)
+- Runs, the table of layout runs and their records, the release run included
+  (runs/)
 - Protocol models (protocol/)
 - Tools, the programs and which runs each step (tools/)
