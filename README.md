@@ -94,6 +94,10 @@ Open and known weak points:
   corners. The kit's min, nom and max rules made with open tools, left out of
   its own set-up, give about 2.6 times the wire capacitance; the block was not
   timed on them.
+- The project's path report reads 0.05 to 0.12 ns less slack on output ports
+  than sign-off's own timing (driver-bus hold +0.090 against +0.141 ns at the
+  fast corner); the cause was not traced, and the report's figures are the
+  ones given per class in Runs.
 - The bench does not reach the 32-bit wrap of the tick count, and the rtl check
   rests 285 of 14,612 compare points (the lanes' multipliers) on random cycles.
 
