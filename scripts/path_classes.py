@@ -208,6 +208,9 @@ def write_report(sessions, arguments, problems, notes):
     lines.append(f"Database: {arguments.db}")
     lines.append(f"Parasitics: {arguments.spef_dir}")
     lines.append("Setup is timed at the slow corner and hold at the fast corner, each mode with its own constraints.")
+    lines.append("An output delay against a register's clock is timed as sign-off times it, against that register's late")
+    lines.append("clock arrival for setup and its early arrival for hold. The paths show that arrival within the output")
+    lines.append("external delay.")
     lines.append("")
 
     complete = [session for session in sessions if session.complete and session.paths]

@@ -97,11 +97,65 @@ read_spef $spef
 
 # constraints
 # the SPEF is read again once the constraints have set the port loads, as in the sign-off run, so that the
-# figures match it
+# figures match it. The output delays are held back until then and set below.
+set output_delays {}
+rename set_output_delay set_output_delay_now
+proc set_output_delay {args} {
+  lappend ::output_delays $args
+}
 set ::clock_tree_built 1
 source [need_file constraints/$mode.sdc]
+if {[info exists ::env(PATHS_SDC)] && $::env(PATHS_SDC) ne ""} {
+  source [need_file $::env(PATHS_SDC)]
+}
+rename set_output_delay {}
+rename set_output_delay_now set_output_delay
 set_propagated_clock [all_clocks]
 read_spef $spef
+
+# the timer's own settings
+if {[info exists ::env(PATHS_HOOK)] && $::env(PATHS_HOOK) ne ""} {
+  source [need_file $::env(PATHS_HOOK)]
+}
+
+# output delays against a register's clock
+# Sign-off times an output delay with -reference_pin against that pin's clock arrival on the side of the data path
+# (late for setup, early for hold) and removes no common pessimism. This timer takes the other side less the common
+# pessimism and reads tens of picoseconds less slack at the output ports. Each such delay is therefore set against
+# the ideal clock edge, less the arrival that sign-off takes at its pin.
+proc reference_arrival {pin clock side} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  set name [get_name $clock]
+  if {![regexp [format {\(%s \^\) r (-?[0-9.]+):(-?[0-9.]+)} $name] $text -> early late]} {
+    fail "no $name arrival at the reference pin [get_full_name $pin]"
+  }
+  expr {($side eq "max" ? $late : $early) - [sta::time_sta_ui [lindex [$clock waveform] 0]]}
+}
+
+foreach call $output_delays {
+  set at [lsearch -exact $call -reference_pin]
+  if {$at < 0} {
+    set_output_delay {*}$call
+    continue
+  }
+  set pin [lindex $call $at+1]
+  set call [lreplace $call $at $at+1]
+  set at [lsearch -exact $call -clock]
+  if {$at < 0 || "-clock_fall" in $call} {
+    fail "output delay against [get_full_name $pin] without a rising clock edge: $call"
+  }
+  set clock [get_clocks [lindex $call $at+1]]
+  set options [lrange $call 0 end-2]
+  lassign [lrange $call end-1 end] value ports
+  foreach side {max min} {
+    if {"-$side" in $options} {
+      set_output_delay {*}$options [expr {$value - [reference_arrival $pin $clock $side]}] $ports
+    } elseif {"-max" ni $options && "-min" ni $options} {
+      set_output_delay {*}$options -$side [expr {$value - [reference_arrival $pin $clock $side]}] $ports
+    }
+  }
+}
+
 with_output_to_variable annotation {report_parasitic_annotation}
 if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> open partial]} {
   fail "unread annotation report: $annotation"

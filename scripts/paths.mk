@@ -4,6 +4,8 @@ PATHS_DB ?= $(FLOW_BUILD)/final/$(TOP).odb
 PATHS_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
 PATHS_DIR := $(BUILD)/checks/paths
 PATHS_CLASSES ?=
+PATHS_SDC ?=
+PATHS_HOOK ?= tools/paths_timer.tcl
 PATHS_TIMEOUT := 240
 PATHS_SLOW_LIBS = $(SC_SLOW_LIB) $(foreach macro,$(FLOW_MACROS),$(MEMORY_SLOW_$(macro)))
 PATHS_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(FLOW_MACROS),$(MEMORY_FAST_$(macro)))
@@ -11,14 +13,15 @@ PATHS_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(forea
 # one session: mode, check, corner, libraries
 PATHS_SESSION = status=0; \
   PATHS_MODE=$(1) PATHS_CHECK=$(2) PATHS_LIBS="$(4)" PATHS_SPEF=$(PATHS_SPEF_DIR)/$(3).spef PATHS_DB=$(PATHS_DB) \
-  PATHS_CLASSES=$(PATHS_CLASSES) PATHS_OUT=$(PATHS_DIR)/$(1)_$(2) \
+  PATHS_CLASSES=$(PATHS_CLASSES) PATHS_SDC=$(PATHS_SDC) PATHS_HOOK=$(PATHS_HOOK) PATHS_OUT=$(PATHS_DIR)/$(1)_$(2) \
   timeout $(PATHS_TIMEOUT) $(PNR_EXE) -exit -no_init -threads 2 scripts/path_classes.tcl \
   > $(PATHS_DIR)/$(1)_$(2).log 2>&1 || status=$$?; \
   echo $$status > $(PATHS_DIR)/$(1)_$(2).status
 
 .PHONY: paths do-paths
 
-# the report, then a class table with a missing port and a folder without SPEF, which must both fail
+# the report, then a class table with a missing port, a folder without SPEF and an output delay against a register
+# that its clock does not reach, which must all fail
 paths:
 	$(MAKE) do-paths
 	if $(MAKE) do-paths PATHS_DIR=$(PATHS_DIR)/missing_port PATHS_CLASSES=tests/cases/path_classes_missing_port.tcl \
@@ -29,7 +32,11 @@ paths:
 	  > $(PATHS_DIR)/no_spef.txt 2>&1; then \
 	  echo "FAIL  the path report passed a layout without parasitics"; exit 1; fi
 	tail -1 $(PATHS_DIR)/no_spef/report.txt | grep "^paths: FAIL .*missing file .*slow_1p08V_125C.spef"
-	echo "PASS  the path report fails a missing port and missing parasitics"
+	if $(MAKE) do-paths PATHS_DIR=$(PATHS_DIR)/unclocked_reference PATHS_SDC=tests/cases/path_classes_unclocked_reference.sdc \
+	  > $(PATHS_DIR)/unclocked_reference.txt 2>&1; then \
+	  echo "FAIL  the path report passed the output delay of tests/cases/path_classes_unclocked_reference.sdc"; exit 1; fi
+	tail -1 $(PATHS_DIR)/unclocked_reference/report.txt | grep "^paths: FAIL .*no core_clk arrival at the reference pin u_register_port"
+	echo "PASS  the path report fails a missing port, missing parasitics and an unclocked reference pin"
 	tail -1 $(PATHS_DIR)/report.txt
 
 do-paths:
