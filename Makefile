@@ -15,6 +15,7 @@ STAMP := $(PYTHON) scripts/stamp.py
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/extraction.mk
 include scripts/mutants.mk
 include scripts/decap_probe.mk
 include scripts/views.mk
