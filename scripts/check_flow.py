@@ -16,10 +16,12 @@ def main():
     parser.add_argument("--timing")
     parser.add_argument("--worst-slack", type=float, default=0.0)
     parser.add_argument("--worst-hold", type=float)
+    parser.add_argument("--expected", nargs="*", default=[], help="warning codes that the step is known to give")
     parser.add_argument("--route-log", help="detailed routing log, whose last check must find no violation and no antenna fault")
     arguments = parser.parse_args()
 
     failures = []
+    expected = {}
     for name in arguments.logs:
         path = Path(name)
         if not path.is_file():
@@ -27,6 +29,9 @@ def main():
             continue
         for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
             if FAULTS.search(line):
+                if any(f"[WARNING {code}]" in line for code in arguments.expected):
+                    expected[line.split("]")[0] + "]"] = expected.get(line.split("]")[0] + "]", 0) + 1
+                    continue
                 failures.append(f"{path.name}:{number}: {line.strip()[:160]}")
 
     for name in arguments.empty:
@@ -72,6 +77,8 @@ def main():
             else:
                 summary += f", hold slack {match.group(1)} ns"
 
+    for code, count in sorted(expected.items()):
+        print(f"NOTE  {count} expected warnings {code}")
     for failure in failures[:40]:
         print(f"FAIL  {failure}")
     if len(failures) > 40:

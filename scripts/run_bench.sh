@@ -1,22 +1,27 @@
 #!/usr/bin/env bash
-# Usage: scripts/run_bench.sh [--random-start] [--only NAME] [--list-only]
+# Usage: scripts/run_bench.sh [--random-start] [--only NAME] [--run PLUSARGS] [--list-only]
 # Environment: BENCH_BUILD (default build/bench), BENCH_THREADS (default 4),
 # BENCH_SIMULATE (a command that runs one entry instead: it gets the file list,
-# the log and the plusargs), PDK_ROOT.
+# the log and the plusargs), BENCH_SOURCE (the tree with rtl/ and tb/, default
+# the project's), BENCH_TIMEOUT (seconds a run, default 600), PDK_ROOT.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+source_root=$(cd "${BENCH_SOURCE:-$root}" && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
 threads=${BENCH_THREADS:-4}
+run_timeout=${BENCH_TIMEOUT:-600}
 simulate=${BENCH_SIMULATE:-}
 random_start=0
 only=""
+single=""
 list_only=0
 
 while [ $# -gt 0 ]; do
     case $1 in
         --random-start) random_start=1 ;;
         --only) only=$2; shift ;;
+        --run) single=$2; shift ;;
         --list-only) list_only=1 ;;
         *) echo "run_bench: unknown option $1" >&2; exit 2 ;;
     esac
@@ -47,7 +52,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 for file in "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
             "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
-            "$root/rtl/files.f" "$root/tb/glv_bench_pkg.sv" "$root/tb/glv_datapath_tb.sv"; do
+            "$source_root/rtl/files.f" "$source_root/tb/glv_bench_pkg.sv" "$source_root/tb/glv_datapath_tb.sv"; do
     [ -f "$file" ] || fail "missing $file"
 done
 
@@ -61,9 +66,9 @@ list=$build/files.f
     echo "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
     echo "$cells/sg13g2_udp.v"
     echo "$cells/sg13g2_stdcell.v"
-    sed "s|^|$root/|" "$root/rtl/files.f"
-    echo "$root/tb/glv_bench_pkg.sv"
-    echo "$root/tb/glv_datapath_tb.sv"
+    sed "s|^|$source_root/|" "$source_root/rtl/files.f"
+    echo "$source_root/tb/glv_bench_pkg.sv"
+    echo "$source_root/tb/glv_datapath_tb.sv"
 } > "$list"
 while read -r line; do
     case $line in
@@ -109,7 +114,7 @@ run() {
             extra=(+verilator+rand+reset+2 +verilator+seed+7)
         fi
         # shellcheck disable=SC2086
-        timeout 600 "$build/obj/glv_bench" "${extra[@]}" $entry +period_ns=8.68 > "$log" 2>&1 || true
+        timeout "$run_timeout" "$build/obj/glv_bench" "${extra[@]}" $entry +period_ns=8.68 > "$log" 2>&1 || true
     fi
     run_seconds=$(echo "$(date +%s.%N) - $start" | bc)
     last=$(grep -v '^\s*$' "$log" | grep -v '^- ' | tail -n 1 || true)
@@ -118,6 +123,13 @@ run() {
         run_passed=1
     fi
 }
+
+# a run that is not one of sign-off's
+if [ -n "$single" ]; then
+    runs=("$single")
+    only=${single%% *}
+    only=${only#+test=}
+fi
 
 status=0
 for entry in "${runs[@]}"; do
