@@ -221,3 +221,146 @@ plusargs.
      - minor
      - None. The report now names the class that sets each worst slack.
      - run signoff-4 (func set by a memory read, +1.170 ns; crossing +1.405 ns)
+
+Release 1.1
+===========
+
+The plan for the dark-column count (specification, sections Dark-column count
+and Release 1.1 ECO) was reviewed in the same way before the ECO script was
+written (E1 to E6). The RTL patch and the ECO approach were then reviewed by
+one reviewer who had no part in them, working cases through the release 1.0
+netlist and layout and the resynthesised patched netlist (D1 to D10). Run
+dark-columns-1 is the ECO's first whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The count ORed at read_hold's data pin, whose hold multiplexer feeds
+       back its own output: after a read of 0x0007 the address stays 0x002, the
+       count steps to 0x0008 and read_hold becomes 0x000F, a value the count
+       never held.
+     - serious
+     - The count is ORed into ``access_rdata`` ahead of the hold multiplexer.
+       In the layout, where synthesis merged that multiplexer, the added term
+       is gated by the finished access (specification, section Release 1.1
+       ECO).
+     - bench run dark_columns (reads while the count steps); equiv and rtl in
+       dark-columns-1
+   * - E2
+     - Early ticks not counted: a tick at 70 cycles advances T, its column gets
+       no frame, and a dark-frame count reads 0.
+     - serious
+     - A second field, EARLY, from a register on the early-tick strobe, with
+       its own incrementer.
+     - bench runs dark_columns and early_saturation
+   * - E3
+     - The 33 new flops on the nearest clock leaf: 24 or more sinks against
+       the fanout limit of 8, and leaves near the control registers sit behind
+       table-write clock gates.
+     - serious
+     - A new branch buffer on the nearest ungated core_clk branch with five
+       new leaves of at most seven registers.
+     - electrical and clocks in dark-columns-1; clock-tree check on its
+       parasitics
+   * - E4
+     - Decap and filler named as frozen exceptions, which the placement
+       comparison leaves out, so the exception matches nothing.
+     - minor
+     - No exception. The run record gives decap and filler counts before and
+       after.
+     - frozen in dark-columns-1
+   * - E5
+     - Legalisation with every cell free lets a new cell push a release 1.0
+       neighbour.
+     - serious
+     - Every release 1.0 cell is locked while new cells are legalised, and the
+       script stops if one moved.
+     - frozen in dark-columns-1 (cells_moved 0)
+   * - E6
+     - The 0x002 decode lengthens the crossing from held_addr to read_hold
+       (+1.404 ns under its 8 ns maximum delay), and the tap from
+       ``drv_frame_start`` may cross the block.
+     - minor
+     - One and-or gate added on the read path, taps buffered beside their
+       drivers. The flop sits at (922.6, 911.0) um beside the scheduler, not at
+       the east edge, so the tap runs about 200 um.
+     - ECO report in dark-columns-1 (crossing, tap and driver-bus slack before
+       and after)
+   * - D1
+     - The clear, written as ``register_write & dark_select``, pulled the table
+       wait into the copied cone (``drum_tick``, ``window``, ``frame_age``),
+       with a path from the tick port that can never occur, and five release
+       1.0 nets (``window``, four ``held_addr`` bits) went over eight loads.
+     - serious
+     - The clear is written as ``access_valid & access_we & ~gain_busy &
+       dark_select``, the same function for address 0x002, which never waits.
+       Every release 1.0 signal reaches the new cells through one tap buffer,
+       and ``window``, at eight loads, hands its scan successor's scan data
+       pin to the tap.
+     - ECO script (stops on a release 1.0 net over eight loads); electrical in
+       dark-columns-1
+   * - D2
+     - Nearby reset nets include the raw ``core_rst_n`` and nets ahead of the
+       test-mode multiplexer; a new flop reset from the synchroniser's output
+       would be cleared by shifting a 0 through it.
+     - serious
+     - The reset source must trace through buffers to the same multiplexer
+       output as ``drv_frame_start``'s reset.
+     - ECO report (source named); scan shift simulation on the ECO netlist
+   * - D3
+     - No ungated branch net near the new flops had room for five more leaves.
+     - minor
+     - One new branch buffer on a net with a spare load, driving the five new
+       leaves.
+     - electrical and clocks in dark-columns-1
+   * - D4
+     - The nearest chain grows from 589 to 622, unlike the others.
+     - minor
+     - Kept, as the plan asks: the new flops join one chain. The integration
+       notes give every chain's length.
+     - scan shift simulation on the ECO netlist
+   * - D5
+     - The patch had no bench or model part, so the release 1.0 bench read
+       0x002 as unmapped and passed.
+     - serious
+     - Bench and model patches with runs dark_columns and early_saturation,
+       and a read of the count at the end of every run.
+     - bench, coverage and mutants in dark-columns-1
+   * - D6
+     - DARK saturation needs 5.2 million cycles, beyond the sign-off runs'
+       budget.
+     - minor
+     - The run dark_saturation, by ``make dark-columns-saturation``, which
+       fails on a copy where DARK wraps.
+     - ``make dark-columns-saturation``
+   * - D7
+     - The frozen start is a file that make rebuilds, not a fixed copy.
+     - minor
+     - The ECO checks the start DEF's checksum against release 1.0's before it
+       runs. Make rebuilds release 1.0 exactly.
+     - ECO make stage
+   * - D8
+     - The plan's 1 mm tap from ``drv_frame_start`` is wrong: the flop is
+       beside the scheduler and its 1 mm wire runs to the output buffer.
+     - minor
+     - The tap is taken at the flop's output.
+     - ECO report (tap slack)
+   * - D9
+     - The plan says the count never joins at read_hold's data pin, which the
+       ECO does.
+     - minor
+     - The specification says why the gated term is the same function.
+     - equiv in dark-columns-1
+   * - D10
+     - The specification did not say that dark frames before a plate's first
+       strip count, nor when within a transfer a read samples the count.
+     - minor
+     - Both stated (specification, section Dark-column count; interface).
+     - bench run dark_columns

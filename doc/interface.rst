@@ -92,7 +92,7 @@ and holds all four until ``reg_ack`` is high for one ``reg_clk`` cycle. A read's
 data is on ``reg_rdata`` in that cycle. ``reg_rdata`` is zero in every other
 cycle. The request can be withdrawn only by ``reg_rst_n``.
 
-An access to CONTROL, STATUS or an unmapped address takes about three
+An access to CONTROL, STATUS, DARK_COLUMNS or an unmapped address takes about three
 ``reg_clk`` cycles plus four ``core_clk`` cycles to be performed, and the same
 again for the acknowledge to return. An access to a table also waits for the
 next gap between frames (at most 72 cycles).
@@ -151,6 +151,16 @@ Where requests meet
      - as a core reset followed by a register reset. No request survives.
    * - ENABLE low and ticks
      - ticks are ignored and T holds
+   * - write of DARK_COLUMNS in the cycle in which a field counts (release 1.1)
+     - that field is 1 after the write, the other 0 unless it also counts
+   * - read of DARK_COLUMNS while frames or early ticks are being counted
+     - the value that the count held in the cycle in which the core performed
+       the read, never a mix of two counts
+   * - CONTROL write clearing ENABLE between a dark frame's tick and its first
+       beat
+     - the frame is sent and counted in DARK at its first beat
+   * - a field at 0xFFFF and one more lost column
+     - the field stays at 0xFFFF until a write or a core reset
 
 Resets
 ------
@@ -167,7 +177,8 @@ Resets
      - 16 ``core_clk`` cycles
      - ``rs_ready``, ``drv_valid``, ``drv_frame_start`` low, ``drv_code`` zero, no
        request acknowledged
-     - CONTROL, STATUS, T, strip count, half states, tile, BLEND, ramps
+     - CONTROL, STATUS, DARK_COLUMNS, T, strip count, half states, tile, BLEND,
+       ramps
      - corner-turn and gain memories, the register side's request
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
@@ -198,3 +209,31 @@ Status bits
      - a strip's ``rs_last`` and its 2,048th word disagree, while LOAD is high
 
 Every bit is sticky until a write of one to it, or a core reset.
+
+Dark-column count
+-----------------
+
+DARK_COLUMNS (0x002, added in release 1.1) counts lost columns in two 16-bit
+fields, each saturating at 0xFFFF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - incremented
+   * - DARK
+     - 15:0
+     - at the end of the cycle in which ``drv_frame_start`` is high for a dark
+       frame (any of the three dark scheduling rules)
+   * - EARLY
+     - 31:16
+     - at the end of the cycle after a tick that sets TICK_EARLY
+
+A shown frame is never counted, nor is a frame that a core reset cuts off
+before its ``drv_frame_start``. Dark frames before a plate's first strip is
+full, and after its last one, count like any other. A read returns the count of
+one cycle between the request's rise and ``reg_ack``. A write of any value clears both fields and a
+core reset clears them. A register reset keeps them. A read in the first
+``reg_clk`` cycle after ``reg_rst_n`` rises returns the count held, and one
+after ``core_rst_n`` rises returns 0 until the next lost column.

@@ -482,6 +482,12 @@ An address outside the map is acknowledged, reads 0 and ignores writes.
      - read, write one to clear
      - 0
      - sticky error bits
+   * - 0x002
+     - DARK_COLUMNS (release 1.1)
+     - 15:0 DARK, 31:16 EARLY
+     - read; a write of any value clears both fields
+     - 0 (core reset only)
+     - columns lost since the last clear: frames sent dark, and early ticks
    * - 0x100 to 0x107
      - BLEND[0..7]
      - 9:0
@@ -552,6 +558,33 @@ leaves (L+63 = 72 cycles). The early-tick threshold of 80 cycles leaves at least
 seven cycles between frames for an access. A tick takes priority over an access
 that has not started. CONTROL and STATUS never wait. A multi-word table update
 spans frames unless it is made with ENABLE low.
+
+Dark-column count
+-----------------
+
+Release 1.1 adds DARK_COLUMNS, which counts the columns of a plate that were
+not exposed as drawn. A column is lost when its frame is sent dark, by any of
+the three dark scheduling rules, or when its tick is early, so that T advances
+and no frame is sent. In release 1.0 the address read 0 like any unmapped one.
+
+DARK is incremented in the cycle in which ``drv_frame_start`` is high and the
+frame is dark, so each dark frame counts once, at its first beat. A frame cut
+off by a core reset before its first beat is not counted. A dark frame whose
+tick came before ENABLE fell still counts at its first beat. EARLY is
+incremented in the cycle after a tick that sets TICK_EARLY, that is an early
+tick with ENABLE high. Ticks with ENABLE low never count. Each field has its own
+incrementer, so neither ever gains more than one in a cycle, and each stays at
+0xFFFF once there.
+
+A write of any value clears both fields. A write performed in a cycle in which
+a field also counts leaves that field at 1. A core reset clears both fields. A
+register reset keeps them. A read returns the count as it stood in the cycle in
+which the core performed the read, which lies between the request's rise and
+``reg_ack``. DARK_COLUMNS never waits for a gap between frames.
+
+Every dark frame counts, those before a plate's first strip and after its last
+one included, so software clears the register when it starts a plate and reads
+it when the plate is done.
 
 Sizing
 ======
@@ -917,6 +950,55 @@ decoupling cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``, with
 detailed routing, so that the router's pin access allows for their Metal1.
 Plain fill takes what the router and the ECO leave.
 
+Release 1.1 ECO
+===============
+
+Release 1.1 adds DARK_COLUMNS (section Dark-column count) as a functional ECO
+on the routed database of release 1.0. The release 1.0 RTL, flow and database
+stay as they are, and make rebuilds them first. The change to the RTL, the
+testbench and the model is a patch that make applies to a copy of the tree.
+The RTL change is written as the ECO builds it: a new module
+``dark_column_count`` with its 33 registers, taps from ``drv_frame_start`` and
+``frame_shown``, a register on the early-tick strobe, the address decode and
+clear in ``control_registers``, and the count ORed into ``access_rdata`` ahead
+of read_hold's hold multiplexer. The ECO script checks that it starts from the
+release 1.0 layout (the checksum of its DEF).
+
+The new logic is derived from the patched RTL, synthesised with the release
+1.0 script and settings. Every register that release 1.0 lacks is taken with
+its name, and the fan-in cone of its data pin is copied gate for gate, back to
+registers of release 1.0 (found by name, since synthesis keeps every register
+name) or ports. Each release 1.0 signal reaches the copy through a new buffer
+beside its driver, so that no release 1.0 net gains more than one load. A
+register already at the fanout limit of eight (``u_scheduler.window``) hands
+its scan successor's scan data pin, which only shift mode times, to that
+buffer. Synthesis merged read_hold's hold multiplexer into the read logic, so
+no ``access_rdata`` net exists in release 1.0. The count therefore joins at
+read_hold's data pin through one and-or gate a bit:
+D | (finished & count), where finished is the access-finished condition for
+address 0x002 rebuilt from registers (request_synced and not acknowledge, the
+address decode, and macro_write, read_wait[2] or neither read_wait[0] nor
+read_wait[1], since DARK_COLUMNS never waits). Because the term is gated by the
+finished access, read_hold's own output is never fed back into it.
+
+The new cells are placed at the mean of the cells they connect to, with every
+release 1.0 cell locked, and legalised into the gaps that removing every decap
+and filler cell leaves. The registers are scan flops, as everywhere in the
+block. Their clock comes from a new branch buffer on the nearest ungated
+core_clk branch with a spare load, a copy of its neighbour, driving five new
+leaf buffers of at most seven registers each, so the new registers sit at the
+same depth as their neighbours. Reset and scan enable come from the nearest
+nets of the core reset (after its test-mode multiplexer) and of the scan
+enable with a spare load, through new buffers. New nets over eight loads are
+split by location. The 33 registers join the nearest core_clk chain as one
+segment, ordered from the chain's previous register, so that chain grows from
+589 to 622.
+
+Then come incremental global and detailed routing, extraction, hold and setup
+repair on the extracted parasitics scaled as sign-off scales them, with every
+release 1.0 cell and net set dont_touch, decap and filler, antenna repair and
+plain fill. A release 1.0 cell that moved stops the script.
+
 Verification
 ============
 
@@ -965,6 +1047,21 @@ tables as a whole.
    * - registers
      - unmapped addresses, reserved bits, write-one-to-clear against a set in
        the same cycle, every table word, the test-mode reset bypass
+   * - dark_columns (release 1.1)
+     - one dark frame by each dark rule, shown frames, early ticks in and
+       beside a frame-start cycle, a clear swept over 48 cycles around a count
+       (field left at 1), reads while the count steps, ENABLE falling between a
+       dark frame's tick and its first beat, each reset followed by a read in
+       its first cycle
+   * - early_saturation (release 1.1)
+     - a tick held high for 67,000 cycles: EARLY stays at 0xFFFF, then a clear
+
+In release 1.1 every run ends with a read of DARK_COLUMNS, and each read must
+return a value that the bench's count held between the request's rise and
+``reg_ack``. DARK saturates only after 65,535 dark frames (5.3 million cycles),
+too long for the sign-off runs, so the bench's run dark_saturation is run by
+``make dark-columns-saturation`` (about five minutes), which must also fail on
+a copy of the RTL in which DARK wraps.
 
 One parameterised sequence, ``pulse_after(trigger, pulse, cycles)``, serves the
 frame latency check on ``core_clk`` and the one-cycle acknowledge check on
