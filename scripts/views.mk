@@ -1,7 +1,7 @@
 # hand-off views: GDS, netlist, LEF, SDC and Liberty for each mode, and SPEF for each corner
 
 VIEWS := $(BUILD)/views
-VIEW_LAYOUT ?= $(FLOW_BUILD)/final/$(TOP)
+VIEW_LAYOUT ?= $(DARK_FINAL)
 VIEW_ODB ?= $(VIEW_LAYOUT).odb
 VIEW_DEF ?= $(VIEW_LAYOUT).def
 VIEW_GDS ?= $(VIEW_LAYOUT).gds
@@ -9,8 +9,10 @@ VIEW_NETLIST ?= $(VIEW_LAYOUT).v
 VIEW_OUTLINE ?= $(FLOW_BUILD)/outline.json
 VIEW_THREADS := 2
 
-# the layout is only built here when the views are taken from the project's own final layout
-VIEW_LAYOUT_GOAL := $(if $(filter $(FLOW_BUILD)/final/$(TOP).odb,$(VIEW_ODB)),final)
+# the layout is only built here when the views are taken from one of the project's own final layouts, by default
+# release 1.1's
+VIEW_LAYOUT_GOAL := $(if $(filter $(FLOW_BUILD)/final/$(TOP).odb,$(VIEW_ODB)),final) \
+  $(if $(filter $(DARK_FINAL).odb,$(VIEW_ODB)),dark-columns-final)
 
 # libraries by corner
 VIEW_CORNERS := slow typ fast
@@ -23,7 +25,7 @@ VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreac
 # capacitance for the slow and fast corners, and the Liberty models and port budgets are timed with those three
 # files, which are delivered as TOP_CORNER.spef. The kit also holds min, nom and max rules made with open tools,
 # left out of its own set-up; they give about 2.6 times the wire capacitance and are not used.
-VIEW_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+VIEW_PARASITICS ?= $(BUILD)/signoff/$(TOP)_dark_columns/parasitics
 VIEW_SPEF_slow = $(VIEW_PARASITICS)/slow_1p08V_125C.spef
 VIEW_SPEF_typ = $(VIEW_PARASITICS)/typ_1p20V_25C.spef
 VIEW_SPEF_fast = $(VIEW_PARASITICS)/fast_1p32V_m40C.spef
