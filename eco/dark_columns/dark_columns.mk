@@ -71,7 +71,7 @@ do-dark-columns-final:
 dark-columns: dark-columns-final
 
 # sign-off of release 1.1, with the project's own checks: scan shift through every chain, floorplan and scan
-# targets, the clock tree and the path report on the sign-off run's parasitics
+# targets, the clock tree and the path report on the sign-off run's parasitics, and DARK's saturation
 DARK_SIGNOFF_CONFIG := signoff/$(TOP)_dark_columns.toml
 DARK_CHECKS := $(DARK)/checks
 
@@ -86,6 +86,7 @@ signoff-dark-columns: dark-columns-final
 	  CHECKS=$(DARK_CHECKS) || status=1; \
 	$(MAKE) paths PATHS_DB=$(DARK_FINAL).odb PATHS_SPEF_DIR=$(BUILD)/signoff/$(TOP)_dark_columns/parasitics \
 	  PATHS_DIR=$(DARK_CHECKS)/paths || status=1; \
+	$(MAKE) dark-columns-saturation || status=1; \
 	exit $$status
 
 # DARK saturates after 65,535 dark frames, 5.3 million cycles and about five minutes, which is too long for the
