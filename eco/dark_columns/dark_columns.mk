@@ -71,7 +71,7 @@ do-dark-columns-final:
 dark-columns: dark-columns-final
 
 # sign-off of release 1.1, with the project's own checks: scan shift through every chain, floorplan and scan
-# targets, the clock tree and the path report on the sign-off run's parasitics, and DARK's saturation
+# targets, nothing on TopMetal2, the clock tree and the path report on the sign-off run's parasitics, and DARK's saturation
 DARK_SIGNOFF_CONFIG := signoff/$(TOP)_dark_columns.toml
 DARK_CHECKS := $(DARK)/checks
 
@@ -80,6 +80,7 @@ DARK_CHECKS := $(DARK)/checks
 signoff-dark-columns: dark-columns-final
 	$(MAKE) do-check-scan SCAN_NETLIST=$(DARK_FINAL).v CHECKS=$(DARK_CHECKS)
 	$(CHECK_FLOORPLAN) --def $(DARK_FINAL).def --outline $(FLOW_BUILD)/outline.json --stitched --final
+	$(PYTHON) scripts/check_tm2.py --gds $(DARK_FINAL).gds --none
 	status=0; \
 	signoff run $(DARK_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) check-clock-tree CLOCK_DB=$(DARK_FINAL).odb CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_dark_columns/parasitics \
