@@ -11,6 +11,59 @@ Figures measured on a layout name the run they come from (see Runs). Budgets,
 limits and sizes taken from the constraints, the specification or the floorplan
 hold for any layout of this outline.
 
+Release 1.1
+===========
+
+Release 1.1 adds the register DARK_COLUMNS at 0x002, which counts the columns
+of a plate that were not exposed as drawn: frames sent dark (DARK, bits 15:0)
+and early ticks (EARLY, bits 31:16), each saturating at 0xFFFF and cleared by
+any write (specification, section Dark-column count). It was made as an ECO on
+the routed layout of release 1.0, with 264 cells added in the gaps of the rows
+and no release 1.0 cell moved, so the ports, pins, outline, keep-out, grid and
+the placement of every release 1.0 cell are those of release 1.0. The figures of
+this note are release 1.0's (run signoff-4) except where the table below gives
+release 1.1's, from run dark-columns-1.
+
+.. list-table:: Release 1.1 against release 1.0
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (signoff-4)
+     - release 1.1 (dark-columns-1)
+   * - flops on the scan chains
+     - 4,204
+     - 4,237
+   * - scan chain 2
+     - 589 flops
+     - 622 flops, the new registers in one segment
+   * - full scan load or unload
+     - 589 cycles
+     - 622 cycles
+   * - power, workload, typical corner
+     - 24.60 mW
+     - 24.83 mW (clock tree 5.109, registers 10.245, logic 3.069, SRAM
+       macros 6.408; internal 19.441, switching 5.332, leakage 0.059)
+   * - static drop, VDD / VSS
+     - 0.050% / 0.032%
+     - 0.042% / 0.037%
+   * - setup / hold, worst
+     - +1.170 / +0.137 ns
+     - +1.170 / +0.134 ns
+   * - register crossing into the core (8 ns maximum)
+     - +1.404 ns
+     - +1.226 ns
+   * - core_clk insertion at registers, slow: mean, max, skew
+     - 1.517 ns, 176 ps skew
+     - 1.518 ns, max 1.615 ns, 201 ps skew
+   * - cell area without decap and fill
+     - 558,387 um2
+     - 562,834 um2
+
+The path report on release 1.1's parasitics gives every port class within
+0.07 ns of release 1.0. The largest change is the register port inputs' setup,
++9.079 to +9.014 ns. The driver bus reads +2.904 ns at setup and +0.141 ns at
+hold, against +2.863 and +0.141 ns.
+
 Views
 =====
 
@@ -689,11 +742,14 @@ Programming sequence
    0 of strip 0.
 5. Read STATUS between exposures, or as often as needed. UNDERRUN, TICK_EARLY and
    FRAMING are sticky.
+6. From release 1.1, write DARK_COLUMNS when a plate starts, which clears it,
+   and read it when the plate is done. Dark frames before the plate's first strip
+   and after its last one count too.
 
 Test
 ====
 
-Scan is full: all 4,204 flops are on eight chains, each within one clock
+Scan is full: all 4,204 flops (4,237 in release 1.1) are on eight chains, each within one clock
 domain and without inversion. The SRAM macros are not on the
 chains, and their BIST ports are tied inactive inside the block.
 
@@ -754,7 +810,8 @@ Shift procedure
 2. Run ``core_clk`` and ``reg_clk`` at 50 ns (20 MHz). Each rising edge of a
    chain's clock shifts the chain by one flop, taking ``scan_in[i]`` into its
    first flop. ``scan_out[i]`` is the last flop's output.
-3. A full load or unload takes 589 cycles, the length of the longest chain.
+3. A full load or unload takes 589 cycles in release 1.0 and 622 in release 1.1,
+   the length of the longest chain.
 4. Stop the clocks before changing ``scan_en`` or ``test_mode``, whose
    transitions are not timed.
 

@@ -109,6 +109,15 @@ route's total over capacity.
      - 0 at the ECO's incremental route
      - 0
      - 558,387
+   * - dark-columns-1
+     - ad3d395
+     - release 1.1 ECO on the release 1.0 layout, whole sign-off run, SIGNOFF PASS
+     - +1.170
+     - 0
+     - +0.134
+     - 0 at the ECO's incremental routes
+     - 0
+     - 562,834
 
 synth-1
 =======
@@ -605,3 +614,217 @@ stand for the release.
 
 Not checked in this run: metal density, dynamic drop and electromigration.
 Survivors 24, 95 and 102 of the mutant draw remain unproved.
+
+paths-1
+=======
+
+The project's path report read 0.05 to 0.12 ns less slack than sign-off on the
+output ports of run signoff-6 (driver-bus hold +0.090 against +0.141 ns at the
+fast corner) and 7 ps less on the memory read. Both read the same SPEF, Liberty
+files and constraints, with the same port loads, drivers, derates and
+pessimism removal. The difference lies in the output delays, which the
+constraints give against a register's clock pin. Sign-off takes that pin's
+arrival on the side of the data path (late for setup, early for hold) and
+removes no pessimism. The report's timer took the other side and removed the
+common pessimism. On ``drv_code[80]`` at the fast corner sign-off captured at
+0.609 ns (early) with no pessimism credit and read +0.141 ns, the report at
+0.673 ns (late) with a 13 ps credit and read +0.090 ns.
+
+The report now sets each such delay against the ideal edge, less the arrival
+that sign-off takes at its pin, and times gate inputs that carry one signal one
+by one, as sign-off does (that setting alone was worth up to 31 ps of hold at
+single endpoints). On the release 1.0 layout every class is now within 1.1 ps
+of sign-off, except the memory read and address setup classes, which read 7.8
+and 2.3 ps less: the memories' Liberty measures slews at 30 and 70%, and the two
+timers' delay calculators take that differently (at ``A_DOUT[2]`` the slew is
+0.102 ns against sign-off's 0.085 ns). The report now follows sign-off's
+convention, the less cautious of the two on output ports.
+
+.. list-table:: Worst slack by class (ns), before, after and sign-off, release 1.0 layout
+   :header-rows: 1
+
+   * - class
+     - func setup, slow
+     - hold, fast
+   * - driver bus
+     - 2.744 / 2.863 / 2.863
+     - 0.090 / 0.141 / 0.141
+   * - raster out
+     - 3.542 / 3.661 / 3.662
+     - 0.280 / 0.332 / 0.332
+   * - register out
+     - 10.334 / 10.371 / 10.371
+     - 0.158 / 0.164 / 0.164
+   * - test out
+     - 4.424 / 4.543 / 4.543
+     - 0.186 / 0.237 / 0.237
+   * - SRAM read
+     - 1.163 / 1.163 / 1.170
+     - 1.756 / 1.756 / 1.756
+   * - SRAM address
+     - 2.508 / 2.508 / 2.510
+     - 0.187 / 0.188 / 0.188
+
+extraction-1
+============
+
+Sign-off extracts with the platform's one nominal rule set and scales the
+capacitance by 1.12 at the slow corner and 0.88 at the fast one. The kit also
+carries min, nom and max rule sets made with open tools, which its own set-up
+leaves out. ``make extraction-basis`` extracts a minimum-width wire 100 um long
+between two neighbours at minimum spacing, on each routing layer, with each rule
+set (aF/um, total capacitance):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - platform nominal
+     - x0.88 / x1.12
+     - kit min / nom / max
+     - sidewall plate from the process data, min / typ / max
+   * - Metal1
+     - 266.8
+     - 234.8 / 298.8
+     - 807.8 / 906.4 / 1006.7
+     - 136 / 171 / 207
+   * - Metal2
+     - 267.9
+     - 235.8 / 300.0
+     - 829.8 / 928.2 / 1026.3
+     - 136 / 171 / 207
+   * - Metal3
+     - 267.1
+     - 235.0 / 299.1
+     - 782.1 / 901.1 / 998.3
+     - 136 / 171 / 207
+   * - Metal4
+     - 267.4
+     - 235.3 / 299.4
+     - 857.4 / 957.2 / 1057.8
+     - 136 / 171 / 207
+   * - Metal5
+     - 267.8
+     - 235.7 / 299.9
+     - 876.8 / 936.9 / 1034.5
+     - 136 / 171 / 207
+   * - TopMetal1
+     - 190.2
+     - 167.4 / 213.0
+     - 314.9 / 351.2 / 382.7
+     - 75 / 88 / 102
+
+The SG13G2 Process Specification gives area capacitances and thicknesses
+(sections 2.16 and 2.17) but no line-to-line figure, so the last column is the
+plate bound 2 e t / s of the two sidewalls, with e taken from the area
+capacitance and the isolator thickness. The platform's coupling to both
+neighbours is 1.3 to 1.4 times that bound, about what fringe adds. The kit's
+nominal coupling is 5.2 to 5.6 times it, which two parallel lines in that
+dielectric cannot reach, and its min and max lie about 11% either side of its
+nominal. The block's figures therefore rest on the platform's nominal rules.
+Over the whole layout the kit's max rules give 918 pF of net capacitance
+against 341 pF at sign-off's slow corner.
+
+``make extraction-corners`` timed the release 1.0 layout on the kit's rules as
+an analysis, one session a mode and corner:
+
+.. list-table:: Release 1.0 layout (ns)
+   :header-rows: 1
+
+   * - parasitics
+     - setup, slow
+     - hold, fast
+     - clock transition, slow
+   * - sign-off SPEF
+     - +1.163
+     - +0.090
+     - 0.133
+   * - kit max (setup) and min (hold)
+     - -6.062
+     - +0.075
+     - 0.259
+
+On the kit's max rules the register crossing from ``held_addr[2]`` to
+``read_hold[7]`` misses its 8 ns maximum delay by 6.062 ns (771 endpoints fail
+in func), the worst core_clk path (``frame_age[0]`` to a lane's
+``pattern_e4[0]``) by 5.559 ns, and the clock transition reaches 0.259 ns at
+``clkbuf_2_4__f_gen_lane_3__u_lane__0001_/A``. The hold figures of this
+analysis were taken before paths-1 and use the report timer's convention for
+output delays, so they are compared with each other only. This stays listed as
+an open risk.
+
+dark-columns-1
+==============
+
+Release 1.1's ECO on the release 1.0 database, signed off with
+signoff/glv_datapath_dark_columns.toml. The first whole run failed parasitics,
+power and drop: the new registers had been created with bare bus brackets in
+their names, where the database keeps flat names escaped (``dark_frames\[7\]``),
+so the DEF named them differently from the netlist and the sign-off SPEF could
+not be matched. They are escaped now. The same run had the new cells written
+as FIXED, since they were locked for legalisation and not freed; they are
+PLACED again. The run also showed that the repair padded 45 release 1.0
+endpoints that meet hold narrowly; the repair now leaves every release 1.0 cell
+and net alone and adds nothing. A later attempt of the clock-tree check failed
+on a database that kept the repair's dont_touch marks; the script clears them,
+which left the DEF and netlist unchanged.
+
+.. code-block:: text
+
+    cones: 33 new registers, 144 gates in their cones, 57 boundary nets
+    tap: _1347_ hands the scan data of u_scheduler.frame_age\[5\]$_DFFE_PP0P_ to its tap
+    RESET_B: 33 pins from net7719 (source _2539_/X) through 6 buffers
+    SCE: 33 pins from net6620 (source rebuffer7994/Y) through 6 buffers
+    clock: branch beside clkbuf_7_16__f_core_clk on clknet_6_6_0_core_clk (source port core_clk), 5 leaves of sg13g2_buf_4 with at most 7 registers each
+    scan: 33 registers stitched ahead of u_gain_memory.macro_enable\[0\]$_DFF_PP0_, after u_gain_memory.macro_address\[0\]$_DFFE_PP_
+    placement: 264 cells added, 0 release 1.0 cells moved or removed
+    PASS  frozen       5 of 5 items passed, 172 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS glv_datapath_dark_columns: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The 264 cells are the 33 registers, 144 gates of their cones, 24 tap buffers,
+32 and-or gates and 8 decode gates on the read path, 17 buffers for reset,
+scan enable and fanout, and a branch and five leaf buffers of the clock. Sign-off
+counts 264 cells added, none moved, removed or resized, and 437 nets rerouted.
+
+.. list-table:: Before and after the ECO
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - decap_8 / decap_4 / fill_2 / fill_1
+     - 60,994 / 5,916 / 7,321 / 7,960
+     - 60,637 / 5,917 / 7,332 / 7,982
+   * - crossing held_addr to read_hold (setup, slow, 8 ns maximum)
+     - +1.404 ns
+     - +1.226 ns
+   * - tap drv_frame_start to the count (ECO session, slow / fast)
+     - none
+     - +4.938 / +0.488 ns
+   * - driver-bus outputs (setup slow, hold fast)
+     - +2.863 / +0.141 ns
+     - +2.904 / +0.141 ns
+   * - new registers' inputs (ECO session, hold, fast)
+     - none
+     - +0.163 ns
+   * - setup / hold, sign-off
+     - +1.170 / +0.137 ns
+     - +1.170 / +0.134 ns
+   * - core_clk skew at registers, slow (clock-tree check)
+     - 176 ps
+     - 201 ps
+   * - power at the workload / static drop VDD
+     - 24.60 mW / 0.050%
+     - 24.83 mW / 0.042%
+   * - longest scan chain
+     - 589
+     - 622
+
+The crossing and driver-bus figures are the path report's on each sign-off
+run's parasitics. The hold of +0.134 ns is a release 1.0 scan path
+(``gen_lane[0].u_lane.high_e6[10]`` to ``u_gain_memory.gain[39]``), 3 ps below
+its release 1.0 figure. The new leaves sit at the depth of their neighbours; the
+skew grew with the leaves' later arrival, and the clock-tree check still
+passes. Not checked: the bench's dark_saturation run is outside sign-off (make
+dark-columns-saturation, which passed, and failed on the copy where DARK wraps).
