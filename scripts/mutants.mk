@@ -62,3 +62,72 @@ do-mutant-proofs:
 	$(foreach number,$(MUTANT_PROOFS),$(call mutant_proof,$(number)) 2>&1 | tee $(MUTANTS)/$(number).log || failed="$$failed $(number)";) \
 	if [ -n "$$failed" ]; then echo "FAIL  mutants not proved:$$failed"; exit 1; fi
 	echo "PASS  mutants proved equal to the RTL: $(MUTANT_PROOFS)"
+
+# unit proofs of the survivors with PDR, each unit against its bad input
+UNIT_PROOFS := $(BUILD)/checks/mutant_units
+UNIT_TIMEOUT := 900
+UNIT_FRAMES := rtl/frame_scheduler.sv rtl/control_registers.sv rtl/clock_gate.sv
+UNIT_FRAME_MODELS := tests/units/clock_gate_cell.sv tests/units/frame_source.sv
+UNIT_BANKS := rtl/corner_turn.sv rtl/sram_512x32.sv rtl/clock_gate.sv
+UNIT_BANK_MODELS := tests/units/sram_watch.sv tests/units/clock_gate_cell.sv
+
+UNIT_RTL_frame_halves := $(UNIT_FRAMES)
+UNIT_MODELS_frame_halves := $(UNIT_FRAME_MODELS)
+UNIT_RTL_column_reader_reads := $(UNIT_FRAMES) rtl/column_reader.sv
+UNIT_MODELS_column_reader_reads := $(UNIT_FRAME_MODELS)
+UNIT_RTL_corner_turn_enables := $(UNIT_BANKS)
+UNIT_MODELS_corner_turn_enables := $(UNIT_BANK_MODELS)
+UNIT_RTL_column_reader_equal := $(UNIT_FRAMES) rtl/column_reader.sv
+UNIT_MODELS_column_reader_equal := $(UNIT_FRAME_MODELS)
+UNIT_RENAME_column_reader_equal := column_reader
+UNIT_RTL_corner_turn_equal := $(UNIT_FRAMES) rtl/column_reader.sv $(UNIT_BANKS)
+UNIT_MODELS_corner_turn_equal := $(UNIT_FRAME_MODELS) $(UNIT_BANK_MODELS)
+UNIT_RENAME_corner_turn_equal := corner_turn
+UNIT_RTL_corner_turn_capture := $(UNIT_BANKS)
+UNIT_MODELS_corner_turn_capture := $(UNIT_BANK_MODELS) tests/units/corner_turn_model.sv
+UNIT_OPTIONS_corner_turn_capture := --multiclock
+UNIT_RTL_column_reader_banks_equal := $(UNIT_FRAMES) rtl/column_reader.sv rtl/sram_512x32.sv
+UNIT_MODELS_column_reader_banks_equal := $(UNIT_FRAME_MODELS) tests/units/sram_watch.sv tests/units/corner_turn_model.sv
+UNIT_RENAME_column_reader_banks_equal := column_reader
+UNIT_TIMEOUT_column_reader_banks_equal := 1800
+UNIT_RTL_calibration_lane_pattern := $(UNIT_FRAMES) rtl/calibration_lane.sv
+UNIT_MODELS_calibration_lane_pattern := $(UNIT_FRAME_MODELS)
+UNIT_OPTIONS_calibration_lane_pattern := --multiclock
+UNIT_TIMEOUT_calibration_lane_pattern := 1800
+
+# unit, patch (none for the RTL itself), expected result
+unit_proof = bash scripts/unit_proof.sh --unit tests/units/$(1).sv --work $(UNIT_PROOFS)/$(1)$(if $(2),_$(2)) \
+  $(foreach file,$(UNIT_RTL_$(1)),--rtl $(file)) $(foreach file,$(UNIT_MODELS_$(1)),--model $(file)) \
+  $(if $(2),--patch $(MUTANT_CASES)/$(2).patch $(if $(UNIT_RENAME_$(1)),--rename $(UNIT_RENAME_$(1)))) \
+  $(UNIT_OPTIONS_$(1)) --timeout $(or $(UNIT_TIMEOUT_$(1)),$(UNIT_TIMEOUT)) --expect $(3) 2>&1 | tee $(UNIT_PROOFS)/$(1)$(if $(2),_$(2)).log
+
+.PHONY: mutant-units mutant-units-open
+
+mutant-units:
+	rm -rf $(UNIT_PROOFS) && mkdir -p $(UNIT_PROOFS)
+
+	$(call unit_proof,frame_halves,,proved)
+	$(call unit_proof,frame_halves,bug_flush_in_flight,failed)
+
+	$(call unit_proof,column_reader_reads,,proved)
+	$(call unit_proof,column_reader_reads,95,failed)
+	$(call unit_proof,corner_turn_enables,,proved)
+	$(call unit_proof,corner_turn_enables,102,failed)
+
+	$(call unit_proof,column_reader_equal,24,proved)
+	$(call unit_proof,column_reader_equal,bug_last_neighbour_kept,failed)
+	$(call unit_proof,corner_turn_equal,102,proved)
+	$(call unit_proof,corner_turn_equal,bug_bank_address_half_a,failed)
+	$(call unit_proof,corner_turn_capture,,proved)
+	$(call unit_proof,corner_turn_capture,bug_capture_on_read,failed)
+	echo "PASS  unit proofs: 24 and 102 equal at the outputs read, 95 and 102 break the read and enable rules"
+
+# not decided within the time-out so far; each still rejects its bad input
+mutant-units-open:
+	mkdir -p $(UNIT_PROOFS)
+
+	$(call unit_proof,column_reader_banks_equal,bug_left_neighbour_kept,failed)
+	$(call unit_proof,calibration_lane_pattern,bug_dark_code_kept,failed)
+
+	$(call unit_proof,column_reader_banks_equal,95,proved)
+	$(call unit_proof,calibration_lane_pattern,,proved)
