@@ -230,7 +230,8 @@ and Release 1.1 ECO) was reviewed in the same way before the ECO script was
 written (E1 to E6). The RTL patch and the ECO approach were then reviewed by
 one reviewer who had no part in them, working cases through the release 1.0
 netlist and layout and the resynthesised patched netlist (D1 to D10). Run
-dark-columns-1 is the ECO's first whole sign-off run.
+dark-columns-1 is the ECO's first whole sign-off run. U1 was found later by the
+unit proofs of the surviving mutants.
 
 .. list-table::
    :header-rows: 1
@@ -364,3 +365,18 @@ dark-columns-1 is the ECO's first whole sign-off run.
      - minor
      - Both stated (specification, section Dark-column count; interface).
      - bench run dark_columns
+   * - U1
+     - Found by the unit proofs of the surviving mutants: one CONTROL write
+       raising ENABLE and LOAD together while halves of an earlier load are
+       FULL, and a tick in the next cycle. The tick shows the FULL half of
+       strip 0 while the rising LOAD returns it at the same edge, so the
+       formatter can refill it while the frame reads it, against the
+       specification's "returned unshown".
+     - minor
+     - None in releases 1.0 and 1.1, whose RTL is frozen: the case is stated
+       in the specification (section Bank reads) and the interface, and the
+       programming sequence sets LOAD before ENABLE. A fix would make a rising
+       LOAD count as no half holding the strip at the same tick.
+     - unit proof frame_halves (fails without its assumption); not reproduced
+       at the ports
+

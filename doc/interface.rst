@@ -135,6 +135,12 @@ Where requests meet
        returns them unshown.
    * - write of CONTROL setting LOAD while ENABLE is high before and after it
      - LOAD is left unchanged
+   * - one write of CONTROL raising ENABLE and LOAD together while halves of
+       an earlier load are FULL, and a tick in the cycle after the write takes
+       effect
+     - releases 1.0 and 1.1 show strip 0 of the earlier load in that frame and
+       may refill its half while the frame reads it; the earlier strips should
+       be returned unshown. Set LOAD before ENABLE to avoid it.
    * - ``core_rst_n`` while a register request waits in the core
      - the request is performed once after the core leaves reset and is then
        acknowledged

@@ -257,6 +257,47 @@ A strip whose last word is accepted in cycle n is full, and can be shown by an
 accepted tick, from cycle n+40 on. With a half free and the DMA offering a word
 every cycle, a strip of 2,048 words is accepted in at most 2,048+34 cycles.
 
+Bank reads
+----------
+
+In a shown frame the column reader reads each of the column's 32 words exactly
+once. For a tick accepted in cycle n with column c, word k is read from bank
+k mod 4 of the half being shown, at address ``{c, k[4:2]}``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - word
+     - bank
+   * - n+1
+     - 0
+     - 0
+   * - n+2
+     - 1
+     - 1
+   * - n+2k, k = 2 to 31
+     - k
+     - k mod 4
+
+No bank is read in any other cycle, so a dark frame, the gap between frames and
+the time after a core reset read none. A bank is enabled only in a cycle in
+which it is written (fill half and ``write_bank``) or read as above, and never
+while ``scan_en`` is high. The half that a frame reads is not refilled while the
+frame reads it, except in the case below. These rules are proved on the RTL
+unit by unit (section Verification).
+
+One case breaks the last rule in releases 1.0 and 1.1. If a single CONTROL
+write raises ENABLE and LOAD together while halves of an earlier load are
+still FULL, a tick accepted in the cycle after the write takes effect finds the
+FULL half of strip 0 and shows it, while the rising LOAD returns that half to
+the formatter at the same edge. The frame then shows the earlier strip's
+column, and the formatter can refill the half while the frame reads it. The
+specification asks for the earlier strips to be returned unshown. Software
+avoids the case by setting LOAD before ENABLE, as the programming sequence of
+the integration notes does. The case was found by a unit proof and was not
+reproduced at the block's ports.
+
 Halves and strip numbers
 ------------------------
 
@@ -1076,29 +1117,37 @@ core side only.
 Mutants that survive the runs, with the reason found for each. ``make
 mutant-proofs`` proves a survivor equal to the RTL with the equivalence program,
 sequentially from reset, and is seen to reject a real bug (``count_flips`` not
-cleared when ENABLE falls).
+cleared when ENABLE falls). ``make mutant-units`` proves the others unit by
+unit from a core reset with PDR (SymbiYosys and ABC), each unit beside the real
+frame scheduler and control registers with every other input free, and runs
+each unit against a bad input that it must reject. The units, their
+abstractions (a memory model that keeps one bit of one word chosen by the
+solver, ``scan_en`` low) and their arguments are given in the document Unit
+proofs of the surviving mutants (in tests/).
 
-* 21, ``count_flips`` never reset: proved equal from reset, with the other
-  units kept as boxes whose pins must match in every cycle. The proof starts
-  after one tick of each clock under reset; before that tick the register is
-  cleared anyway, because ENABLE is reset low.
+* 21, ``count_flips`` never reset: proved equal from reset by the equivalence
+  program, with the other units kept as boxes whose pins must match in every
+  cycle. The proof starts after one tick of each clock under reset; before that
+  tick the register is cleared anyway, because ENABLE is reset low.
 * 24, ``frame_age[5]`` stuck at 1 in the column reader's early load of the
-  next neighbour bit: the early load is overwritten at age 3 before it is
-  used. Not proved: the program gave no answer within its budget (three
-  attempts of up to 836 s), because after a core reset at age 2 the difference
-  lives on in a lane's pipeline through dark frames.
+  next neighbour bit: proved at the unit level (8 s): the mutated column
+  reader gives the same enables, ramp and read address as the RTL in every
+  cycle, and the same lane pattern in shown frames at ages 3 to 66. That the
+  lanes use the pattern only in that window is argued (a lane proof of it timed
+  out after 900 s), not proved.
 * 95, ``frame_reading & ~frame_age[0]`` stuck at 1 in the corner-turn read
-  enable: the banks are also read after reset, in dark frames and on odd frame
-  ages, and no such read is captured into a load. Not proved: no answer within
-  590 s with the kit's memory model read in.
-* 102, ``read_enable[7]`` inverted in one bank's enable: the bank reads the
-  same address a cycle earlier, and the captured word is the same. Not proved:
-  no answer within 594 s with the kit's memory model read in.
+  enable: it breaks the bank-read rule (section Bank reads), which is proved on
+  the RTL, so it is caught by that proof. Its equivalence at the lanes was not
+  decided: PDR timed out after 1,500 s (frame 37) with one clock and after
+  1,800 s (frame 56) with both.
+* 102, ``read_enable[7]`` inverted in one bank's enable: it breaks the bank
+  enable rule, which is proved on the RTL, and is proved at the unit level
+  (30 s) to give the same read data in every cycle in which a bank is captured.
 
-For 95 and 102 no sequence was found with ``scan_en`` low. With ``scan_en``
-high the held memory enable leaves an older read on a bank's output, so a code
-could differ; the RTL has no scan chains, so that case is argued and not
-tested.
+The memory units assume that no tick is accepted in the cycle in which LOAD
+rises, the case given in section Bank reads. With ``scan_en`` high the held
+memory enable leaves an older read on a bank's output, so 95 and 102 could
+differ; the RTL has no scan chains, so that case is argued and not tested.
 
 Own checks beyond sign-off: the four-state reset check (``make xprop``), the
 protocol models (``make model``), the floorplan and scan check on the placed
