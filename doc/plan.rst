@@ -927,6 +927,23 @@ the slow corner. Hold into the SRAMs needs delay cells at the fast corner, so th
 flow repairs hold with a margin of 0.1 ns there, and the post-route ECO restores
 that margin on extracted parasitics.
 
+Extraction
+----------
+
+Every timing figure rests on the flow platform's nominal extraction rules, with
+the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner,
+as sign-off scales it. The kit also carries min, nom and max rules made with
+open tools, which its own set-up leaves out. On a minimum-width wire between two
+neighbours at minimum spacing they give 3.0 to 3.5 times the nominal rules'
+capacitance on Metal1 to Metal5. The SG13G2 Process Specification (sections
+2.16 and 2.17) gives area capacitances and thicknesses, from which the two
+sidewalls of such a wire make a plate capacitance of 136 to 207 aF/um. The
+nominal rules' coupling is 1.3 to 1.4 times that, about what fringe adds, and
+the kit's nominal coupling 5.2 to 5.6 times it, which two parallel lines in that
+dielectric cannot reach. The nominal rules are therefore the basis. Timed on the
+kit's max rules as an analysis, the layout misses setup by 6 ns, which stays
+listed as an open risk (Runs, extraction-1).
+
 Clock tree
 ==========
 

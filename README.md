@@ -12,20 +12,36 @@ the gains) and about 30,000 standard cells, at 115.2 MHz at the slow corner.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of run signoff-4: the eight corner-turn banks in two halves on
-the west, the gain macros in the north-east, the lanes along the east edge
-beside their driver pins, and the empty keep-out at the south-east corner. Decap
-cells fill the gaps in the rows.
+The routed layout of release 1.1 (run dark-columns-1): the eight corner-turn
+banks in two halves on the west, the gain macros in the north-east, the lanes
+along the east edge beside their driver pins, and the empty keep-out at the
+south-east corner. Decap cells fill the gaps in the rows. It is release 1.0's
+layout with the dark-column count added in the gaps between the scheduler and
+the register port.
+
+## Release 1.1
+
+Release 1.1 adds DARK_COLUMNS at 0x002, a count of the columns of a plate that
+were sent dark or lost to an early tick (specification, section Dark-column
+count). It is a functional ECO on the routed database of release 1.0: the RTL,
+bench and model changes are patches in eco/dark_columns/ that make applies to a
+copy, and a script adds 264 cells in the gaps of the rows with no release 1.0
+cell moved. It is signed off by its own configuration,
+signoff/glv_datapath_dark_columns.toml, with the same limits, a frozen
+comparison against release 1.0 and targets of its own: SIGNOFF PASS in run
+dark-columns-1 (commit ad3d395), whose figures are below. `make views` builds
+release 1.1's views.
 
 ## Release 1.0
 
 Release 1.0 is commit 46f3cb7. A clean checkout of it ran `make signoff` and
 then `make views`: SIGNOFF PASS with the record check, every own check passed,
 and the views were written and checked (run signoff-6 in Runs). Its final
-layout is identical to that of run signoff-4 (commit 5548bb1), from which the
-figures below come.
+layout is identical to that of run signoff-4 (commit 5548bb1). `make signoff`
+still rebuilds and signs off release 1.0 before release 1.1.
 
-Hand-off views, built by `make views` after `make signoff` into build/views:
+Hand-off views, built by `make views` after `make signoff` into build/views,
+from release 1.1's layout:
 
 | view | files |
 |---|---|
@@ -39,43 +55,47 @@ Hand-off views, built by `make views` after `make signoff` into build/views:
 
 ## Targets and results
 
-The block is signed off: `make signoff` on commit 5548bb1 gave SIGNOFF PASS
-(run signoff-4 in Runs, figures in runs/signoff.csv) and every own check
-passed, and the clean checkouts of runs signoff-5 and signoff-6 repeated it.
-Slack is the sign-off run's, on extracted parasitics with 5% derates and the
-specified uncertainties.
+Release 1.1 is signed off: `make signoff` gave SIGNOFF PASS for release 1.0
+and then for release 1.1 (run dark-columns-1 in Runs, figures in
+runs/signoff.csv) with every own check passing. Slack is the sign-off run's, on
+extracted parasitics with 5% derates and the specified uncertainties.
+Release 1.0's own figures are those of run signoff-4.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup, func | 8.68 ns at slow, 1.08 V, 125 C | +1.170 ns worst slack (a memory read), TNS 0 | signoff-4 |
-| hold, every mode and corner | 50 ps uncertainty | +0.137 ns worst (func, fast) | signoff-4 |
-| hold at the memory inputs | 0.1 ns kept at the fast corner | +0.156 ns (enables), address +0.187, data +0.191 | signoff-4 (paths) |
-| register clock and scan shift | 20 ns; 50 ns in shift | met in both modes at every corner, worst +1.405 ns (register crossing) | signoff-4 |
-| tick to first code | at most 10 cycles, equal in every frame | 9 in every frame of every bench run | signoff-4 |
-| frame length | at most 128 cycles | 64 | signoff-4 |
-| cells | about 31,000 (ceiling 62,000) | 29,609 synthesized, 35,378 placed | signoff-4 |
-| outline | 1935.36 x 1209.60 um, fixed at RTL freeze | 2,341,011 um2, 1.6000, 56.56% placed | signoff-4 |
-| keep-out | square, a quarter of the height, south-east | 302.40 um, empty on every layer | signoff-4 |
-| pin edges | raster west, driver east, tick and registers north | as required, table in doc/ | signoff-4 |
-| routing layers | Metal2 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS | signoff-4 |
-| static IR drop | 3% per rail | 0.050% (0.61 mV at 24.6 mW), fed at the chip's assumed straps | signoff-4 |
-| DRC and LVS | no violation | 0 and clean, with 66,910 decap cells | signoff-4 |
+| core clock setup, func | 8.68 ns at slow, 1.08 V, 125 C | +1.170 ns worst slack (a memory read), TNS 0 | dark-columns-1 |
+| hold, every mode and corner | 50 ps uncertainty | +0.134 ns worst (func, fast) | dark-columns-1 |
+| hold at the memory inputs | 0.1 ns kept at the fast corner | +0.156 ns (enables), address +0.188, data +0.191 | dark-columns-1 (paths) |
+| register clock and scan shift | 20 ns; 50 ns in shift | met in both modes at every corner, worst +1.226 ns (register crossing) | dark-columns-1 |
+| tick to first code | at most 10 cycles, equal in every frame | 9 in every frame of every bench run | dark-columns-1 |
+| frame length | at most 128 cycles | 64 | dark-columns-1 |
+| cells | about 31,000 (ceiling 62,000) | 29,697 synthesized (29,609 in release 1.0), 264 added by the ECO | dark-columns-1 |
+| ECO: release 1.0 cells moved or removed | 0 | 0 moved, 0 removed, 0 resized, 437 nets rerouted | dark-columns-1 (frozen) |
+| ECO: cells added | at most 400 | 264 | dark-columns-1 (goals) |
+| outline | 1935.36 x 1209.60 um, fixed at RTL freeze | 2,341,011 um2, 1.6000, unchanged by the ECO | dark-columns-1 |
+| keep-out | square, a quarter of the height, south-east | 302.40 um, empty on every layer | dark-columns-1 |
+| pin edges | raster west, driver east, tick and registers north | as required, unchanged by the ECO | dark-columns-1 |
+| routing layers | Metal2 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS | dark-columns-1 (own check) |
+| static IR drop | 3% per rail | 0.042% (0.50 mV at 24.8 mW), fed at the chip's assumed straps | dark-columns-1 |
+| DRC and LVS | no violation | 0 and clean | dark-columns-1 |
 | withdrawn 1024x32 shape | synthesis fails on an instance | fails, naming all eight | signoff-4 (fault withdrawn_shape) |
 | latency across strip swaps | measured in every frame | 9 in every frame | bench |
-| full scan | eight chains, one clock domain each | 6 x 589, 587 and 83 flops, shifted in simulation | signoff-4 |
-| clock transition | 150 ps at every clock pin, every corner and mode | 133 ps worst (slow), on extracted parasitics (own check) | signoff-4 |
-| clock skew | bounded on port paths | core_clk 176 / 125 / 90 ps at slow / typical / fast (own check) | signoff-4 |
+| full scan | eight chains, one clock domain each | 589 x 5, 622, 587 and 83 flops, shifted in simulation | dark-columns-1 |
+| clock transition | 150 ps at every clock pin, every corner and mode | 133 ps worst (slow), on extracted parasitics (own check) | dark-columns-1 |
+| clock skew | bounded on port paths | core_clk 201 / 126 / 92 ps at slow / typical / fast (own check) | dark-columns-1 |
 
 ## What is closed and what is open
 
-Closed: the specification with both reviews' cases and the protocol models'
-findings, the RTL (frozen at commit 888be45), the reference model and the bench
-(ten runs, 100% of lines and branches, 28 of 30 and 18 of 20 mutants caught),
-constraints for both modes with the clock transition limit, the layout to a
-merged GDS with decap cells and a post-route ECO stage, the hand-off views by
-mode and corner with the abstract checked against the layout (`make views`),
-and the whole sign-off run with the project's own checks (clock tree on
-extracted parasitics at every corner and mode, worst paths by class).
+Closed: the specification with the reviews' cases and the protocol models'
+findings, release 1.0's RTL (frozen at commit 888be45), the reference model and
+the bench (release 1.1: twelve runs, 100% of lines and branches, 28 of 30 and 18
+of 20 mutants caught), constraints for both modes with the clock transition
+limit, the layout to a merged GDS with decap cells and a post-route ECO stage,
+release 1.1's functional ECO on that layout with its own sign-off, the hand-off
+views by mode and corner with the abstract checked against the layout (`make
+views`), and the whole sign-off runs with the project's own checks (clock tree
+on extracted parasitics at every corner and mode, worst paths by class within
+a few picoseconds of sign-off, scan shift through every chain).
 
 Open and known weak points:
 
@@ -83,40 +103,55 @@ Open and known weak points:
   parameterised sequence that serves the latency and handshake checks runs in
   the four-state simulator only; sign-off's Verilator runs use equivalent
   `$past` assertions.
-- Four mutants survive the bench. One (21, a lost reset) is proved equal to
-  the RTL from reset by `make mutant-proofs`; for the other three (24, 95,
-  102) the equivalence program gave no answer within about ten minutes each,
-  and they stay argued only (specification, section Verification).
+- Four mutants survive the bench, all from release 1.0's RTL. 21 is proved
+  equal to the RTL from reset (`make mutant-proofs`); 24 and 102 are proved
+  at the unit level with PDR, 24 resting on an argued window of the lanes'
+  pattern, and 95 and 102 break bank-read and bank-enable rules that are
+  proved on the RTL (`make mutant-units`). The equivalence of 95 at the lanes
+  is undecided after 1,800 s (specification, section Verification).
+- Releases 1.0 and 1.1 show strip 0 of an earlier load, and may refill its half
+  while the frame reads it, if one CONTROL write raises ENABLE and LOAD
+  together while that load's halves are FULL and a tick comes in the next
+  cycle (specification, section Bank reads). Found by a unit proof, not
+  reproduced at the ports; software avoids it by setting LOAD before ENABLE.
+- DARK saturates only after 5.3 million cycles, so its check is the bench's
+  dark_saturation run outside sign-off (`make dark-columns-saturation`, which
+  `make signoff` runs).
 - The static drop rests on an assumed chip TopMetal2 grid (Integration notes,
   section Supply). Dynamic drop, electromigration and metal density were not
   checked.
-- The kit sets up one nominal extraction model, which sign-off scales for its
-  corners. The kit's min, nom and max rules made with open tools, left out of
-  its own set-up, give about 2.6 times the wire capacitance; the block was not
-  timed on them.
-- The project's path report reads 0.05 to 0.12 ns less slack on output ports
-  than sign-off's own timing (driver-bus hold +0.090 against +0.141 ns at the
-  fast corner); the cause was not traced, and the report's figures are the
-  ones given per class in Runs.
+- Open risk: the block is timed on the platform's nominal extraction rules,
+  scaled by 1.12 and 0.88. The kit's own min, nom and max rules, which its set-up
+  leaves out, give 2.7 times the wire capacitance and line-to-line coupling
+  five times what the process data's sidewall plates allow (run extraction-1).
+  Timed on them as an analysis, release 1.0 misses setup by 6.062 ns on the
+  register crossing (`held_addr[2]` to `read_hold[7]`, 771 endpoints in func) and
+  by 5.559 ns on core_clk paths, and the clock transition reaches 0.259 ns.
+- The path report reads the memory read and address setup classes 7.8 and
+  2.3 ps below sign-off, because the two timers take the memories' 30-70% slew
+  thresholds differently (run paths-1).
 - The bench does not reach the 32-bit wrap of the tick count, and the rtl check
-  rests 285 of 14,612 compare points (the lanes' multipliers) on random cycles.
+  rests 291 of 14,711 compare points (the lanes' multipliers) on random cycles.
 
 ## Use
 
 The tools that the project needs are the sign-off command `signoff`; the
 synthesis, layout, simulation and equivalence programs named in Tools (in tools/);
 OpenROAD-flow-scripts with the ihp-sg13g2 platform; the IHP SG13G2 kit in
-`$PDK_ROOT`; Verilator, KLayout's Python module, Python 3 and, for `make model`,
-Rumur.
+`$PDK_ROOT`; Verilator, KLayout's Python module, Python 3, SymbiYosys with Yosys
+and ABC for `make mutant-units` and, for `make model`, Rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench with coverage and mutants, four-state reset check, flow through global placement, floorplan check, equivalence of the placed netlist, early sign-off |
-| `make layout` | synthesis to the final GDS, through the post-route ECO |
-| `make signoff` | the layout, the project's own checks, the whole sign-off run, then the clock-tree check and the path report on its parasitics |
-| `make views` | after `make signoff`: GDS, LEF (checked against the DEF), netlist, SDC and Liberty for modes func and shift at three corners, SPEF per corner, pin table check |
+| `make ci` | the test command: bench with coverage and mutants, release 1.1's lock, design and bench, four-state reset check, flow through global placement, floorplan check, equivalence of the placed netlist, early sign-off |
+| `make layout` | synthesis to release 1.0's final GDS, through the post-route ECO |
+| `make dark-columns` | release 1.1: the patched copy, its synthesis, the ECO on release 1.0's layout and its final GDS |
+| `make signoff` | both releases: the layout, the project's own checks, the whole sign-off run, then the clock-tree check and the path report on its parasitics, for release 1.0 and then release 1.1 (with DARK's saturation run) |
+| `make views` | after `make signoff`: release 1.1's GDS, LEF (checked against the DEF), netlist, SDC and Liberty for modes func and shift at three corners, SPEF per corner, pin table check |
+| `make extraction-basis`, `make extraction-corners` | the extraction rules against the process data, and the layout timed on the kit's own rules (outside CI) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make mutant-proofs` | the proof that a surviving mutant equals the RTL, and a real bug that it must reject (outside CI) |
+| `make mutant-units` | unit proofs of the other survivors and of the bank rules, each against a bad input (outside CI; `make mutant-units-open` runs the undecided ones) |
 | `make decap-probe` | the kit's decap cells beside every library cell under the kit's DRC (outside CI) |
 
 The test command is `make ci`. build/ holds every result, and `make` rebuilds
