@@ -377,6 +377,8 @@ unit proofs of the surviving mutants.
        in the specification (section Bank reads) and the interface, and the
        programming sequence sets LOAD before ENABLE. A fix would make a rising
        LOAD count as no half holding the strip at the same tick.
-     - unit proof frame_halves (fails without its assumption); not reproduced
-       at the ports
+     - unit proof frame_halves (fails without its assumption). Not reproduced
+       at the ports: a trial bench run that swept a tick over the write's
+       crossing stopped at the free order of a tick within the crossing, which
+       the bench's reference does not model.
 

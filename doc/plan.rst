@@ -934,7 +934,7 @@ Every timing figure rests on the flow platform's nominal extraction rules, with
 the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner,
 as sign-off scales it. The kit also carries min, nom and max rules made with
 open tools, which its own set-up leaves out. On a minimum-width wire between two
-neighbours at minimum spacing they give 3.0 to 3.5 times the nominal rules'
+neighbours at minimum spacing they give 3.4 to 3.6 times the nominal rules'
 capacitance on Metal1 to Metal5. The SG13G2 Process Specification (sections
 2.16 and 2.17) gives area capacitances and thicknesses, from which the two
 sidewalls of such a wire make a plate capacitance of 136 to 207 aF/um. The
