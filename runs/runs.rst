@@ -118,6 +118,15 @@ route's total over capacity.
      - 0 at the ECO's incremental routes
      - 0
      - 562,834
+   * - release-1.1
+     - f576ea5
+     - release 1.1: clean checkout, both releases to GDS, both signed off, views
+     - +1.170
+     - 0
+     - +0.134
+     - 0 at the ECO's incremental routes
+     - 0
+     - 562,834
 
 synth-1
 =======
@@ -828,3 +837,37 @@ its release 1.0 figure. The new leaves sit at the depth of their neighbours; the
 skew grew with the leaves' later arrival, and the clock-tree check still
 passes. Not checked: the bench's dark_saturation run is outside sign-off (make
 dark-columns-saturation, which passed, and failed on the copy where DARK wraps).
+
+release-1.1
+===========
+
+Release 1.1 is commit f576ea5. A fresh clone of it, with an empty build folder
+and an empty home folder, ran ``make signoff`` and then ``make views`` in 72
+minutes on eight threads. ``make signoff`` rebuilt release 1.0 from synthesis to
+its GDS, signed it off with its own checks, then built the patched copy, its
+synthesis, the ECO and release 1.1's GDS, and signed that off with its own
+checks and DARK's saturation run. Release 1.0's final DEF is again identical to
+signoff-4's, and release 1.1's to dark-columns-1's, so the figures of those runs
+in runs/signoff.csv, the README and the integration notes stand for the
+release. Both record checks passed.
+
+.. code-block:: text
+
+    SIGNOFF PASS glv_datapath: 31 passed; not applicable: frozen, rebuilt, levels
+    check_clock_tree: PASS
+    paths: PASS
+    shift chain 2  length   622  bits compared  128  mismatches    0  PASS
+    PASS  frozen       5 of 5 items passed, 158 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS glv_datapath_dark_columns: 31 passed; not applicable: rebuilt, levels, faults
+    check_clock_tree: PASS
+    paths: PASS
+    pass  test=dark_saturation,seed=13  356.1 s
+    PASS  the saturation run fails the copy where DARK wraps
+    PASS  299 signal pins of the DEF in the LEF with their direction, layer and position
+    PASS  doc/pins.rst matches the pins of build/eco/dark_columns/final/glv_datapath.def
+
+The commits after f576ea5 add the unit proofs of the surviving mutants and
+documents, and change nothing that ``make signoff`` or ``make views`` builds.
+

@@ -28,9 +28,14 @@ bench and model changes are patches in eco/dark_columns/ that make applies to a
 copy, and a script adds 264 cells in the gaps of the rows with no release 1.0
 cell moved. It is signed off by its own configuration,
 signoff/glv_datapath_dark_columns.toml, with the same limits, a frozen
-comparison against release 1.0 and targets of its own: SIGNOFF PASS in run
-dark-columns-1 (commit ad3d395), whose figures are below. `make views` builds
-release 1.1's views.
+comparison against release 1.0 and targets of its own.
+
+Release 1.1 is commit f576ea5. A clean checkout of it ran `make signoff` and
+then `make views` (run release-1.1 in Runs): release 1.0 and release 1.1 each
+gave SIGNOFF PASS with the record check, every own check passed, and release
+1.1's views were written and checked. Its final layout is identical to that of
+run dark-columns-1 (commit ad3d395), from which the figures below come. The
+commits after f576ea5 add unit proofs and documents only.
 
 ## Release 1.0
 
@@ -57,7 +62,8 @@ from release 1.1's layout:
 
 Release 1.1 is signed off: `make signoff` gave SIGNOFF PASS for release 1.0
 and then for release 1.1 (run dark-columns-1 in Runs, figures in
-runs/signoff.csv) with every own check passing. Slack is the sign-off run's, on
+runs/signoff.csv) with every own check passing, and the clean checkout of run
+release-1.1 repeated it. Slack is the sign-off run's, on
 extracted parasitics with 5% derates and the specified uncertainties.
 Release 1.0's own figures are those of run signoff-4.
 
