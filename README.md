@@ -45,8 +45,10 @@ and the views were written and checked (run signoff-6 in Runs). Its final
 layout is identical to that of run signoff-4 (commit 5548bb1). `make signoff`
 still rebuilds and signs off release 1.0 before release 1.1.
 
-Hand-off views, built by `make views` after `make signoff` into build/views,
-from release 1.1's layout:
+## Hand-off views
+
+Built by `make views` after `make signoff` into build/views, from release 1.1's
+layout:
 
 | view | files |
 |---|---|
