@@ -15,3 +15,6 @@ ORFS_TOOL = OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 
 # equivalence of a netlist with the RTL
 EQUIV_RUN = bash tools/equivalence.sh
+
+# register-by-register comparison of two netlists, listing the compare points that differ
+CHANGED_RUN = THREADS=$(THREADS) bash tools/changed_points.sh
