@@ -2,7 +2,7 @@
 set -euo pipefail
 
 usage="usage: unit_proof.sh --unit FILE [--top NAME] --work DIR --rtl FILE... [--model FILE]... [--patch FILE [--rename MODULE]]
-  [--engine 'abc pdr'] [--multiclock] [--timeout SECONDS] [--expect proved|failed]"
+  [--engine 'abc pdr'] [--multiclock] [--define NAME]... [--timeout SECONDS] [--expect proved|failed]"
 
 unit=
 top=
@@ -15,6 +15,7 @@ time_limit=600
 expect=proved
 rtl=()
 models=()
+defines=()
 while (( $# )); do
   case $1 in
     --unit) unit=$2; shift 2 ;;
@@ -26,6 +27,7 @@ while (( $# )); do
     --rename) rename=$2; shift 2 ;;
     --engine) engine=$2; shift 2 ;;
     --multiclock) multiclock=on; shift ;;
+    --define) defines+=("-D$2"); shift 2 ;;
     --timeout) time_limit=$2; shift 2 ;;
     --expect) expect=$2; shift 2 ;;
     *) echo "$usage" >&2; exit 2 ;;
@@ -88,7 +90,7 @@ timeout $time_limit
 $engine
 
 [script]
-read_slang --top $top ${read_files[*]##*/}
+read_slang ${defines[*]} --top $top ${read_files[*]##*/}
 prep -top $top
 check -assert
 # an out-of-range part select reads as any value rather than x, which the AIGER writer refuses

@@ -29,7 +29,10 @@ module frame_halves (
 
   always_comb begin
     if (!started) assume (!rst_n);
+`ifndef TICK_AT_LOAD_RISE
+    // releases 1.0 and 1.1 show an earlier strip 0 to a tick in the load-rise cycle (case U1)
     assume (!(u_frames.u_scheduler.accepted & u_frames.u_scheduler.load_rise));
+`endif
   end
 
   frame_source u_frames (
