@@ -19,6 +19,7 @@ include scripts/extraction.mk
 include scripts/mutants.mk
 include scripts/decap_probe.mk
 include eco/dark_columns/dark_columns.mk
+include eco/earlier_strips/earlier_strips.mk
 include scripts/views.mk
 include scripts/paths.mk
 
@@ -282,9 +283,10 @@ signoff: final
 	$(MAKE) check-clock-tree CLOCK_DB=$(FINAL).odb CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)/parasitics || status=1; \
 	$(MAKE) paths PATHS_DB=$(FINAL).odb PATHS_SPEF_DIR=$(BUILD)/signoff/$(TOP)/parasitics || status=1; \
 	$(MAKE) signoff-dark-columns || status=1; \
+	$(MAKE) signoff-earlier-strips || status=1; \
 	exit $$status
 
-CI_GOALS := bench dark-columns-bench xprop check-floorplan equivalence early
+CI_GOALS := bench dark-columns-bench earlier-strips-bench xprop check-floorplan equivalence early
 
 ci:
 	passed=0; failed=0; \
@@ -295,4 +297,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(KIT_BUILD) $(FLOW_BUILD) $(BUILD)/eco $(BUILD)/signoff-ci $(BUILD)/signoff-ci-dark-columns $(BUILD)/signoff-early
+	rm -rf $(KIT_BUILD) $(FLOW_BUILD) $(BUILD)/eco $(BUILD)/signoff-ci $(BUILD)/signoff-ci-dark-columns $(BUILD)/signoff-ci-earlier-strips $(BUILD)/signoff-early
