@@ -373,12 +373,101 @@ unit proofs of the surviving mutants.
        formatter can refill it while the frame reads it, against the
        specification's "returned unshown".
      - minor
-     - None in releases 1.0 and 1.1, whose RTL is frozen: the case is stated
-       in the specification (section Bank reads) and the interface, and the
-       programming sequence sets LOAD before ENABLE. A fix would make a rising
-       LOAD count as no half holding the strip at the same tick.
-     - unit proof frame_halves (fails without its assumption). Not reproduced
-       at the ports: a trial bench run that swept a tick over the write's
-       crossing stopped at the free order of a tick within the crossing, which
-       the bench's reference does not model.
+     - Open in releases 1.0 and 1.1, whose RTL is frozen (erratum in the
+       specification, section Bank reads, and the interface; the programming
+       sequence sets LOAD before ENABLE). Closed in release 1.2: the LOAD rise
+       takes effect first, so no FULL half matches a tick in that cycle
+       (section Release 1.2 ECO).
+     - release 1.2: bench run enable (fails on release 1.1's RTL, ``make
+       earlier-strips-bench-before``), fault load_rise_unmasked, unit proof
+       frame_halves without its assumption (``make earlier-strips-units``)
 
+Release 1.2
+===========
+
+The plan to close U1 (specification, section Release 1.2 ECO) was reviewed
+before the ECO was built (G1 to G4). The RTL patch, the netlist edit and the
+ECO approach were then reviewed by one reviewer who had no part in them, before
+the ECO script ran on the release 1.1 database (H1 to H3). That reviewer worked
+a SHOWN half at the LOAD rise, bad and good FULL halves, halves A and B, LOAD
+rising without ENABLE, a pending flush, resets and scan mode through the mask,
+found each as the specification states, and found the ports' test to fail with
+the mask reverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan checked the bank-read and bank-enable rules in every bench run
+       at the memory wrappers' pins. The sign-off bench may only drive and
+       sample the ports, the flat netlist has no wrapper names, and the bench
+       has its twelve runs already.
+     - serious
+     - The bank rules stay with the unit proofs, which also answer mutants 95
+       and 102. The frame-halves proof runs without its assumption on release
+       1.2, and the port case joins an existing run.
+     - ``make earlier-strips-units`` (frame_halves, column_reader_reads and
+       its mutant 95); bench run enable
+   * - G2
+     - The plan anchored the ECO on the half-state registers. The mask
+       changes the next state of 14 other registers and of no half-state
+       register, and a mask on the FULL decode that also selects the half
+       state's own FULL arm would leave an earlier strip 0 FULL for a whole
+       period. Copying the 14 cones would put ``drum_tick`` on every copy.
+     - serious
+     - The 14 registers are the expected change set, checked register by
+       register before any layout. The edit is made and proved first on a
+       copy of release 1.1's netlist, at the nets that carry the full-match
+       terms. The ECO script stops if it cannot find them. The cone-copy
+       fallback, tried outside the release, reports its tick paths.
+     - ``make earlier-strips-changes`` and ``make earlier-strips-edit``; equiv
+       in the release 1.2 sign-off run
+   * - G3
+     - The bench's reference applied a CONTROL write at the acknowledge,
+       several cycles after the core performs it, so the fixed RTL would fail
+       the bench, and with that mended a pass would not show that the tick
+       came in the LOAD-rise cycle.
+     - serious
+     - The reference applies the write in the cycle in which ``rs_ready``
+       falls, the tick is held until that cycle, and the latency check and
+       DARK show that it was accepted there. A sign-off fault reverts the mask
+       and must fail the bench.
+     - bench run enable; fault load_rise_unmasked
+   * - G4
+     - Keeping only cells_moved 0 and a count of removed cells cannot tell an
+       intended removal from a release 1.1 cell lost in legalisation or
+       repair.
+     - minor
+     - Placement stays in the frozen comparison, and removed cells, known
+       before the run, are its exceptions. The mask leaves every release 1.1
+       cell with a load, so the list is empty and cells_removed is bounded at
+       0.
+     - frozen and goals in the release 1.2 sign-off run
+   * - H1
+     - Removing the assumption from the shared frame-halves unit breaks
+       ``make mutant-units`` for releases 1.0 and 1.1, where the unit must
+       still prove.
+     - minor
+     - The assumption is dropped only where ``TICK_AT_LOAD_RISE`` is defined,
+       as the release 1.2 units do.
+     - ``make mutant-units``; ``make earlier-strips-units``
+   * - H2
+     - The bad input of the netlist-edit step was an equivalence run of the
+       unedited netlist expected to fail, which a time-out or a missing file
+       would also satisfy.
+     - minor
+     - The unedited netlist's bad result is the change-set step's definite
+       difference at the 14 registers, and the slow run was dropped.
+     - ``make earlier-strips-changes``
+   * - H3
+     - The register-by-register comparison ran with a fixed thread count
+       beside the layout runs.
+     - minor
+     - It takes the make's thread count.
+     - none needed

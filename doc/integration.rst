@@ -5,11 +5,26 @@ Integration notes
 ``glv_datapath`` is delivered as one hard block with its GDS, abstract (LEF),
 routed netlist, Liberty models and constraints for each mode, and parasitics
 for each corner. This note gives what the chip needs to place, supply, clock,
-time, reset, test and program it.
+time, reset, test and program it. The views are release 1.2's.
 
 Figures measured on a layout name the run they come from (see Runs). Budgets,
 limits and sizes taken from the constraints, the specification or the floorplan
 hold for any layout of this outline.
+
+Release 1.2
+===========
+
+Release 1.2 removes erratum U1: a tick in the cycle in which LOAD rises no
+longer shows a strip of the earlier load, so LOAD and ENABLE may be set in one
+write (specification, sections Frame scheduling and Release 1.2 ECO; interface,
+section Where requests meet). Such a tick gives a dark frame with UNDERRUN,
+counted in DARK. No register, port or pin changes. It was made as an ECO on
+the routed layout of release 1.1 with three gates added in the gaps of the rows
+and no release 1.1 cell moved or removed, so every figure of release 1.1 holds
+for release 1.2. Run earlier-strips-1 gives the same setup and hold slack
+(+1.170 and +0.134 ns), power (24.83 mW), static drop (0.042%), register
+crossing (+1.226 ns), driver-bus slack (+2.904 and +0.141 ns), clock skew and
+scan chains as release 1.1, and a cell area of 562,861 um2.
 
 Release 1.1
 ===========
@@ -739,7 +754,10 @@ Programming sequence
 2. Write BLEND, LEFT_RAMP, RIGHT_RAMP and GAIN, and clear STATUS.
 3. Set LOAD, then start the DMA with strip 0 of the new exposure.
 4. Set ENABLE before the drum reaches column 0. The first tick then shows column
-   0 of strip 0.
+   0 of strip 0. In releases 1.0 and 1.1, LOAD must be set before ENABLE
+   (erratum U1). From release 1.2 this order is no longer needed: one write may
+   set both, and a tick in the cycle in which LOAD rises gives a dark frame
+   with UNDERRUN, never a strip of the earlier load.
 5. Read STATUS between exposures, or as often as needed. UNDERRUN, TICK_EARLY and
    FRAMING are sticky.
 6. From release 1.1, write DARK_COLUMNS when a plate starts, which clears it,
@@ -749,7 +767,7 @@ Programming sequence
 Test
 ====
 
-Scan is full: all 4,204 flops (4,237 in release 1.1) are on eight chains, each within one clock
+Scan is full: all 4,204 flops (4,237 in releases 1.1 and 1.2) are on eight chains, each within one clock
 domain and without inversion. The SRAM macros are not on the
 chains, and their BIST ports are tied inactive inside the block.
 
@@ -810,7 +828,7 @@ Shift procedure
 2. Run ``core_clk`` and ``reg_clk`` at 50 ns (20 MHz). Each rising edge of a
    chain's clock shifts the chain by one flop, taking ``scan_in[i]`` into its
    first flop. ``scan_out[i]`` is the last flop's output.
-3. A full load or unload takes 589 cycles in release 1.0 and 622 in release 1.1,
+3. A full load or unload takes 589 cycles in release 1.0 and 622 in releases 1.1 and 1.2,
    the length of the longest chain.
 4. Stop the clocks before changing ``scan_en`` or ``test_mode``, whose
    transitions are not timed.

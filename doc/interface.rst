@@ -138,9 +138,12 @@ Where requests meet
    * - one write of CONTROL raising ENABLE and LOAD together while halves of
        an earlier load are FULL, and a tick in the cycle after the write takes
        effect
-     - releases 1.0 and 1.1 show strip 0 of the earlier load in that frame and
-       may refill its half while the frame reads it; the earlier strips should
-       be returned unshown. Set LOAD before ENABLE to avoid it.
+     - the LOAD rise takes effect first (changed in release 1.2): the frame is
+       dark, UNDERRUN is set and DARK counts it, every half of the earlier load
+       is returned unshown, and the next frames follow the new load. Releases
+       1.0 and 1.1 show strip 0 of the earlier load in that frame and may
+       refill its half while the frame reads it (erratum U1). There, set LOAD
+       before ENABLE.
    * - ``core_rst_n`` while a register request waits in the core
      - the request is performed once after the core leaves reset and is then
        acknowledged

@@ -284,19 +284,19 @@ No bank is read in any other cycle, so a dark frame, the gap between frames and
 the time after a core reset read none. A bank is enabled only in a cycle in
 which it is written (fill half and ``write_bank``) or read as above, and never
 while ``scan_en`` is high. The half that a frame reads is not refilled while the
-frame reads it, except in the case below. These rules are proved on the RTL
-unit by unit (section Verification).
+frame reads it. These rules are proved on the RTL unit by unit (section
+Verification).
 
-One case breaks the last rule in releases 1.0 and 1.1. If a single CONTROL
-write raises ENABLE and LOAD together while halves of an earlier load are
-still FULL, a tick accepted in the cycle after the write takes effect finds the
-FULL half of strip 0 and shows it, while the rising LOAD returns that half to
-the formatter at the same edge. The frame then shows the earlier strip's
-column, and the formatter can refill the half while the frame reads it. The
-specification asks for the earlier strips to be returned unshown. Software
-avoids the case by setting LOAD before ENABLE, as the programming sequence of
-the integration notes does. The case was found by a unit proof and was not
-reproduced at the block's ports.
+Releases 1.0 and 1.1 break the last rule in one case (erratum U1). If a single
+CONTROL write raises ENABLE and LOAD together while halves of an earlier load
+are still FULL, a tick accepted in the cycle after the write takes effect finds
+the FULL half of strip 0 and shows it, while the rising LOAD returns that half
+to the formatter at the same edge. The frame then shows the earlier strip's
+column, and the formatter can refill the half while the frame reads it. In
+those releases software avoids the case by setting LOAD before ENABLE. Release
+1.2 removes it (changed in release 1.2): the LOAD rise takes effect first, so
+no FULL half matches a tick in that cycle and the earlier strips are returned
+unshown (section Frame scheduling).
 
 Halves and strip numbers
 ------------------------
@@ -333,7 +333,9 @@ formatter accepts raster words (``rs_ready`` high) and discards them, so that an
 old DMA transfer can drain. It also holds the tile empty and the strip count at
 0, and a FILLING half returns to FREE. LOAD is cleared by a core reset, by a
 falling ENABLE and by a write of 0. When LOAD rises, every FULL half returns to
-FREE, so strips of an earlier load are never shown under the new numbering. A
+FREE, so strips of an earlier load are never shown under the new numbering. In
+release 1.2 this holds for a tick in the LOAD-rise cycle too (section Frame
+scheduling). A
 write that would set LOAD while ENABLE is high before and after it leaves LOAD
 unchanged, because a strip count restarted under a running tick count would
 number every new strip below P. Software sets LOAD once the old transfer has
@@ -366,7 +368,11 @@ At each accepted tick, in period P and column c, the scheduler first returns to
 the formatter (FREE) every FULL or SHOWN half whose strip is older than P. No
 frame reads such a half, because the last accepted tick was at least 80 cycles
 ago and a frame reads its half for 64 cycles. A FILLING half is never returned.
-The scheduler then applies the first row that matches.
+In the cycle in which LOAD rises, the LOAD rise takes effect first: it returns
+every FULL half, so no FULL half matches the tick (changed in release 1.2). LOAD
+cannot rise while ENABLE is high, so such a tick finds T = 0 and a strip count
+of 0, and since the new load's strip 0 cannot be FULL yet, the frame is dark
+with UNDERRUN. The scheduler then applies the first row that matches.
 
 .. list-table:: Scheduling rules
    :header-rows: 1
@@ -1057,6 +1063,70 @@ repair on the extracted parasitics scaled as sign-off scales them, with every
 release 1.0 cell and net set dont_touch, decap and filler, antenna repair and
 plain fill. A release 1.0 cell that moved stops the script.
 
+Release 1.2 ECO
+===============
+
+Release 1.2 removes erratum U1 (section Bank reads) as a functional ECO on the
+routed database of release 1.1. Releases 1.0 and 1.1 stay as they are, and
+make rebuilds them first. The change to the RTL, the testbench and the model is
+a patch that make applies on top of release 1.1's patched copy. In the RTL the
+full-match term of each half is masked by the LOAD rise:
+
+.. code-block:: systemverilog
+
+   assign full_match[half] = holds_period[half] & (half_state[half] == Full) & ~load_rise;
+
+The mask reaches the frame decision only. The half-state machines keep their
+own FULL decode, in which the LOAD rise already has priority, so a masked half
+still returns to FREE. ``load`` and ``load_previous`` are registers, so the
+mask joins the register side of the decision, and ``drum_tick``, which only
+gates the decision, gains no gate level on its input path. No register, port or
+clock is added.
+
+Before any layout, release 1.1's final netlist is compared register by register
+with the release 1.2 RTL, resynthesised with the release 1.0 script and
+settings (``make earlier-strips-changes``). The next state of exactly these 14
+registers differs, and the check fails on any other change set:
+``u_scheduler.frame_shown``, ``u_control_registers.status[0]`` (UNDERRUN),
+``u_column_reader.read_enable[0]`` and ``read_enable[4]`` (the first word of
+half A and of half B), ``u_column_reader.read_half`` and
+``u_column_reader.read_address[8:0]``. No half-state register changes.
+
+The nets that carry the full-match terms have no names in the netlist, so they
+are found by their function. A script simulates the fan-in cone of the 14
+registers in release 1.1's final netlist with 4,096 random vectors, in about
+half of which each half's strip equals the period, and takes every net equal
+to ``full_match`` of a half or to its complement. It stops if a half has none.
+In release 1.1 it finds one net for each half, driven by a NOR2 of the state
+decode and the strip compare. The edit adds one gate for ``load & ~load_previous``
+and, for each half, one gate (``sg13g2_nor2b_1``) that takes over every load of
+the term. Made first on a copy of release 1.1's final netlist, the edit is
+proved equal to the release 1.2 RTL, and register by register to its
+resynthesised netlist (``make earlier-strips-edit``).
+
+The ECO script makes the same edit on the database. It finds the two load
+registers and the term nets by name, and stops unless each net has the driver
+and the loads that the netlist gave and each load register has a spare load
+under the fanout limit. The three cells are placed between the load registers
+and the term drivers, with every release 1.1 cell locked, and legalised into
+the gaps that removing decap and filler leaves. Each term's driver keeps one
+load, the new gate, so no release 1.1 cell is left without loads and none is
+removed. Then come incremental global and detailed routing, extraction, hold
+and setup repair on the extracted parasitics with every release 1.1 cell and
+net set dont_touch, decap and filler, antenna repair and plain fill, as in
+release 1.1. The script checks that it starts from the release 1.1 layout (the
+checksum of its DEF) and stops if a release 1.1 cell moved. In run
+earlier-strips-1, sign-off counts 3 cells added, none moved, removed or
+resized, and 7 nets rerouted.
+
+Where the term nets cannot be found, the fallback is to copy the data cones of
+the 14 registers from the resynthesised netlist, as release 1.1 copied its new
+registers' cones, and to remove the release 1.1 cells that the old cones leave
+without loads, listed before the run. Every copy then carries ``drum_tick``, so
+its tick paths are timed and reported. The fallback was tried on the same
+start outside the release (``make earlier-strips-trial-cones``, run
+earlier-strips-trial-1).
+
 Verification
 ============
 
@@ -1095,7 +1165,10 @@ tables as a whole.
      - ENABLE falling with a frame in flight, stale words discarded while LOAD is
        low, the new job's own strip 0, LOAD cleared mid-strip, LOAD refused
        under a running exposure, an early tick after an ENABLE toggle, a rising
-       LOAD returning old strips
+       LOAD returning old strips, and (release 1.2) one CONTROL write raising
+       LOAD and ENABLE over two FULL halves of an earlier load with a tick
+       accepted in the cycle in which LOAD rises: a dark frame, UNDERRUN and
+       DARK 1, then the new load's strips 0 and 1 in their periods
    * - tables
      - ticks 80 cycles apart with BLEND, ramp and GAIN writes and reads
    * - core_reset, reg_reset, both_resets
@@ -1113,6 +1186,16 @@ tables as a whole.
        its first cycle
    * - early_saturation (release 1.1)
      - a tick held high for 67,000 cycles: EARLY stays at 0xFFFF, then a clear
+
+The release 1.2 case finds the LOAD-rise cycle at the ports: with LOAD low
+``rs_ready`` is high, and with LOAD high and no FREE half it is low, so it falls
+in exactly the cycle in which LOAD rises. The bench's reference applies the
+CONTROL write in that cycle, not at ``reg_ack``, and ``drum_tick`` is held high
+from before the request until then, so the tick of that cycle is tick 0. The
+frame latency check and DARK reading 1 show that the tick was accepted there.
+On release 1.1's RTL the run fails (``make earlier-strips-bench-before``), and
+sign-off's fault ``load_rise_unmasked`` reverts the mask in a copy and must
+fail the bench.
 
 In release 1.1 every run ends with a read of DARK_COLUMNS, and each read must
 return a value that the bench's count held between the request's rise and
@@ -1161,8 +1244,11 @@ proofs of the surviving mutants (in tests/).
   enable rule, which is proved on the RTL, and is proved at the unit level
   (30 s) to give the same read data in every cycle in which a bank is captured.
 
-The memory units assume that no tick is accepted in the cycle in which LOAD
-rises, the case given in section Bank reads. With ``scan_en`` high the held
+In releases 1.0 and 1.1 the memory units assume that no tick is accepted in
+the cycle in which LOAD rises, the case given in section Bank reads. For
+release 1.2, ``make earlier-strips-units`` runs the frame-halves unit without
+that assumption on release 1.2's RTL, where it proves, and on release 1.1's,
+where it must fail, and runs the read rule on release 1.2's scheduler. With ``scan_en`` high the held
 memory enable leaves an older read on a bank's output, so 95 and 102 could
 differ; the RTL has no scan chains, so that case is argued and not tested.
 

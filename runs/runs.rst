@@ -127,6 +127,24 @@ route's total over capacity.
      - 0 at the ECO's incremental routes
      - 0
      - 562,834
+   * - earlier-strips-1
+     - 93e99b3
+     - release 1.2 ECO on the release 1.1 layout, whole sign-off run, SIGNOFF PASS
+     - +1.170
+     - 0
+     - +0.134
+     - 0 at the ECO's incremental routes
+     - 0
+     - 562,861
+   * - earlier-strips-trial-1
+     - 93e99b3
+     - fallback cone copy on the release 1.1 layout, ECO session only
+     - +0.612 (ECO session)
+     - 0
+     - +0.144 (ECO session)
+     - 0 at the ECO's incremental routes
+     -
+     -
 
 synth-1
 =======
@@ -871,3 +889,113 @@ release. Both record checks passed.
 The commits after f576ea5 add the unit proofs of the surviving mutants and
 documents, and change nothing that ``make signoff`` or ``make views`` builds.
 
+earlier-strips-1
+================
+
+Release 1.2's ECO on the release 1.1 database, signed off with
+signoff/glv_datapath_earlier_strips.toml and recorded into runs/signoff.csv.
+Before the layout, the register-by-register comparison of release 1.1's final
+netlist with the resynthesised release 1.2 netlist gave the 14 expected
+registers and no others, the nets of the full-match terms were found by
+simulation in release 1.1's netlist, and the edit on a copy of that netlist was
+proved equal to the release 1.2 RTL (25 s) and register by register to its
+netlist. On release 1.1's RTL the bench's enable run fails at the new case, and
+the frame-halves unit proof without its assumption fails at step 6 (make
+earlier-strips-bench-before, make earlier-strips-units).
+
+.. code-block:: text
+
+    PASS  change set: the 14 registers of eco/earlier_strips/changed_registers.txt and no others
+    FAIL  change set: u_scheduler.gen_half[0].state[1] changes, which the plan does not expect
+    terms: full_match[0] on net _1599_ (true), driven by _2419_/Y (sg13g2_nor2_1), 2 loads: _2420_/A, _2424_/B_N
+    terms: full_match[1] on net _1596_ (true), driven by _2416_/Y (sg13g2_nor2_1), 3 loads: _2417_/A, _2563_/B_N, u_scheduler._0848_/B
+    equivalence: PASS, build/eco/earlier_strips/edit/glv_datapath.v equals the RTL with scan_en held at 0
+    changed_points: 0 differing compare points in .../edit/paired.txt
+    ERROR at 209162.0 ns, core cycle 24097: frame 25 (strip -1 column 0): pixel 0 code 98, expected 0
+    ERROR at 209284.1 ns, core cycle 24111: STATUS 000, the test expects 001
+    unit_proof: PASS frame_halves proved
+    unit_proof: PASS frame_halves fails as it must (release 1.1's RTL)
+    placement: 3 cells added, 0 release 1.1 cells removed as listed, 0 others moved or removed
+    PASS  frozen       5 of 5 items passed, 189 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 71 s
+    SIGNOFF PASS glv_datapath_earlier_strips: 31 passed; not applicable: rebuilt, levels, record
+
+The three cells are one ``sg13g2_nor2b_1`` for ``load & ~load_previous`` and
+one for each half's mask, placed between the load registers and the term
+drivers (585.8 to 605.0, 867.5 to 875.1 um). Sign-off counts 3 cells added,
+none moved, removed or resized, and 7 nets rerouted: the three new nets, the
+two term nets and the two load registers' outputs. The repair added nothing.
+The fault load_rise_unmasked reverted the mask in a copy and the bench failed
+on it. Coverage stayed at 100% of lines and branches and the mutants at 28 of
+30 and 18 of 20, with the same four survivors as release 1.1.
+
+.. list-table:: Before and after the ECO
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - registers to the frame decision (ECO session, setup slow / hold fast)
+     - +2.616 / +0.232 ns
+     - +2.616 / +0.232 ns
+   * - ``drum_tick`` to the frame decision (ECO session, setup / hold)
+     - +2.523 / +0.283 ns
+     - +2.526 / +0.282 ns
+   * - through full_match of half A / half B (ECO session, setup)
+     - +3.140 / +3.348 ns
+     - +3.001 / +3.193 ns
+   * - driver-bus outputs (path report, setup slow / hold fast)
+     - +2.904 / +0.141 ns
+     - +2.904 / +0.141 ns
+   * - register crossing held_addr to read_hold (path report)
+     - +1.226 ns
+     - +1.226 ns
+   * - setup / hold, sign-off
+     - +1.170 / +0.134 ns
+     - +1.170 / +0.134 ns
+   * - decap_8 / decap_4 / fill_2 / fill_1
+     - 60,637 / 5,917 / 7,332 / 7,982
+     - 60,635 / 5,917 / 7,332 / 7,981
+   * - power at the workload / static drop VDD
+     - 24.83 mW / 0.042%
+     - 24.83 mW / 0.042%
+   * - core_clk skew at registers, slow (clock-tree check)
+     - 201 ps
+     - 201 ps
+
+The mask costs the paths through the terms about 0.14 ns and is not on the
+worst path to any of the 14 registers, which is unchanged. The tick's input
+path gained no gate (+2.523 to +2.526 ns, a change of wiring only). The worst
+hold of +0.134 ns is release 1.1's scan path. Not checked: a bad FULL half or a
+single FULL half at the LOAD rise in the bench (with one half FULL the cycle is
+not visible at ``rs_ready``); the unit proof covers both.
+
+earlier-strips-trial-1
+======================
+
+The fallback that the plan names for the case where the term nets cannot be
+found: make earlier-strips-trial-cones copies the 14 registers' data cones from
+the resynthesised release 1.2 netlist onto the release 1.1 database, outside
+the release. It took 323 gates, reached 160 release 1.1 signals (26 of them
+through new buffers, the rest at registers with a spare load) and removed the
+81 release 1.1 cells of the old cones that were left without loads, known
+before the run. Its netlist was proved equal to the release 1.2 RTL. It met
+timing in the ECO session, but with far less margin than the mask, and put
+``drum_tick`` on every copied cone:
+
+.. code-block:: text
+
+    cones: 323 gates copied for 14 registers, 26 taps
+    removed: 81 release 1.1 cells left without loads
+    final: 349 cells added, decap and fill aside, 81 removed as listed, 0 release 1.1 cells moved or removed otherwise
+    release 1.2, extracted
+      setup wns, slow                        0.612 ns
+      drum_tick to the frame decision      2.324 ns setup, 0.297 ns hold
+    equivalence: PASS, build/eco/earlier_strips/trial_cones/eco/glv_datapath.v equals the RTL with scan_en held at 0
+
+The worst path runs from ``tick_count[6]`` through the 26-bit strip-count
+compare of the gone rule, a chain of ``a221oi`` gates that the copy spreads
+over the placement, into the UNDERRUN bit (+0.612 ns against +1.103 ns before).
+The tick's paths have 0.2 ns less slack than with the mask (+2.324 against
++2.526 ns). The trial was not signed off.

@@ -12,12 +12,26 @@ the gains) and about 30,000 standard cells, at 115.2 MHz at the slow corner.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of release 1.1 (run dark-columns-1): the eight corner-turn
+The routed layout of release 1.2 (run earlier-strips-1): the eight corner-turn
 banks in two halves on the west, the gain macros in the north-east, the lanes
 along the east edge beside their driver pins, and the empty keep-out at the
 south-east corner. Decap cells fill the gaps in the rows. It is release 1.0's
-layout with the dark-column count added in the gaps between the scheduler and
-the register port.
+layout with the dark-column count of release 1.1 and the three gates of
+release 1.2 added in the gaps of the rows.
+
+## Release 1.2
+
+Release 1.2 removes erratum U1: a tick in the cycle in which LOAD rises no
+longer shows a strip of an earlier load, so one CONTROL write may set LOAD and
+ENABLE together (specification, sections Frame scheduling and Release 1.2
+ECO). It is a functional ECO on the routed database of release 1.1: the RTL,
+bench and model changes are patches in eco/earlier_strips/ that make applies on
+top of release 1.1's patched copy, the 14 registers whose next state changes
+are confirmed before any layout, and a script adds three gates at the nets of
+the full-match terms with no release 1.1 cell moved or removed. It is signed
+off by its own configuration, signoff/glv_datapath_earlier_strips.toml, with
+the same limits, a frozen comparison against release 1.1 and targets of its
+own. The figures below come from run earlier-strips-1 (commit 93e99b3).
 
 ## Release 1.1
 
@@ -34,8 +48,8 @@ Release 1.1 is commit f576ea5. A clean checkout of it ran `make signoff` and
 then `make views` (run release-1.1 in Runs): release 1.0 and release 1.1 each
 gave SIGNOFF PASS with the record check, every own check passed, and release
 1.1's views were written and checked. Its final layout is identical to that of
-run dark-columns-1 (commit ad3d395), from which the figures below come. The
-commits after f576ea5 add unit proofs and documents only.
+run dark-columns-1 (commit ad3d395). `make signoff` still rebuilds and signs
+off release 1.1 after release 1.0.
 
 ## Release 1.0
 
@@ -47,7 +61,7 @@ still rebuilds and signs off release 1.0 before release 1.1.
 
 ## Hand-off views
 
-Built by `make views` after `make signoff` into build/views, from release 1.1's
+Built by `make views` after `make signoff` into build/views, from release 1.2's
 layout:
 
 | view | files |
@@ -62,48 +76,49 @@ layout:
 
 ## Targets and results
 
-Release 1.1 is signed off: `make signoff` gave SIGNOFF PASS for release 1.0
-and then for release 1.1 (run dark-columns-1 in Runs, figures in
-runs/signoff.csv) with every own check passing, and the clean checkout of run
-release-1.1 repeated it. Slack is the sign-off run's, on
-extracted parasitics with 5% derates and the specified uncertainties.
-Release 1.0's own figures are those of run signoff-4.
+Release 1.2 is signed off: `make signoff` gave SIGNOFF PASS for release 1.2
+(run earlier-strips-1 in Runs, figures in runs/signoff.csv) with every own
+check passing, after releases 1.0 and 1.1. Slack is the sign-off run's, on
+extracted parasitics with 5% derates and the specified uncertainties. Release
+1.0's own figures are those of run signoff-4, release 1.1's those of run
+dark-columns-1.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup, func | 8.68 ns at slow, 1.08 V, 125 C | +1.170 ns worst slack (a memory read), TNS 0 | dark-columns-1 |
-| hold, every mode and corner | 50 ps uncertainty | +0.134 ns worst (func, fast) | dark-columns-1 |
-| hold at the memory inputs | 0.1 ns kept at the fast corner | +0.156 ns (enables), address +0.188, data +0.191 | dark-columns-1 (paths) |
-| register clock and scan shift | 20 ns; 50 ns in shift | met in both modes at every corner, worst +1.226 ns (register crossing) | dark-columns-1 |
-| tick to first code | at most 10 cycles, equal in every frame | 9 in every frame of every bench run | dark-columns-1 |
-| frame length | at most 128 cycles | 64 | dark-columns-1 |
-| cells | about 31,000 (ceiling 62,000) | 29,697 synthesized (29,609 in release 1.0), 264 added by the ECO | dark-columns-1 |
-| ECO: release 1.0 cells moved or removed | 0 | 0 moved, 0 removed, 0 resized, 437 nets rerouted | dark-columns-1 (frozen) |
-| ECO: cells added | at most 400 | 264 | dark-columns-1 (goals) |
-| outline | 1935.36 x 1209.60 um, fixed at RTL freeze | 2,341,011 um2, 1.6000, unchanged by the ECO | dark-columns-1 |
-| keep-out | square, a quarter of the height, south-east | 302.40 um, empty on every layer | dark-columns-1 |
-| pin edges | raster west, driver east, tick and registers north | as required, unchanged by the ECO | dark-columns-1 |
-| routing layers | Metal2 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS | dark-columns-1 (own check) |
-| static IR drop | 3% per rail | 0.042% (0.50 mV at 24.8 mW), fed at the chip's assumed straps | dark-columns-1 |
-| DRC and LVS | no violation | 0 and clean | dark-columns-1 |
+| core clock setup, func | 8.68 ns at slow, 1.08 V, 125 C | +1.170 ns worst slack (a memory read), TNS 0 | earlier-strips-1 |
+| hold, every mode and corner | 50 ps uncertainty | +0.134 ns worst (func, fast) | earlier-strips-1 |
+| hold at the memory inputs | 0.1 ns kept at the fast corner | +0.156 ns (enables), address +0.188, data +0.191 | earlier-strips-1 (paths) |
+| register clock and scan shift | 20 ns; 50 ns in shift | met in both modes at every corner, worst +1.226 ns (register crossing) | earlier-strips-1 |
+| tick to first code | at most 10 cycles, equal in every frame | 9 in every frame of every bench run | earlier-strips-1 |
+| frame length | at most 128 cycles | 64 | earlier-strips-1 |
+| cells | about 31,000 (ceiling 62,000) | 29,646 synthesized (29,609 in release 1.0), 264 added by release 1.1's ECO and 3 by release 1.2's | earlier-strips-1 |
+| ECO: release 1.1 cells moved or removed | 0 | 0 moved, 0 removed, 0 resized, 7 nets rerouted | earlier-strips-1 (frozen) |
+| ECO: cells added | at most 12 | 3 | earlier-strips-1 (goals) |
+| outline | 1935.36 x 1209.60 um, fixed at RTL freeze | 2,341,011 um2, 1.6000, unchanged by the ECOs | earlier-strips-1 |
+| keep-out | square, a quarter of the height, south-east | 302.40 um, empty on every layer | earlier-strips-1 |
+| pin edges | raster west, driver east, tick and registers north | as required, unchanged by the ECOs | earlier-strips-1 |
+| routing layers | Metal2 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS | earlier-strips-1 (own check) |
+| static IR drop | 3% per rail | 0.042% (0.50 mV at 24.8 mW), fed at the chip's assumed straps | earlier-strips-1 |
+| DRC and LVS | no violation | 0 and clean | earlier-strips-1 |
 | withdrawn 1024x32 shape | synthesis fails on an instance | fails, naming all eight | signoff-4 (fault withdrawn_shape) |
 | latency across strip swaps | measured in every frame | 9 in every frame | bench |
-| full scan | eight chains, one clock domain each | 589 x 5, 622, 587 and 83 flops, shifted in simulation | dark-columns-1 |
-| clock transition | 150 ps at every clock pin, every corner and mode | 133 ps worst (slow), on extracted parasitics (own check) | dark-columns-1 |
-| clock skew | bounded on port paths | core_clk 201 / 126 / 92 ps at slow / typical / fast (own check) | dark-columns-1 |
+| full scan | eight chains, one clock domain each | 589 x 5, 622, 587 and 83 flops, shifted in simulation | earlier-strips-1 |
+| clock transition | 150 ps at every clock pin, every corner and mode | 133 ps worst (slow), on extracted parasitics (own check) | earlier-strips-1 |
+| clock skew | bounded on port paths | core_clk 201 / 126 / 92 ps at slow / typical / fast (own check) | earlier-strips-1 |
 
 ## What is closed and what is open
 
 Closed: the specification with the reviews' cases and the protocol models'
 findings, release 1.0's RTL (frozen at commit 888be45), the reference model and
-the bench (release 1.1: twelve runs, 100% of lines and branches, 28 of 30 and 18
+the bench (release 1.2: twelve runs, 100% of lines and branches, 28 of 30 and 18
 of 20 mutants caught), constraints for both modes with the clock transition
 limit, the layout to a merged GDS with decap cells and a post-route ECO stage,
-release 1.1's functional ECO on that layout with its own sign-off, the hand-off
-views by mode and corner with the abstract checked against the layout (`make
-views`), and the whole sign-off runs with the project's own checks (clock tree
-on extracted parasitics at every corner and mode, worst paths by class within
-a few picoseconds of sign-off, scan shift through every chain).
+release 1.1's and release 1.2's functional ECOs, each on the layout before it
+with its own sign-off, erratum U1 from release 1.2 on, the hand-off views by
+mode and corner with the abstract checked against the layout (`make views`),
+and the whole sign-off runs with the project's own checks (clock tree on
+extracted parasitics at every corner and mode, worst paths by class within a
+few picoseconds of sign-off, scan shift through every chain).
 
 Open and known weak points:
 
@@ -117,11 +132,19 @@ Open and known weak points:
   pattern, and 95 and 102 break bank-read and bank-enable rules that are
   proved on the RTL (`make mutant-units`). The equivalence of 95 at the lanes
   is undecided after 1,800 s (specification, section Verification).
-- Releases 1.0 and 1.1 show strip 0 of an earlier load, and may refill its half
-  while the frame reads it, if one CONTROL write raises ENABLE and LOAD
-  together while that load's halves are FULL and a tick comes in the next
-  cycle (specification, section Bank reads). Found by a unit proof, not
-  reproduced at the ports; software avoids it by setting LOAD before ENABLE.
+- Erratum U1 stays open in releases 1.0 and 1.1: they show strip 0 of an
+  earlier load, and may refill its half while the frame reads it, if one
+  CONTROL write raises ENABLE and LOAD together while that load's halves are
+  FULL and a tick comes in the next cycle (specification, section Bank reads).
+  Software avoids it there by setting LOAD before ENABLE. Release 1.2 closes
+  it (bench run enable, which fails on release 1.1's RTL; unit proof
+  frame_halves without its assumption). The bench's case covers two good FULL
+  halves only; a bad or a single FULL half at the LOAD rise rests on the unit
+  proof, since with one half FULL the cycle is not visible at `rs_ready`.
+- Release 1.2's ECO script stops if the nets of the full-match terms differ
+  from the netlist; the fallback, copies of the 14 registers' data cones, was
+  tried outside the release (run earlier-strips-trial-1: equal to the RTL,
+  +0.612 ns setup in the ECO session, not signed off).
 - DARK saturates only after 5.3 million cycles, so its check is the bench's
   dark_saturation run outside sign-off (`make dark-columns-saturation`, which
   `make signoff` runs).
@@ -151,11 +174,13 @@ and ABC for `make mutant-units` and, for `make model`, Rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench with coverage and mutants, release 1.1's lock, design and bench, four-state reset check, flow through global placement, floorplan check, equivalence of the placed netlist, early sign-off |
+| `make ci` | the test command: bench with coverage and mutants, the lock, design and bench of releases 1.1 and 1.2, four-state reset check, flow through global placement, floorplan check, equivalence of the placed netlist, early sign-off |
 | `make layout` | synthesis to release 1.0's final GDS, through the post-route ECO |
 | `make dark-columns` | release 1.1: the patched copy, its synthesis, the ECO on release 1.0's layout and its final GDS |
-| `make signoff` | both releases: the layout, the project's own checks, the whole sign-off run, then the clock-tree check and the path report on its parasitics, for release 1.0 and then release 1.1 (with DARK's saturation run) |
-| `make views` | after `make signoff`: release 1.1's GDS, LEF (checked against the DEF), netlist, SDC and Liberty for modes func and shift at three corners, SPEF per corner, pin table check |
+| `make earlier-strips` | release 1.2: the patched copy, its synthesis, the change set and the netlist edit checked before layout, the ECO on release 1.1's layout and its final GDS |
+| `make signoff` | every release: the layout, the project's own checks, the whole sign-off run, then the clock-tree check and the path report on its parasitics, for release 1.0, release 1.1 (with DARK's saturation run) and release 1.2 (with its unit proofs) |
+| `make earlier-strips-bench-before`, `make earlier-strips-trial-cones` | the bench's enable run on release 1.1's RTL, which must fail; the fallback ECO by cone copies, outside the release |
+| `make views` | after `make signoff`: release 1.2's GDS, LEF (checked against the DEF), netlist, SDC and Liberty for modes func and shift at three corners, SPEF per corner, pin table check |
 | `make extraction-basis`, `make extraction-corners` | the extraction rules against the process data, and the layout timed on the kit's own rules (outside CI) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make mutant-proofs` | the proof that a surviving mutant equals the RTL, and a real bug that it must reject (outside CI) |
