@@ -286,7 +286,7 @@ signoff: final
 	$(MAKE) signoff-earlier-strips || status=1; \
 	exit $$status
 
-CI_GOALS := bench dark-columns-bench earlier-strips-bench xprop check-floorplan equivalence early
+CI_GOALS := bench dark-columns-bench earlier-strips-bench model-selftest xprop check-floorplan equivalence early
 
 ci:
 	passed=0; failed=0; \

@@ -179,3 +179,20 @@ earlier-strips-trial-cones: earlier-strips-edit
 	$(EQUIV_RUN) $(TOP) $(EARLIER_TRIAL)/eco/$(TOP).v $(EARLIER)/synth/stages $(EARLIER_TRIAL)/equivalence \
 	  $(EARLIER)/synth/files.f $(EARLIER_LIBS)
 	cat $(EARLIER_TRIAL)/eco.txt
+
+# the reference model's own tests for every release, and a copy of release 1.2's model that takes a tick ahead of
+# a write in the same cycle, which the load-rise case must fail
+MODEL_BAD := $(abspath $(EARLIER))/model_tick_before_write
+
+.PHONY: model-selftest
+
+model-selftest: earlier-strips-source
+	$(PYTHON) -m unittest model.selftest
+	cd $(DARK_SOURCE)/src && $(PYTHON) -m unittest model.selftest
+	cd $(EARLIER_SOURCE)/src && $(PYTHON) -m unittest model.selftest
+	rm -rf $(MODEL_BAD) && cp -r $(EARLIER_SOURCE)/src $(MODEL_BAD)
+	patch -p1 --no-backup-if-mismatch -d $(MODEL_BAD) -i $(CURDIR)/tests/cases/model_tick_before_write.patch
+	if (cd $(MODEL_BAD) && $(PYTHON) -m unittest model.selftest > selftest.txt 2>&1); then \
+	  echo "FAIL  the model's tests pass a model that takes a tick ahead of a write"; exit 1; fi
+	grep "^ERROR: test_load_and_enable_together\|^FAIL: test_load_and_enable_together" $(MODEL_BAD)/selftest.txt
+	echo "PASS  the model's tests of every release, and the load-rise case fails the bad model"

@@ -174,7 +174,7 @@ and ABC for `make mutant-units` and, for `make model`, Rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench with coverage and mutants, the lock, design and bench of releases 1.1 and 1.2, four-state reset check, flow through global placement, floorplan check, equivalence of the placed netlist, early sign-off |
+| `make ci` | the test command: bench with coverage and mutants, the lock, design and bench of releases 1.1 and 1.2, the reference model's own tests for every release, four-state reset check, flow through global placement, floorplan check, equivalence of the placed netlist, early sign-off |
 | `make layout` | synthesis to release 1.0's final GDS, through the post-route ECO |
 | `make dark-columns` | release 1.1: the patched copy, its synthesis, the ECO on release 1.0's layout and its final GDS |
 | `make earlier-strips` | release 1.2: the patched copy, its synthesis, the change set and the netlist edit checked before layout, the ECO on release 1.1's layout and its final GDS |
