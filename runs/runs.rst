@@ -145,6 +145,15 @@ route's total over capacity.
      - 0 at the ECO's incremental routes
      -
      -
+   * - release-1.2
+     - cb44a47
+     - release 1.2: clean checkout, three releases to GDS, each signed off, views
+     - +1.170
+     - 0
+     - +0.134
+     - 0 at the ECO's incremental routes
+     - 0
+     - 562,861
 
 synth-1
 =======
@@ -999,3 +1008,44 @@ compare of the gone rule, a chain of ``a221oi`` gates that the copy spreads
 over the placement, into the UNDERRUN bit (+0.612 ns against +1.103 ns before).
 The tick's paths have 0.2 ns less slack than with the mask (+2.324 against
 +2.526 ns). The trial was not signed off.
+
+release-1.2
+===========
+
+Release 1.2 is commit cb44a47. A fresh clone of it, with an empty build folder
+and an empty home folder, ran ``make signoff`` and then ``make views`` in 111
+minutes on eight threads. ``make signoff`` rebuilt release 1.0 from synthesis to
+its GDS and signed it off with its own checks, then release 1.1 as in run
+release-1.1, then built release 1.2's patched copy and its synthesis, confirmed
+the change set, made and proved the netlist edit, ran the ECO on release 1.1's
+layout and release 1.2's GDS, the unit proofs, and signed it off with its own
+checks. The final DEFs of releases 1.0, 1.1 and 1.2 are identical to those of
+runs signoff-4, dark-columns-1 and earlier-strips-1, so the figures of those
+runs in runs/signoff.csv, the README and the integration notes stand for the
+release. All three record checks passed.
+
+.. code-block:: text
+
+    SIGNOFF PASS glv_datapath: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS glv_datapath_dark_columns: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  the saturation run fails the copy where DARK wraps
+    PASS  change set: the 14 registers of eco/earlier_strips/changed_registers.txt and no others
+    PASS  the edited netlist equals the release 1.2 RTL and its netlist, which release 1.1's differs from at 14 registers
+    unit_proof: PASS frame_halves proved
+    unit_proof: PASS frame_halves fails as it must (release 1.1's RTL)
+    check_scan: PASS  8 chains
+    PASS  frozen       5 of 5 items passed, 167 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 61 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS glv_datapath_earlier_strips: 32 passed; not applicable: rebuilt, levels
+    check_clock_tree: PASS
+    paths: PASS
+    PASS  299 signal pins of the DEF in the LEF with their direction, layer and position
+    PASS  doc/pins.rst matches the pins of build/eco/earlier_strips/final/glv_datapath.def
+
+``make earlier-strips-bench-before`` and ``make earlier-strips-trial-cones`` are
+outside ``make signoff`` and did not run here; their results are those of runs
+earlier-strips-1 and earlier-strips-trial-1. The commit after cb44a47 adds the
+reference model's tests to CI and changes nothing that ``make signoff`` or
+``make views`` builds.

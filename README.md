@@ -31,7 +31,14 @@ are confirmed before any layout, and a script adds three gates at the nets of
 the full-match terms with no release 1.1 cell moved or removed. It is signed
 off by its own configuration, signoff/glv_datapath_earlier_strips.toml, with
 the same limits, a frozen comparison against release 1.1 and targets of its
-own. The figures below come from run earlier-strips-1 (commit 93e99b3).
+own.
+
+Release 1.2 is commit cb44a47. A clean checkout of it ran `make signoff` and
+then `make views` (run release-1.2 in Runs): releases 1.0, 1.1 and 1.2 each
+gave SIGNOFF PASS with the record check, every own check passed, and release
+1.2's views were written and checked. Its final layout is identical to that of
+run earlier-strips-1 (commit 93e99b3), from which the figures below come. The
+commits after cb44a47 add CI's model tests and records only.
 
 ## Release 1.1
 
@@ -78,7 +85,8 @@ layout:
 
 Release 1.2 is signed off: `make signoff` gave SIGNOFF PASS for release 1.2
 (run earlier-strips-1 in Runs, figures in runs/signoff.csv) with every own
-check passing, after releases 1.0 and 1.1. Slack is the sign-off run's, on
+check passing, after releases 1.0 and 1.1, and the clean checkout of run
+release-1.2 repeated it for all three. Slack is the sign-off run's, on
 extracted parasitics with 5% derates and the specified uncertainties. Release
 1.0's own figures are those of run signoff-4, release 1.1's those of run
 dark-columns-1.
