@@ -450,9 +450,9 @@ the mask reverted.
        0.
      - frozen and goals in the release 1.2 sign-off run
    * - H1
-     - Removing the assumption from the shared frame-halves unit breaks
-       ``make mutant-units`` for releases 1.0 and 1.1, where the unit must
-       still prove.
+     - Removing the assumption from the frame-halves unit, which releases
+       1.0 and 1.1 also run, breaks ``make mutant-units`` for them, where the
+       unit must still prove.
      - minor
      - The assumption is dropped only where ``TICK_AT_LOAD_RISE`` is defined,
        as the release 1.2 units do.
