@@ -527,6 +527,49 @@ foreach mode $modes {
   }
 }
 
+# spare flops, clocked for shifting only, apart from the functional registers
+set spares 0
+foreach mode $modes {
+  dict for {clock port} $ports($mode) {
+    foreach pin [dict get $by_kind($mode,$clock) register] {
+      incr spares [string match spare_* [get_full_name $pin]]
+    }
+  }
+}
+if {$spares} {
+  say ""
+  say "insertion delay of the rising edge, ps: functional registers and spare flops (spare_*) apart"
+  say [format "%-9s %-6s %-8s %11s %5s %5s %5s %5s  %6s %5s %5s %5s" \
+    clock mode corner functional min mean max skew spares min mean max]
+  foreach mode $modes {
+    foreach corner $corners {
+      set scene ${mode}_$corner
+      dict for {clock port} $ports($mode) {
+        set functional {}
+        set spare {}
+        foreach pin [dict get $by_kind($mode,$clock) register] {
+          set time [expr {[arrival $scene $clock $pin] - $edge($mode,$clock)}]
+          if {[string match spare_* [get_full_name $pin]]} {
+            lappend spare $time
+          } else {
+            lappend functional $time
+          }
+        }
+        lassign [summary $functional] low mean high
+        set line [format "%-9s %-6s %-8s %11d %5s %5s %5s %5s" $clock $mode $corner [llength $functional] \
+          [ps $low] [ps $mean] [ps $high] [ps [expr {$high - $low}]]]
+        if {[llength $spare]} {
+          lassign [summary $spare] low mean high
+          append line [format "  %6d %5s %5s %5s" [llength $spare] [ps $low] [ps $mean] [ps $high]]
+        } else {
+          append line [format "  %6d" 0]
+        }
+        say $line
+      }
+    }
+  }
+}
+
 # tree cells by level from the clock port
 say ""
 say "clock tree cells by level from the clock port"

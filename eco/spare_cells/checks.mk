@@ -1,0 +1,40 @@
+# spare clusters: their own check on the final layout and on a copy without one cluster, and their table
+
+SPARE_FINAL_DEF ?= $(BUILD)/eco/spare_cells/final/$(TOP).def
+SPARE_START_DEF ?= $(BUILD)/eco/earlier_strips/final/$(TOP).def
+SPARE_CHECKS ?= $(BUILD)/eco/spare_cells/checks
+SPARE_BAD_CLUSTER ?= centre
+SPARE_RUN ?= spare-cells-1
+SPARE_TABLE ?= doc/spare_cells.rst
+
+# the cluster points take the flow's macro halo of 4 um, as the ECO does
+SPARE_CHECK_INPUTS = --start $(SPARE_START_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(FLOW_MACROS),--lef $(MEMORY_LEF_$(macro))) \
+  --halo 4 --bank RM_IHPSG13_1P_512x32_c2_bm_bist
+CHECK_SPARES = timeout 600 $(PYTHON) eco/spare_cells/check_spares.py $(SPARE_CHECK_INPUTS)
+SPARE_REMOVED = $(SPARE_CHECKS)/cluster_removed
+
+.PHONY: spare-cells-check spare-cells-table
+
+spare-cells-check:
+	rm -rf $(SPARE_CHECKS)/spares.txt $(SPARE_CHECKS)/spares.status $(SPARE_REMOVED) && mkdir -p $(SPARE_REMOVED)
+	status=0; $(CHECK_SPARES) --def $(SPARE_FINAL_DEF) --report $(SPARE_CHECKS)/spares.txt || status=$$?; \
+	echo $$status > $(SPARE_CHECKS)/spares.status
+
+	$(PYTHON) tests/cases/spare_cluster_removed.py --def $(SPARE_FINAL_DEF) --cluster $(SPARE_BAD_CLUSTER) \
+	  --out $(SPARE_REMOVED)/$(TOP).def | tee $(SPARE_REMOVED)/copy.log
+	if $(CHECK_SPARES) --def $(SPARE_REMOVED)/$(TOP).def --report $(SPARE_REMOVED)/report.txt \
+	  > $(SPARE_REMOVED)/run.log 2>&1; then \
+	  echo "FAIL  the spare check passed a layout without a cluster"; exit 1; fi
+	cluster=$$(sed -n 's/^removed cluster \([^:]*\):.*/\1/p' $(SPARE_REMOVED)/copy.log); test -n "$$cluster"; \
+	grep "^FAIL  cluster $$cluster missing" $(SPARE_REMOVED)/report.txt; \
+	grep -A3 "^FAIL  [0-9]* functional cells farther" $(SPARE_REMOVED)/report.txt \
+	  || echo "no functional cell loses its cluster"; \
+	echo "PASS  the spare check fails the layout without $$cluster"
+
+	test "$$(cat $(SPARE_CHECKS)/spares.status)" -eq 0
+	tail -1 $(SPARE_CHECKS)/spares.txt | grep "^check_spares: PASS"
+
+spare-cells-table:
+	$(PYTHON) eco/spare_cells/spare_table.py --def $(SPARE_FINAL_DEF) $(SPARE_CHECK_INPUTS) --run $(SPARE_RUN) \
+	  --out $(SPARE_TABLE)
