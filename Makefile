@@ -20,6 +20,9 @@ include scripts/mutants.mk
 include scripts/decap_probe.mk
 include eco/dark_columns/dark_columns.mk
 include eco/earlier_strips/earlier_strips.mk
+include eco/spare_cells/spare_cells.mk
+include eco/spare_cells/checks.mk
+include eco/spare_cells/trial.mk
 include scripts/views.mk
 include scripts/paths.mk
 
@@ -284,9 +287,11 @@ signoff: final
 	$(MAKE) paths PATHS_DB=$(FINAL).odb PATHS_SPEF_DIR=$(BUILD)/signoff/$(TOP)/parasitics || status=1; \
 	$(MAKE) signoff-dark-columns || status=1; \
 	$(MAKE) signoff-earlier-strips || status=1; \
+	$(MAKE) signoff-spare-cells || status=1; \
 	exit $$status
 
-CI_GOALS := bench dark-columns-bench earlier-strips-bench model-selftest xprop check-floorplan equivalence early
+CI_GOALS := bench dark-columns-bench earlier-strips-bench spare-cells-config model-selftest xprop check-floorplan \
+  equivalence early
 
 ci:
 	passed=0; failed=0; \
@@ -297,4 +302,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(KIT_BUILD) $(FLOW_BUILD) $(BUILD)/eco $(BUILD)/signoff-ci $(BUILD)/signoff-ci-dark-columns $(BUILD)/signoff-ci-earlier-strips $(BUILD)/signoff-early
+	rm -rf $(KIT_BUILD) $(FLOW_BUILD) $(BUILD)/eco $(BUILD)/signoff-ci $(BUILD)/signoff-ci-dark-columns $(BUILD)/signoff-ci-earlier-strips $(BUILD)/signoff-ci-spare-cells $(BUILD)/signoff-early

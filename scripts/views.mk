@@ -1,7 +1,7 @@
 # hand-off views: GDS, netlist, LEF, SDC and Liberty for each mode, and SPEF for each corner
 
 VIEWS := $(BUILD)/views
-VIEW_LAYOUT ?= $(EARLIER_FINAL)
+VIEW_LAYOUT ?= $(SPARE_FINAL)
 VIEW_ODB ?= $(VIEW_LAYOUT).odb
 VIEW_DEF ?= $(VIEW_LAYOUT).def
 VIEW_GDS ?= $(VIEW_LAYOUT).gds
@@ -10,10 +10,11 @@ VIEW_OUTLINE ?= $(FLOW_BUILD)/outline.json
 VIEW_THREADS := 2
 
 # the layout is only built here when the views are taken from one of the project's own final layouts, by default
-# release 1.2's
+# release 1.3's
 VIEW_LAYOUT_GOAL := $(if $(filter $(FLOW_BUILD)/final/$(TOP).odb,$(VIEW_ODB)),final) \
   $(if $(filter $(DARK_FINAL).odb,$(VIEW_ODB)),dark-columns-final) \
-  $(if $(filter $(EARLIER_FINAL).odb,$(VIEW_ODB)),earlier-strips-final)
+  $(if $(filter $(EARLIER_FINAL).odb,$(VIEW_ODB)),earlier-strips-final) \
+  $(if $(filter $(SPARE_FINAL).odb,$(VIEW_ODB)),spare-cells-final)
 
 # libraries by corner
 VIEW_CORNERS := slow typ fast
@@ -26,7 +27,7 @@ VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreac
 # capacitance for the slow and fast corners, and the Liberty models and port budgets are timed with those three
 # files, which are delivered as TOP_CORNER.spef. The kit also holds min, nom and max rules made with open tools,
 # left out of its own set-up; they give about 2.6 times the wire capacitance and are not used.
-VIEW_PARASITICS ?= $(BUILD)/signoff/$(TOP)_earlier_strips/parasitics
+VIEW_PARASITICS ?= $(BUILD)/signoff/$(TOP)_spare_cells/parasitics
 VIEW_SPEF_slow = $(VIEW_PARASITICS)/slow_1p08V_125C.spef
 VIEW_SPEF_typ = $(VIEW_PARASITICS)/typ_1p20V_25C.spef
 VIEW_SPEF_fast = $(VIEW_PARASITICS)/fast_1p32V_m40C.spef
