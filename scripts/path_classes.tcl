@@ -156,10 +156,28 @@ foreach call $output_delays {
   }
 }
 
-with_output_to_variable annotation {report_parasitic_annotation}
+# spare gates' outputs have no net, so they have no parasitics either and are left out of the count
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> open partial]} {
   fail "unread annotation report: $annotation"
 }
+set listed 0
+set dangling 0
+foreach line [split [lindex [regexp -inline {Found \d+ unannotated drivers\.(.*?)Found \d+ partially} $annotation] 1] "\n"] {
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  incr listed
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    incr dangling
+  }
+}
+if {$listed != $open} {
+  fail "annotation report lists $listed unannotated drivers, not $open"
+}
+set open [expr {$open - $dangling}]
 if {$open || $partial} {
   fail "[file tail $spef] leaves $open drivers unannotated and $partial partially annotated"
 }

@@ -36,7 +36,15 @@ paths:
 	  > $(PATHS_DIR)/unclocked_reference.txt 2>&1; then \
 	  echo "FAIL  the path report passed the output delay of tests/cases/path_classes_unclocked_reference.sdc"; exit 1; fi
 	tail -1 $(PATHS_DIR)/unclocked_reference/report.txt | grep "^paths: FAIL .*no core_clk arrival at the reference pin u_register_port"
-	echo "PASS  the path report fails a missing port, missing parasitics and an unclocked reference pin"
+	mkdir -p $(PATHS_DIR)/cut_net/parasitics
+	cp $(PATHS_SPEF_DIR)/*.spef $(PATHS_DIR)/cut_net/parasitics/
+	$(PYTHON) tests/cases/extraction_spef_cut.py --spef $(PATHS_SPEF_DIR)/slow_1p08V_125C.spef \
+	  --net 'u_scheduler\.load_previous' --out $(PATHS_DIR)/cut_net/parasitics/slow_1p08V_125C.spef
+	if $(MAKE) do-paths PATHS_DIR=$(PATHS_DIR)/cut_net/report PATHS_SPEF_DIR=$(PATHS_DIR)/cut_net/parasitics \
+	  > $(PATHS_DIR)/cut_net.txt 2>&1; then \
+	  echo "FAIL  the path report passed parasitics without the net of load_previous"; exit 1; fi
+	tail -1 $(PATHS_DIR)/cut_net/report/report.txt | grep "^paths: FAIL .*leaves 1 drivers unannotated"
+	echo "PASS  the path report fails a missing port, missing parasitics, an unclocked reference pin and a net without parasitics"
 	tail -1 $(PATHS_DIR)/report.txt
 
 do-paths:
