@@ -471,3 +471,88 @@ the mask reverted.
      - minor
      - It takes the make's thread count.
      - none needed
+
+Release 1.3
+===========
+
+The plan for spare cells (specification, sections Release 1.3 spare cells and
+Metal-only changes) was reviewed by one reviewer before the ECO was built (K1
+to K5). K6 was found when the plan was checked after that review. The reviewer found the room in the
+rows' gaps ample (about 10,000 um2 of clusters against about 810,000 um2 of
+decap), the frozen table and goals in line with releases 1.1 and 1.2, and
+equivalence with release 1.2's netlist sound, since the spares cannot be
+observed with ``scan_en`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The plan hung the spare flops on release 1.2's nearest clock leaves and
+       scan-enable nets. Every lane flop is on its lane's gated clock, so a
+       cluster in the lane column has no ungated leaf near it, and a leaf of
+       eight sinks would get a ninth. The repair may not touch release 1.2's
+       nets to mend either.
+     - serious
+     - Each spare flop has a new leaf buffer on a new branch buffer at an
+       ungated branch net with a spare load, and far branches get new
+       repeaters. Scan enable and scan data come through new buffers, so no
+       release 1.2 net gains a register pin.
+     - clock-tree check and own spare check in ``make signoff-spare-cells``;
+       electrical in the release 1.3 sign-off run
+   * - K2
+     - One tie-low cell for a cluster's 23 tied pins breaks the fanout limit;
+       tying every input low holds the flop in reset (``RESET_B`` is active
+       low), so the chains would not shift; a check that fails on any untied
+       input or loaded output fails every spare flop.
+     - serious
+     - Three tie-low cells of at most eight pins and one tie-high cell a
+       cluster, the flop's reset tied inactive, and a rule of its own for the
+       spare flop in the check.
+     - own spare check (fails on a layout without one cluster); scan shift
+       simulation
+   * - K3
+     - The coverage rule equalled the pitch (200 um), which leaves no room
+       for offsets; in the bank channels the grid points fall on the banks,
+       and a capture register on a channel's edge row is covered only if the
+       clusters sit within about 2 um of the centre line; and the count fell
+       short of the 2% aimed at.
+     - serious
+     - Pitches of at most 170 um, the offset cap derived from the tile size
+       (45 um), a row of clusters on each channel's centre line spaced for its
+       edge rows, and the check holds 200 um, not the pitch.
+     - own spare check on the final DEF (worst cell 173 um from a cluster)
+   * - K4
+     - The specification sent later metal-only changes through the post-route
+       ECO stage, which sizes, buffers, legalises and refills, all on the base
+       layers; the planned trial used no spare flop and needed more gates of
+       a kind than a cluster holds.
+     - serious
+     - A route-only script for metal-only changes, and the specification's
+       post-route ECO section corrected. The trial takes one cluster, with its
+       multiplexer, two NOR2, two inverters and its flop as a copy of
+       ``load_previous``.
+     - trial sign-off run with base layers frozen and no cell added (``make
+       spare-trial``)
+   * - K5
+     - Joining the nearest chain adds spare flops to chain 2, already the
+       longest at 622, so the shift length in the integration notes grows
+       although release 1.3 changes no port or function.
+     - minor
+     - Spare flops join only chains shorter than 622, and release 1.3's chain
+       table is published.
+     - scan shift simulation; own spare check (chain lengths); integration
+       notes
+   * - K6
+     - Every spare flop was on ``core_clk``, so a fix on the register side of
+       the crossing would need a spare moved onto ``reg_clk``'s tree and
+       chain 7, or would add a crossing.
+     - minor
+     - The cluster nearest the register port holds a second flop on
+       ``reg_clk``, on its own leaf from ``reg_clk``'s tree, in chain 7.
+     - own spare check; scan shift simulation (chain 7 at 84 flops)

@@ -5,11 +5,70 @@ Integration notes
 ``glv_datapath`` is delivered as one hard block with its GDS, abstract (LEF),
 routed netlist, Liberty models and constraints for each mode, and parasitics
 for each corner. This note gives what the chip needs to place, supply, clock,
-time, reset, test and program it. The views are release 1.2's.
+time, reset, test and program it. The views are release 1.3's.
 
 Figures measured on a layout name the run they come from (see Runs). Budgets,
 limits and sizes taken from the constraints, the specification or the floorplan
 hold for any layout of this outline.
+
+Release 1.3
+===========
+
+Release 1.3 has release 1.2's function, registers, ports and pins, and adds 68
+clusters of spare cells for later metal-only changes (specification, section
+Release 1.3 spare cells; the document Spare cells lists every spare with its
+place). It was made as an ECO on the routed layout of release 1.2, with 1,391
+cells added in the gaps of the rows and no release 1.2 cell moved or removed.
+Its routed netlist is equal to release 1.2's with ``scan_en`` and
+``test_mode`` low. The 69 spare flops (68 on ``core_clk``, one on ``reg_clk``)
+are clocked and on the scan chains, so the chip's scan patterns must include
+them, but the shift length stays 622 cycles (section Test). The figures of
+release 1.2 hold except where the table below gives release 1.3's, from run
+spare-cells-1.
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (earlier-strips-1)
+     - release 1.3 (spare-cells-1)
+   * - flops on the scan chains
+     - 4,237
+     - 4,306 (69 spare flops)
+   * - scan chains 0 to 7
+     - 589 x 5, 622, 587, 83
+     - 603, 599, 622, 597, 605, 597, 599, 84
+   * - full scan load or unload
+     - 622 cycles
+     - 622 cycles
+   * - power, workload, typical corner
+     - 24.83 mW
+     - 26.09 mW (clock tree 6.023, registers 10.586, logic 3.075, SRAM
+       macros 6.409)
+   * - static drop, VDD / VSS
+     - 0.042% / 0.037%
+     - 0.043% / 0.035%
+   * - setup / hold, worst
+     - +1.170 / +0.134 ns
+     - +1.140 / +0.133 ns
+   * - register crossing into the core (8 ns maximum)
+     - +1.226 ns
+     - +1.217 ns
+   * - driver bus, setup / hold
+     - +2.904 / +0.141 ns
+     - +2.898 / +0.141 ns
+   * - core_clk insertion at functional registers, slow: mean, max, skew
+     - 1.518 ns, max 1.615 ns, 201 ps skew
+     - 1.524 ns, max 1.633 ns, 214 ps skew
+   * - cell area without decap and fill
+     - 562,861 um2
+     - 579,381 um2
+
+The spare flops' clock arrives between 1.124 and 1.732 ns at the slow corner
+(the functional registers' between 1.419 and 1.633 ns). A later change that
+uses a spare flop as a register must time it with that arrival. The clock
+tree's new branches and leaves and the spare flops cost 1.26 mW at the
+workload, most of it in the new branches' wires.
 
 Release 1.2
 ===========
@@ -767,11 +826,11 @@ Programming sequence
 Test
 ====
 
-Scan is full: all 4,204 flops (4,237 in releases 1.1 and 1.2) are on eight chains, each within one clock
-domain and without inversion. The SRAM macros are not on the
+Scan is full: all 4,204 flops (4,237 in releases 1.1 and 1.2, 4,306 in release 1.3 with its spare flops)
+are on eight chains, each within one clock domain and without inversion. The SRAM macros are not on the
 chains, and their BIST ports are tied inactive inside the block.
 
-.. list-table:: Scan chains, run signoff-4
+.. list-table:: Scan chains of release 1.0, run signoff-4
    :header-rows: 1
 
    * - chain
@@ -820,6 +879,46 @@ chains, and their BIST ports are tied inactive inside the block.
      - ``reg_clk``
      - 83
 
+.. list-table:: Scan chains of release 1.3, run spare-cells-1
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - of which spare flops
+   * - 0
+     - ``core_clk``
+     - 603
+     - 14
+   * - 1
+     - ``core_clk``
+     - 599
+     - 10
+   * - 2
+     - ``core_clk``
+     - 622
+     - 0
+   * - 3
+     - ``core_clk``
+     - 597
+     - 8
+   * - 4
+     - ``core_clk``
+     - 605
+     - 16
+   * - 5
+     - ``core_clk``
+     - 597
+     - 8
+   * - 6
+     - ``core_clk``
+     - 599
+     - 12
+   * - 7
+     - ``reg_clk``
+     - 84
+     - 1
+
 Shift procedure
 ---------------
 
@@ -828,7 +927,7 @@ Shift procedure
 2. Run ``core_clk`` and ``reg_clk`` at 50 ns (20 MHz). Each rising edge of a
    chain's clock shifts the chain by one flop, taking ``scan_in[i]`` into its
    first flop. ``scan_out[i]`` is the last flop's output.
-3. A full load or unload takes 589 cycles in release 1.0 and 622 in releases 1.1 and 1.2,
+3. A full load or unload takes 589 cycles in release 1.0 and 622 in releases 1.1 to 1.3,
    the length of the longest chain.
 4. Stop the clocks before changing ``scan_en`` or ``test_mode``, whose
    transitions are not timed.
@@ -854,5 +953,6 @@ In normal operation ``scan_en`` and ``test_mode`` must be held low. There
 
 The chains were traced in the routed netlist of run signoff-4 and shifted in
 a simulation of it without cell delays (717 cycles of 50 ns in mode shift)
-without a mismatch. A capture cycle (``scan_en`` low with ``test_mode`` high)
+without a mismatch. Release 1.3's chains were traced and shifted the same way
+in run spare-cells-1 (750 cycles), spare flops included. A capture cycle (``scan_en`` low with ``test_mode`` high)
 is not a mode of the constraints, and its timing has not been analysed.

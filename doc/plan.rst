@@ -1002,8 +1002,10 @@ capacitance as sign-off does (1.12 slow, 0.88 fast), repairs the clock transitio
 hold with a margin of 0.12 ns, legalizes the new cells, removes the wires of
 every net whose pins changed or moved, routes them again incrementally, repairs
 antennas, and puts back decoupling cells and fill. It reports the worst hold
-slack at each kind of memory input before and after. Later metal-only changes
-use the same stage.
+slack at each kind of memory input before and after. A later metal-only change
+does not use this stage, whose sizing, buffering, legalization, decap and fill
+all change the base layers. It uses the route-only script of section
+Metal-only changes.
 
 Decoupling
 ==========
@@ -1126,6 +1128,174 @@ without loads, listed before the run. Every copy then carries ``drum_tick``, so
 its tick paths are timed and reported. The fallback was tried on the same
 start outside the release (``make earlier-strips-trial-cones``, run
 earlier-strips-trial-1).
+
+Release 1.3 spare cells
+=======================
+
+Releases 1.1 and 1.2 were made on all layers, because the layout had no spare
+cells. Release 1.3 adds clusters of spare cells, so that a later fix of about
+release 1.2's size (a few gates and a register) can be made on the metal and
+via masks alone, with every cell, well, Activ, GatPoly and contact shape kept.
+A change of release 1.1's size (33 registers) remains an all-layer ECO. Release
+1.3 changes no function: its RTL, testbench and model are release 1.2's, and
+release 1.2's routed netlist is the reference for equivalence.
+
+Each cluster holds what a typical fix needs, with the tie cells for its inputs:
+
+.. list-table:: Cluster content
+   :header-rows: 1
+
+   * - instance (``spare_cNN_`` and)
+     - cell
+     - count
+   * - ``inv_0``, ``inv_1``
+     - ``sg13g2_inv_1``
+     - 2
+   * - ``nor2_0``, ``nor2_1``
+     - ``sg13g2_nor2_1``
+     - 2
+   * - ``nand2_0``, ``nand2_1``
+     - ``sg13g2_nand2_1``
+     - 2
+   * - ``aoi21``
+     - ``sg13g2_a21oi_1``
+     - 1
+   * - ``oai21``
+     - ``sg13g2_o21ai_1``
+     - 1
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+   * - ``buf``
+     - ``sg13g2_buf_1``
+     - 1
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - ``tielo_0`` to ``tielo_2``
+     - ``sg13g2_tielo``
+     - 3
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - 1
+   * - ``clock_leaf``
+     - ``sg13g2_buf_4``
+     - 1
+   * - ``scan_enable``, ``scan_hop``
+     - ``sg13g2_buf_1`` (the hop may be a delay cell after hold repair)
+     - 2
+
+Every data input of a spare gate and the flop's ``D`` are tied low, 23 pins on
+three tie-low cells of at most eight pins each (the kit's fanout limit). The
+gates' outputs are unconnected, and the gates and tie cells are marked
+dont_touch. The flop's ``RESET_B`` is active low, so it is tied inactive by the
+tie-high cell. The cluster nearest the register port (``spare_c01``) also holds
+``reg_flop``, a second flop on ``reg_clk`` with its own ``reg_clock_leaf``,
+``reg_scan_enable`` and ``reg_scan_hop``, for a fix on the register side of
+the crossing; its ``D`` is the 24th tie-low pin and its reset shares the
+tie-high cell.
+
+Every functional standard cell must have a complete cluster within 200 um
+(Manhattan distance, centre to centre, to the cluster's farthest gate or flop).
+The clusters stand on the points of an even tiling of the core (1,920.00 x
+1,194.48 um) with pitches of at most 170 um, which gives 12 x 8 tiles of
+160.00 x 149.31 um. A tile's farthest point is (160.00 + 149.31) / 2 = 154.66
+um from its centre, so each spare cell may stand at most 45 um (200 - 154.66,
+rounded down) from its point. Tile centres on a macro or its 4 um halo, in a
+placement blockage (the keep-out and the rows between the corner-turn halves)
+or in a bank channel get no cluster, which leaves 52 of the 96. The grid points
+above and below the two channels between the corner-turn banks fall on the
+banks, so each channel gets its own row on its centre line (y 304.29 and 905.31
+um). A channel is 202.78 um tall, so a cell on its edge row is 101.39 um from
+that line, and the points may be at most 2 x (200 - 45 - 101.39) = 107.22 um
+apart: 8 points 104.76 um apart over the channel's 838.08 um. That makes 68
+clusters, 817 spare gates and flops, or 2.3% of release 1.2's 35,635 standard
+cells (one cluster for every 524). The points are derived from the start
+layout's DEF by ``eco/spare_cells/grid.py``.
+
+Each spare flop has its own leaf buffer (``sg13g2_buf_4``, the tree's leaf
+cell) on a new branch buffer (``sg13g2_buf_8``). A branch buffer hangs from the
+nearest ungated ``core_clk`` branch net with a spare load: a net at least five
+buffers below the clock port, reached through buffers alone, that drives only
+buffers and clock gates. A spare flop then sits about as deep in the tree as
+its neighbours, not on the trunk's early arrival. A branch takes the leaves of
+clusters within 350 um of its first one, up to eight. Where the nearest branch net with
+room is far (the lanes' clocks are all gated), the branch buffer stands at
+that net's pin and new repeaters (``sg13g2_buf_8``) carry the branch towards
+its leaves at most 250 um apart, so that no release 1.2 net gains more than a
+short stub. The ``reg_clk`` spare hangs the same way from ``reg_clk``'s tree.
+Scan enable comes through the cluster's new buffer from the nearest
+scan-enable net with a spare load, in true polarity. No release 1.2 clock,
+scan-enable or scan net gains a register pin, and each net tapped gains one
+buffer input only where it had fewer than eight loads.
+
+Each spare flop joins the chain link nearest its place, on a chain of its own
+clock that is shorter than the longest (622 flops), so the shift length stays
+622. The hop buffer takes over the next flop's place on the link's net, which
+keeps its load count, and drives the spare's ``SCD``. The spare's ``Q`` drives
+only the next flop's ``SCD``. The chain table of release 1.3 is in the
+integration notes.
+
+A later use of a spare gate must disconnect its inputs from the tie net and
+connect its output. A spare flop used as a register must have ``D`` moved to
+its data and ``RESET_B`` moved from the tie-high cell to the reset net of its
+domain (the core reset after the test-mode multiplexer, for ``core_clk``). Its
+clock, scan enable and chain place stay, so it shifts as before, and its ``Q``
+may take functional loads beside the next ``SCD``.
+
+The spares are added by an ECO on release 1.2's routed database
+(``eco/spare_cells/spares.tcl``). It checks the start layout's DEF checksum,
+removes decap and filler, locks every release 1.2 cell, creates each cluster in
+a block around its point and legalises it into the nearest gaps, and stops if
+a spare cell stands over the cap from its point. It then ties, clocks and
+stitches the spares, routes the changed nets incrementally, extracts, repairs
+slew and hold on the new nets only (every release 1.2 cell and net set
+dont_touch), and puts back decap, antenna repair and filler. A release 1.2 cell
+that moved stops the script.
+
+The sign-off configuration freezes release 1.2's ports, placement, pins, pin
+order and outline, and bounds the cells added at 1,572: 68 clusters of 19
+cells and the register port's four (1,296), at most two clock buffers above
+the leaves for each of the 69 spare flops (138), and at most two repair cells
+for each (138). In run spare-cells-1 the ECO added 1,391: the 1,296 cluster
+cells, 25 branch buffers with 8 repeaters, and 62 hold-repair cells on the scan
+hops, with no release 1.2 cell moved, removed or resized. ``make
+spare-cells-check`` reads the final DEF and fails on a
+missing or incomplete cluster, a spare cell over the cap, a spare gate with an
+untied input or a loaded output, a spare flop that breaks its own rule (data
+tied low, reset tied high, clock on a new leaf of its own domain, scan enable
+and scan data through new buffers, on a chain, no other load), a chain over
+622 flops, or a functional standard cell farther than 200 um from a complete
+cluster. A table of the clusters, generated from the final DEF, is the
+document Spare cells (in doc/).
+
+Metal-only changes
+==================
+
+A later metal-only change goes through a route-only script
+(``eco/spare_cells/metal_only.tcl``), not through the post-route ECO. The
+change is written as a list of reconnections of existing pins. The script
+records every cell and every net's wiring, makes the reconnections, removes
+the wiring of the touched nets, routes them incrementally with every other
+wire in place, and cures antenna violations by layer changes (metal bridges)
+alone. It runs no repair, legalisation, decap or fill, and stops if any cell
+was added, removed, moved or resized. Its sign-off configuration keeps the base
+layers frozen, with no cell added.
+
+Before release 1.3, the script was tried on a known change
+(``make spare-trial``, outside ``make signoff``). The spare script adds the
+spares to release 1.1's routed database, and release 1.2's load-rise mask is
+then made there from one cluster: the 2:1 multiplexer gives
+``load & ~load_previous``, each half's mask is a NOR2 fed by an inverter on the
+term, and the cluster's spare flop becomes a copy of ``load_previous`` with its
+data and reset moved. The trial configuration signs the result off against
+the resynthesised release 1.2 RTL, frozen against the spare database with
+base layers, ports, pins, pin order and outline kept and no cell added. In run
+spare-trial-1 it used cluster spare_c18, rerouted 14 nets on Metal1 to Metal5
+and moved no other wire, and gave SIGNOFF PASS.
 
 Verification
 ============

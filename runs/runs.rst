@@ -154,6 +154,24 @@ route's total over capacity.
      - 0 at the ECO's incremental routes
      - 0
      - 562,861
+   * - spare-cells-1
+     - c990b9c
+     - release 1.3 spare cells on the release 1.2 layout, whole sign-off run, SIGNOFF PASS
+     - +1.140
+     - 0
+     - +0.133
+     - 0 at the ECO's incremental routes
+     - 0
+     - 579,381
+   * - spare-trial-1
+     - c990b9c
+     - metal-only trial on the spare layout of release 1.1, whole sign-off run, SIGNOFF PASS
+     - +1.141
+     - 0
+     - +0.133
+     - 0 at the route-only script's incremental route
+     - 0
+     - 579,362
 
 synth-1
 =======
@@ -1008,6 +1026,174 @@ compare of the gone rule, a chain of ``a221oi`` gates that the copy spreads
 over the placement, into the UNDERRUN bit (+0.612 ns against +1.103 ns before).
 The tick's paths have 0.2 ns less slack than with the mask (+2.324 against
 +2.526 ns). The trial was not signed off.
+
+spare-cells-1
+=============
+
+Release 1.3's ECO on the release 1.2 database, signed off with
+signoff/glv_datapath_spare_cells.toml and recorded into runs/signoff.csv. The
+cluster points came from release 1.2's DEF: 12 x 8 tiles of 160.00 x 149.31 um,
+52 tile centres off the macros, blockages and channels, and 8 points on each
+bank channel's centre line, 68 in all, with an offset cap of 45 um.
+
+.. code-block:: text
+
+    grid: pitch 160.0 x 149.31 um over 12 x 8 tiles, cap 45.0 um, 68 cluster points (16 on channel rows)
+    register port flops centre at 1057.6 1073.7 um; reg_clk spare in spare_c01, 63.6 um away
+    placement: largest offset from a point 29.8 um (spare_c11_flop), cap 45.0 um
+    clock core_clk: 58 ungated branch nets
+    repair: added sg13g2_dlygate4sd3_1 21 sg13g2_dlygate4sd2_1 9 sg13g2_buf_1 30 sg13g2_dlygate4sd1_1 2
+    final: 1391 cells added, decap and fill aside, 0 start cells moved or removed
+    check_spares: PASS  68 complete clusters, offsets within 45 um, every functional cell within 200 um
+    coverage: 35697 functional cells, worst 173.22 um, gen_lane[9].u_lane._1587_ to spare_c32
+    FAIL  cluster spare_c30 missing: none of its 19 instances is in the DEF
+    FAIL  17 functional cells farther than 200 um from a cluster with every spare
+    PASS  the spare check fails the layout without spare_c30
+    PASS  frozen       5 of 5 items passed, 173 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS glv_datapath_spare_cells: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The ECO added 1,391 cells: per cluster two ``inv_1``, two ``nor2_1``, two
+``nand2_1``, one each of ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``,
+``buf_1`` and ``sdfrbpq_1``, three ``tielo``, one ``tiehi``, a ``buf_4`` clock
+leaf and two ``buf_1`` scan buffers (1,292 for 68 clusters, and 4 for the
+``reg_clk`` flop of ``spare_c01``), 25 ``buf_8`` branch buffers with 8 ``buf_8``
+repeaters, and 62 hold-repair cells on the scan hops (30 ``buf_1`` and 32 delay
+cells, 3 of them by resizing a hop buffer). Sign-off counts none moved, removed
+or resized, and 1,008 nets rerouted: the new nets and the release 1.2 nets that
+gained a tap or lost a scan load. The worst functional cell is 173 um from a
+complete cluster. Without cluster spare_c30 the check fails, with 17 cells out
+of reach.
+
+.. list-table:: Before and after the ECO
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - setup / hold, sign-off
+     - +1.170 / +0.134 ns
+     - +1.140 / +0.133 ns
+   * - setup / hold, ECO session (scaled nominal extraction)
+     - +1.103 / +0.144 ns
+     - +1.066 / +0.144 ns
+   * - scan hops into and out of the spares, hold (ECO session)
+     - none
+     - +0.155 ns (-0.042 ns before repair)
+   * - scan chains 0 to 7
+     - 589, 589, 622, 589, 589, 589, 587, 83
+     - 603, 599, 622, 597, 605, 597, 599, 84
+   * - core_clk at functional registers, slow: min / mean / max, skew (clock-tree check)
+     - 1.415 / 1.518 / 1.615 ns, 201 ps
+     - 1.419 / 1.524 / 1.633 ns, 214 ps
+   * - core_clk at the 68 spare flops, slow (clock-tree check)
+     - none
+     - 1.124 / 1.444 / 1.732 ns
+   * - reg_clk skew at registers, slow (clock-tree check)
+     - 7 ps
+     - 13 ps at functional registers, spare flop at 479 ps against 364 to 377
+   * - clock transition, worst at the slow corner (clock-tree check)
+     - 133 ps
+     - 133 ps, the same pin; the worst new pin 122 ps (ECO session)
+   * - clock power, slow corner, default activity (ECO session)
+     - 2.480 mW
+     - 3.220 mW
+   * - power at the workload, typical (sign-off): total / clock tree / registers
+     - 24.83 / 5.109 / 10.245 mW
+     - 26.09 / 6.023 / 10.586 mW
+   * - static drop VDD / VSS
+     - 0.042% / 0.037%
+     - 0.043% / 0.035%
+   * - cell area without decap and fill
+     - 562,861 um2
+     - 579,381 um2
+
+Setup lost 30 ps. The worst path is the same blend-to-lane path as in release
+1.2, whose launch register sits under a branch net that gained a tap, so its
+clock arrives later. The spare flops' clock spreads wider than the functional
+registers', because the lanes' clocks are all gated and the nearest ungated
+branch net with room can be several hundred microns away; eight repeaters keep
+those branches under the transition limit. A first run that took only the
+nets driving leaf buffers as branch nets, each branch within 200 um, put 34
+branches and 35 repeaters in, reached 2.244 ns at a spare flop and cost 1.76 mW
+at the workload; the branch nets were widened to every ungated net five buffers
+or more below the port and the branch reach to 350 um before this run.
+Not checked: the spares' use by a change other than the trial's.
+
+spare-trial-1
+=============
+
+The trial of a metal-only change, outside the release (``make spare-trial``),
+signed off with signoff/glv_datapath_spare_trial.toml and recorded into
+runs/signoff.csv. The spare script added the same 68 clusters to release 1.1's
+routed layout (``make spare-cells-trial-base``, 1,425 cells, on six threads).
+The route-only script then made release 1.2's load-rise mask there from cluster
+spare_c18, on the channel row nearest the load registers and the term drivers
+(45.6 um from their centre): the 2:1 multiplexer gives ``load & ~load_previous``
+with its select on the spare flop, each half's term goes through an inverter
+and a NOR2 with the load rise to the term's former loads, and the spare flop
+becomes a copy of ``load_previous`` with ``D`` and ``RESET_B`` moved to its data
+and reset nets. Its clock stayed on its own leaf, nine buffers from the port as
+``load_previous``'s is, and its place on chain 1 stayed.
+
+.. code-block:: text
+
+    cluster: spare_c18 (channel point at 599.1 905.3 um), 45.6 um from the centroid at 594.1 864.7 um (Manhattan)
+    clock: u_scheduler.load_previous$_DFF_PP0_ on core_clk through 9 buffers, spare_c18_flop through 9, none gated
+    instances after the edit: 118029, none added, removed, moved, flipped or resized
+    touched nets: 14, 9 of them had wires
+    antennas: 0 violations left
+    other nets with changed wires: 0 of 36748
+    changed_layers: 14 nets differ; layers of their routing: Metal1 (14 nets), Metal2 (14 nets), Metal3 (14 nets), Metal4 (7 nets), Metal5 (1 nets), via Via1_XY (10 nets), via Via1_YY (14 nets), via Via2_YX (14 nets), via Via3_XY (7 nets), via Via4_YX (1 nets)
+    check_scan: PASS  8 chains
+    stop: 1 instances added, removed, moved, flipped, resized or set otherwise after the edit
+    PASS  the route-only script refuses a change that adds a cell
+    PASS  frozen       5 of 5 items passed, 193 s
+    PASS  equiv        6 of 6 items passed, 831 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS glv_datapath_spare_trial: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Sign-off kept the base layers, ports, pins, pin order and outline of the spare
+layout, counted no cell added, moved, removed or resized and 14 nets rerouted,
+and proved the netlist equal to the resynthesised release 1.2 netlist. The
+changed wiring lies on Metal1 to Metal5 and Via1 to Via4; TopMetal1 and the
+base layers are untouched. No other net's wires moved. The emptied tie-high
+cell keeps its net without loads, so no cell is left unconnected.
+
+.. list-table:: Rewired paths, route-only script's extraction (setup slow / hold fast, ns)
+   :header-rows: 1
+
+   * - path
+     - before
+     - after
+   * - worst of the design
+     - +1.067 / +0.121
+     - +1.067 / +0.121
+   * - ``load`` to the multiplexer
+     - none
+     - +5.026 / +0.595
+   * - copy of ``load_previous`` to the multiplexer's select
+     - none
+     - +5.194 / +0.501
+   * - data of ``load_previous``
+     - +6.713 / +0.483
+     - +6.546 / +0.525
+   * - data of the copy
+     - none
+     - +6.501 / +0.533
+   * - reset of the copy (recovery / removal)
+     - none
+     - +2.391 / +0.751
+   * - through the mask of half A / half B
+     - +3.148 / +3.336 at the term drivers
+     - +2.880 / +3.008
+
+The mask from spare cells costs the term paths about 0.3 ns, against 0.14 ns for
+release 1.2's three dedicated gates, and stays off the worst path. The
+trial's sign-off figures (setup +1.141 ns, hold +0.133 ns, 26.09 mW) are those
+of a layout with release 1.2's function and the spares, close to release 1.3's.
+Not checked: a change that needs a new clock or reset tap with no free load
+nearby, which the route-only script leaves to the change script.
 
 release-1.2
 ===========

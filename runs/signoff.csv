@@ -44,3 +44,33 @@ glv_datapath_earlier_strips,setup_slack_ns,1.17029
 glv_datapath_earlier_strips,synth_cells,29646
 glv_datapath_earlier_strips,timed_endpoints,20380
 glv_datapath_earlier_strips,wire_length_um,2.06642e+06
+glv_datapath_spare_cells,bench_frame_cycles,64
+glv_datapath_spare_cells,bench_latency_cycles,9
+glv_datapath_spare_cells,cell_area_um2,579381
+glv_datapath_spare_cells,core_area_um2,2.2934e+06
+glv_datapath_spare_cells,die_area_um2,2.34101e+06
+glv_datapath_spare_cells,excepted_endpoints,6106
+glv_datapath_spare_cells,exceptions,7
+glv_datapath_spare_cells,hold_slack_ns,0.13291
+glv_datapath_spare_cells,max_delays_ns,8
+glv_datapath_spare_cells,period_ns,8.68
+glv_datapath_spare_cells,power_mw,26.092
+glv_datapath_spare_cells,setup_slack_ns,1.1403
+glv_datapath_spare_cells,synth_cells,35635
+glv_datapath_spare_cells,timed_endpoints,20518
+glv_datapath_spare_cells,wire_length_um,2.0943e+06
+glv_datapath_spare_trial,bench_frame_cycles,64
+glv_datapath_spare_trial,bench_latency_cycles,9
+glv_datapath_spare_trial,cell_area_um2,579362
+glv_datapath_spare_trial,core_area_um2,2.2934e+06
+glv_datapath_spare_trial,die_area_um2,2.34101e+06
+glv_datapath_spare_trial,excepted_endpoints,6108
+glv_datapath_spare_trial,exceptions,7
+glv_datapath_spare_trial,hold_slack_ns,0.13291
+glv_datapath_spare_trial,max_delays_ns,8
+glv_datapath_spare_trial,period_ns,8.68
+glv_datapath_spare_trial,power_mw,26.0924
+glv_datapath_spare_trial,setup_slack_ns,1.14105
+glv_datapath_spare_trial,synth_cells,29646
+glv_datapath_spare_trial,timed_endpoints,20522
+glv_datapath_spare_trial,wire_length_um,2.09456e+06

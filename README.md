@@ -12,12 +12,39 @@ the gains) and about 30,000 standard cells, at 115.2 MHz at the slow corner.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of release 1.2 (run earlier-strips-1): the eight corner-turn
+The routed layout of release 1.3 (run spare-cells-1): the eight corner-turn
 banks in two halves on the west, the gain macros in the north-east, the lanes
 along the east edge beside their driver pins, and the empty keep-out at the
 south-east corner. Decap cells fill the gaps in the rows. It is release 1.0's
-layout with the dark-column count of release 1.1 and the three gates of
-release 1.2 added in the gaps of the rows.
+layout with the dark-column count of release 1.1, the three gates of release
+1.2 and the 68 spare-cell clusters of release 1.3 added in the gaps of the
+rows.
+
+## Release 1.3
+
+Release 1.3 adds 68 clusters of spare cells, so that a later fix of about
+release 1.2's size can be made on the metal and via masks alone (specification,
+sections Release 1.3 spare cells and Metal-only changes). Each cluster holds
+two inverters, two NOR2, two NAND2, an AOI21, an OAI21, a 2:1 multiplexer, an
+XOR2, a buffer and a scan flop with their tie cells, and every functional cell
+has a complete cluster within 200 um. The spare flops are clocked, on the scan
+chains (the shift length stays 622) and reset-inactive; the cluster nearest the
+register port also holds a flop on `reg_clk`. The function is release 1.2's:
+the ECO adds the clusters to release 1.2's routed database with no release 1.2
+cell moved or removed, and the layout's netlist is proved equal to release
+1.2's. It is signed off by its own configuration,
+signoff/glv_datapath_spare_cells.toml, with the same limits, a frozen
+comparison against release 1.2 and targets of its own, and `make
+spare-cells-check` holds the clusters to their rules. The document Spare cells
+lists every spare with its place.
+
+A metal-only change uses the route-only script eco/spare_cells/metal_only.tcl.
+It was tried before release on a known change: release 1.2's load-rise mask
+made from one cluster of the spares added to release 1.1's layout, with no
+cell added (`make spare-trial`, run spare-trial-1 in Runs).
+
+Release 1.3 was signed off in run spare-cells-1, whose figures the table below
+gives.
 
 ## Release 1.2
 
@@ -37,8 +64,8 @@ Release 1.2 is commit cb44a47. A clean checkout of it ran `make signoff` and
 then `make views` (run release-1.2 in Runs): releases 1.0, 1.1 and 1.2 each
 gave SIGNOFF PASS with the record check, every own check passed, and release
 1.2's views were written and checked. Its final layout is identical to that of
-run earlier-strips-1 (commit 93e99b3), from which the figures below come. The
-commits after cb44a47 add CI's model tests and records only.
+run earlier-strips-1 (commit 93e99b3). `make signoff` still rebuilds and signs
+off release 1.2 before release 1.3.
 
 ## Release 1.1
 
@@ -68,7 +95,7 @@ still rebuilds and signs off release 1.0 before release 1.1.
 
 ## Hand-off views
 
-Built by `make views` after `make signoff` into build/views, from release 1.2's
+Built by `make views` after `make signoff` into build/views, from release 1.3's
 layout:
 
 | view | files |
@@ -83,36 +110,37 @@ layout:
 
 ## Targets and results
 
-Release 1.2 is signed off: `make signoff` gave SIGNOFF PASS for release 1.2
-(run earlier-strips-1 in Runs, figures in runs/signoff.csv) with every own
-check passing, after releases 1.0 and 1.1, and the clean checkout of run
-release-1.2 repeated it for all three. Slack is the sign-off run's, on
+Release 1.3 is signed off: `make signoff` gave SIGNOFF PASS for release 1.3
+(run spare-cells-1 in Runs, figures in runs/signoff.csv) with every own check
+passing, after releases 1.0, 1.1 and 1.2. Slack is the sign-off run's, on
 extracted parasitics with 5% derates and the specified uncertainties. Release
 1.0's own figures are those of run signoff-4, release 1.1's those of run
-dark-columns-1.
+dark-columns-1, release 1.2's those of run earlier-strips-1.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup, func | 8.68 ns at slow, 1.08 V, 125 C | +1.170 ns worst slack (a memory read), TNS 0 | earlier-strips-1 |
-| hold, every mode and corner | 50 ps uncertainty | +0.134 ns worst (func, fast) | earlier-strips-1 |
-| hold at the memory inputs | 0.1 ns kept at the fast corner | +0.156 ns (enables), address +0.188, data +0.191 | earlier-strips-1 (paths) |
-| register clock and scan shift | 20 ns; 50 ns in shift | met in both modes at every corner, worst +1.226 ns (register crossing) | earlier-strips-1 |
-| tick to first code | at most 10 cycles, equal in every frame | 9 in every frame of every bench run | earlier-strips-1 |
-| frame length | at most 128 cycles | 64 | earlier-strips-1 |
-| cells | about 31,000 (ceiling 62,000) | 29,646 synthesized (29,609 in release 1.0), 264 added by release 1.1's ECO and 3 by release 1.2's | earlier-strips-1 |
-| ECO: release 1.1 cells moved or removed | 0 | 0 moved, 0 removed, 0 resized, 7 nets rerouted | earlier-strips-1 (frozen) |
-| ECO: cells added | at most 12 | 3 | earlier-strips-1 (goals) |
-| outline | 1935.36 x 1209.60 um, fixed at RTL freeze | 2,341,011 um2, 1.6000, unchanged by the ECOs | earlier-strips-1 |
-| keep-out | square, a quarter of the height, south-east | 302.40 um, empty on every layer | earlier-strips-1 |
-| pin edges | raster west, driver east, tick and registers north | as required, unchanged by the ECOs | earlier-strips-1 |
-| routing layers | Metal2 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS | earlier-strips-1 (own check) |
-| static IR drop | 3% per rail | 0.042% (0.50 mV at 24.8 mW), fed at the chip's assumed straps | earlier-strips-1 |
-| DRC and LVS | no violation | 0 and clean | earlier-strips-1 |
+| core clock setup, func | 8.68 ns at slow, 1.08 V, 125 C | +1.140 ns worst slack (blend register to a lane), TNS 0 | spare-cells-1 |
+| hold, every mode and corner | 50 ps uncertainty | +0.133 ns worst (func, fast) | spare-cells-1 |
+| hold at the memory inputs | 0.1 ns kept at the fast corner | +0.156 ns (enables), address +0.192, data +0.183 | spare-cells-1 (paths) |
+| register clock and scan shift | 20 ns; 50 ns in shift | met in both modes at every corner, worst +1.217 ns (register crossing) | spare-cells-1 |
+| tick to first code | at most 10 cycles, equal in every frame | 9 in every frame of every bench run | spare-cells-1 |
+| frame length | at most 128 cycles | 64 | spare-cells-1 |
+| cells | about 31,000 (ceiling 62,000) | 29,646 synthesized (29,609 in release 1.0); 264, 3 and 1,391 added by the ECOs of releases 1.1, 1.2 and 1.3 | spare-cells-1 |
+| spare cells | a complete cluster within 200 um of every functional cell | 68 clusters, 817 spare gates and flops; worst cell 173 um from a cluster; largest offset 29.8 um of 45 | spare-cells-1 (own check) |
+| ECO: release 1.2 cells moved or removed | 0 | 0 moved, 0 removed, 0 resized, 1,008 nets rerouted | spare-cells-1 (frozen) |
+| ECO: cells added | at most 1,572 | 1,391 | spare-cells-1 (goals) |
+| metal-only trial | base layers frozen, no cell added | SIGNOFF PASS: release 1.2's mask from one cluster on release 1.1's spares, 0 cells added, moved or removed, 14 nets rerouted on Metal1 to Metal5, base layers unchanged | spare-trial-1 |
+| outline | 1935.36 x 1209.60 um, fixed at RTL freeze | 2,341,011 um2, 1.6000, unchanged by the ECOs | spare-cells-1 |
+| keep-out | square, a quarter of the height, south-east | 302.40 um, empty on every layer | spare-cells-1 |
+| pin edges | raster west, driver east, tick and registers north | as required, unchanged by the ECOs | spare-cells-1 |
+| routing layers | Metal2 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS | spare-cells-1 (own check) |
+| static IR drop | 3% per rail | 0.043% (0.51 mV at 26.1 mW), fed at the chip's assumed straps | spare-cells-1 |
+| DRC and LVS | no violation | 0 and clean | spare-cells-1 |
 | withdrawn 1024x32 shape | synthesis fails on an instance | fails, naming all eight | signoff-4 (fault withdrawn_shape) |
 | latency across strip swaps | measured in every frame | 9 in every frame | bench |
-| full scan | eight chains, one clock domain each | 589 x 5, 622, 587 and 83 flops, shifted in simulation | earlier-strips-1 |
-| clock transition | 150 ps at every clock pin, every corner and mode | 133 ps worst (slow), on extracted parasitics (own check) | earlier-strips-1 |
-| clock skew | bounded on port paths | core_clk 201 / 126 / 92 ps at slow / typical / fast (own check) | earlier-strips-1 |
+| full scan | eight chains, one clock domain each | 603, 599, 622, 597, 605, 597, 599 and 84 flops, shifted in simulation; shift length 622 as in release 1.2 | spare-cells-1 |
+| clock transition | 150 ps at every clock pin, every corner and mode | 133 ps worst (slow), on extracted parasitics (own check) | spare-cells-1 |
+| clock skew | bounded on port paths | core_clk 214 / 133 / 93 ps at slow / typical / fast at the functional registers; spare flops 1.124 to 1.732 ns against 1.419 to 1.633 (own check) | spare-cells-1 |
 
 ## What is closed and what is open
 
@@ -121,8 +149,9 @@ findings, release 1.0's RTL (frozen at commit 888be45), the reference model and
 the bench (release 1.2: twelve runs, 100% of lines and branches, 28 of 30 and 18
 of 20 mutants caught), constraints for both modes with the clock transition
 limit, the layout to a merged GDS with decap cells and a post-route ECO stage,
-release 1.1's and release 1.2's functional ECOs, each on the layout before it
-with its own sign-off, erratum U1 from release 1.2 on, the hand-off views by
+release 1.1's and release 1.2's functional ECOs and release 1.3's spare cells,
+each on the layout before it with its own sign-off, erratum U1 from release 1.2
+on, the route-only script for metal-only changes with its trial, the hand-off views by
 mode and corner with the abstract checked against the layout (`make views`),
 and the whole sign-off runs with the project's own checks (clock tree on
 extracted parasitics at every corner and mode, worst paths by class within a
@@ -153,6 +182,16 @@ Open and known weak points:
   from the netlist; the fallback, copies of the 14 registers' data cones, was
   tried outside the release (run earlier-strips-trial-1: equal to the RTL,
   +0.612 ns setup in the ECO session, not signed off).
+- Release 1.3's spares cost 1.26 mW at the workload (26.09 against 24.83 mW),
+  most of it in the new clock branches, and 30 ps of setup slack. Because the
+  lanes' clocks are gated, the spare flops' clock reaches them between 1.124
+  and 1.732 ns at the slow corner, against 1.419 to 1.633 ns at the functional
+  registers; a change that uses a spare flop must time it with that arrival.
+- The route-only script reports, but does not prevent, wires of other nets
+  that the router moves to make way (none moved in run spare-trial-1). It takes
+  reconnections of existing pins only; choosing a free load for a new reset or
+  clock tap is left to the change script. The spares were tried by one change
+  only, and on release 1.1's spare layout rather than release 1.3's.
 - DARK saturates only after 5.3 million cycles, so its check is the bench's
   dark_saturation run outside sign-off (`make dark-columns-saturation`, which
   `make signoff` runs).
@@ -182,13 +221,16 @@ and ABC for `make mutant-units` and, for `make model`, Rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench with coverage and mutants, the lock, design and bench of releases 1.1 and 1.2, the reference model's own tests for every release, four-state reset check, flow through global placement, floorplan check, equivalence of the placed netlist, early sign-off |
+| `make ci` | the test command: bench with coverage and mutants, the lock, design and bench of releases 1.1 and 1.2, the configurations of release 1.3 and its trial with release 1.3's lock and design, the reference model's own tests for every release, four-state reset check, flow through global placement, floorplan check, equivalence of the placed netlist, early sign-off |
 | `make layout` | synthesis to release 1.0's final GDS, through the post-route ECO |
 | `make dark-columns` | release 1.1: the patched copy, its synthesis, the ECO on release 1.0's layout and its final GDS |
 | `make earlier-strips` | release 1.2: the patched copy, its synthesis, the change set and the netlist edit checked before layout, the ECO on release 1.1's layout and its final GDS |
-| `make signoff` | every release: the layout, the project's own checks, the whole sign-off run, then the clock-tree check and the path report on its parasitics, for release 1.0, release 1.1 (with DARK's saturation run) and release 1.2 (with its unit proofs) |
+| `make spare-cells` | release 1.3: the cluster points, the spare-cell ECO on release 1.2's layout and its final GDS |
+| `make signoff` | every release: the layout, the project's own checks, the whole sign-off run, then the clock-tree check and the path report on its parasitics, for release 1.0, release 1.1 (with DARK's saturation run), release 1.2 (with its unit proofs) and release 1.3 (with its spare-cluster check) |
+| `make spare-trial` | the metal-only trial outside the release: spares on release 1.1's layout, release 1.2's mask from one cluster by the route-only script, scan shift, changed layers, a change that adds a cell (which must be refused), and its sign-off |
+| `make spare-cells-table` | the document Spare cells, from release 1.3's final DEF |
 | `make earlier-strips-bench-before`, `make earlier-strips-trial-cones` | the bench's enable run on release 1.1's RTL, which must fail; the fallback ECO by cone copies, outside the release |
-| `make views` | after `make signoff`: release 1.2's GDS, LEF (checked against the DEF), netlist, SDC and Liberty for modes func and shift at three corners, SPEF per corner, pin table check |
+| `make views` | after `make signoff`: release 1.3's GDS, LEF (checked against the DEF), netlist, SDC and Liberty for modes func and shift at three corners, SPEF per corner, pin table check |
 | `make extraction-basis`, `make extraction-corners` | the extraction rules against the process data, and the layout timed on the kit's own rules (outside CI) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make mutant-proofs` | the proof that a surviving mutant equals the RTL, and a real bug that it must reject (outside CI) |
@@ -207,6 +249,8 @@ it from the committed files.
 - Integration notes, views, placement, supply, clocks, boundary timing, resets,
   test and programming (doc/)
 - Pin positions, generated from the final DEF (doc/)
+- Spare cells, every spare with its cell and place, generated from the final
+  DEF (doc/)
 - Runs, the table of layout runs and their records, the release run included
   (runs/)
 - Protocol models (protocol/)
