@@ -68,7 +68,8 @@ The spare flops' clock arrives between 1.124 and 1.732 ns at the slow corner
 (the functional registers' between 1.419 and 1.633 ns). A later change that
 uses a spare flop as a register must time it with that arrival. The clock
 tree's new branches and leaves and the spare flops cost 1.26 mW at the
-workload, most of it in the new branches' wires.
+workload: 0.51 mW in the branches and repeaters, 0.35 mW in the leaves and
+0.35 mW in the spare flops themselves.
 
 Release 1.2
 ===========

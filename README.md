@@ -182,8 +182,9 @@ Open and known weak points:
   from the netlist; the fallback, copies of the 14 registers' data cones, was
   tried outside the release (run earlier-strips-trial-1: equal to the RTL,
   +0.612 ns setup in the ECO session, not signed off).
-- Release 1.3's spares cost 1.26 mW at the workload (26.09 against 24.83 mW),
-  most of it in the new clock branches, and 30 ps of setup slack. Because the
+- Release 1.3's spares cost 1.26 mW at the workload (26.09 against 24.83 mW):
+  0.51 mW in the new clock branches and repeaters, 0.35 mW in the leaves and
+  0.35 mW in the clocked spare flops. They also cost 30 ps of setup slack. Because the
   lanes' clocks are gated, the spare flops' clock reaches them between 1.124
   and 1.732 ns at the slow corner, against 1.419 to 1.633 ns at the functional
   registers; a change that uses a spare flop must time it with that arrival.
