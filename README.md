@@ -43,8 +43,12 @@ It was tried before release on a known change: release 1.2's load-rise mask
 made from one cluster of the spares added to release 1.1's layout, with no
 cell added (`make spare-trial`, run spare-trial-1 in Runs).
 
-Release 1.3 was signed off in run spare-cells-1, whose figures the table below
-gives.
+Release 1.3 is commit fc052a1. A clean checkout of it ran `make signoff` and
+then `make views` (run release-1.3 in Runs): releases 1.0, 1.1, 1.2 and 1.3
+each gave SIGNOFF PASS with the record check, every own check passed, and
+release 1.3's views were written and checked. Its final layout is identical to
+that of run spare-cells-1 (commit c990b9c), from which the figures below come.
+The commits after fc052a1 change documents and records only.
 
 ## Release 1.2
 
@@ -112,7 +116,8 @@ layout:
 
 Release 1.3 is signed off: `make signoff` gave SIGNOFF PASS for release 1.3
 (run spare-cells-1 in Runs, figures in runs/signoff.csv) with every own check
-passing, after releases 1.0, 1.1 and 1.2. Slack is the sign-off run's, on
+passing, after releases 1.0, 1.1 and 1.2, and the clean checkout of run
+release-1.3 repeated it for all four. Slack is the sign-off run's, on
 extracted parasitics with 5% derates and the specified uncertainties. Release
 1.0's own figures are those of run signoff-4, release 1.1's those of run
 dark-columns-1, release 1.2's those of run earlier-strips-1.
