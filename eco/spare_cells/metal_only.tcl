@@ -271,6 +271,142 @@ proc compare_placements {before stage} {
   note "instances $stage: [dict size $after], none added, removed, moved, flipped or resized"
 }
 
+# metal fill: the layers filled, each with its fill-to-metal space, and each net class's keep-aways
+proc fill_rules {path} {
+  set script {
+import json, sys
+rules = json.load(open(sys.argv[1]))
+for name, layer in rules["layers"].items():
+    print("layer", name, layer["space"])
+for name, rule in rules["keepaway"].items():
+    print("keepaway", name, rule["same"], rule["adjacent"])
+}
+  set layers {}
+  set keepaway {}
+  foreach line [split [exec python3 -c $script $path] \n] {
+    switch [lindex $line 0] {
+      layer {
+        dict set layers [lindex $line 1] [lindex $line 2]
+      }
+      keepaway {
+        dict set keepaway [lindex $line 1] [lrange $line 2 3]
+      }
+      default {
+        stop "unexpected line in the fill rules: $line"
+      }
+    }
+  }
+  if {[dict size $layers] == 0 || ![dict exists $keepaway other]} {
+    stop "no fill layers or no keep-away of class other in $path"
+  }
+  return [list $layers $keepaway]
+}
+
+# lines "CLASS NET"; the names are kept as written, backslashes included, as the database gives them
+proc net_classes {path keepaway} {
+  set classes {}
+  set stream [open $path]
+  while {[gets $stream line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 0} {
+      continue
+    }
+    if {[llength $fields] != 2 || ![dict exists $keepaway [lindex $fields 0]]} {
+      close $stream
+      stop "unexpected line in $path: $line"
+    }
+    dict set classes [lindex $fields 1] [lindex $fields 0]
+  }
+  close $stream
+  return $classes
+}
+
+proc net_class {classes name} {
+  return [expr {[dict exists $classes $name] ? [dict get $classes $name] : "other"}]
+}
+
+# the class's keep-away or the layer's fill space, whichever is larger, plus the layer's pitch, on the layer that
+# needs the most
+proc class_margin {layers keepaway class} {
+  lassign [dict get $keepaway $class] same adjacent
+  set margin 0
+  dict for {name space} $layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL"} {
+      stop "no layer $name in the technology"
+    }
+    set need [expr {round(max($space, $same, $adjacent) * [$::block getDbUnitsPerMicron]) + [$layer getPitch]}]
+    set margin [expr {max($margin, $need)}]
+  }
+  return $margin
+}
+
+proc fill_layer {fill} {
+  return [[$fill getTechLayer] getName]
+}
+
+# boxes filed by layer and by 50 um bin, for a quick look-up of the fill shapes that they overlap
+proc file_box {index_name layer x1 y1 x2 y2} {
+  upvar $index_name index
+  set bin [expr {50 * [$::block getDbUnitsPerMicron]}]
+  for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+    for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+      dict lappend index $layer,$i,$j [list $x1 $y1 $x2 $y2]
+    }
+  }
+}
+
+proc overlaps {index layer rect} {
+  set bin [expr {50 * [$::block getDbUnitsPerMicron]}]
+  lassign [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] x1 y1 x2 y2
+  for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+    for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+      if {![dict exists $index $layer,$i,$j]} {
+        continue
+      }
+      foreach box [dict get $index $layer,$i,$j] {
+        lassign $box left bottom right top
+        if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# removes every fill shape that overlaps a box of its layer, and counts them by layer
+proc remove_fill {index counts_name} {
+  upvar $counts_name counts
+  set removed {}
+  foreach fill [$::block getFills] {
+    set layer [fill_layer $fill]
+    set rect [$fill getRect]
+    if {[overlaps $index $layer $rect]} {
+      lappend removed [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      dict incr counts $layer
+      odb::dbFill_destroy $fill
+    }
+  }
+  return $removed
+}
+
+proc by_layer {layers counts} {
+  set parts {}
+  foreach name $layers {
+    lappend parts "$name [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]"
+  }
+  return [join $parts ", "]
+}
+
+proc via_layers {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getBlockVia]
+  }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
 # the change script finds its objects and names its paths; it edits only when rewire is called
 source $::env(METAL_EDIT)
 if {[info procs rewire] eq ""} {
@@ -321,6 +457,67 @@ dict for {name value} $::touched {
 note "touched nets: [dict size $::touched], $destroyed of them had wires: [lsort [dict keys $::touched]]"
 global_route -end_incremental
 
+# metal fill along the touched nets' guides, cleared on every filled layer, since the layers that the router
+# takes are known only after routing. A net's margin is its class's keep-away or the fill-to-metal space (0.42 um on
+# Metal1 to Metal5 by MFil.c, 3 um on TopMetal1), whichever is larger, plus that layer's track pitch, because the
+# router may step a track aside from its guide. The fill engine refills the cleared boxes afterwards.
+set fill_count [llength [$::block getFills]]
+set cleared {}
+set dbu [$::block getDbUnitsPerMicron]
+if {$fill_count == 0} {
+  note "fill: none in the database"
+} else {
+  foreach name {METAL_FILL_RULES METAL_FILL_CLASSES} {
+    if {![info exists ::env($name)]} {
+      stop "the database holds $fill_count fill shapes, but no $name is given"
+    }
+  }
+  lassign [fill_rules $::env(METAL_FILL_RULES)] fill_layers keepaway
+  set classes [net_classes $::env(METAL_FILL_CLASSES) $keepaway]
+  set margins {}
+  dict for {class value} $keepaway {
+    dict set margins $class [class_margin $fill_layers $keepaway $class]
+  }
+
+  set guides {}
+  set by_class {}
+  dict for {name value} $::touched {
+    set net [$::block findNet [escaped $name]]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set class [net_class $classes $name]
+    dict incr by_class $class
+    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+    if {[llength $boxes] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      stop "touched net $name has no route guides"
+    }
+    foreach box $boxes {
+      dict set guides [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [dict get $margins $class]] 1
+    }
+  }
+  set parts {}
+  dict for {class count} $by_class {
+    lappend parts [format "%s %.2f um (%d nets)" $class [micron [dict get $margins $class]] $count]
+  }
+  note "fill: $fill_count shapes in the database; cleared around the touched nets' guides by class: [join $parts {, }]"
+
+  set guide_index {}
+  set stray_margin 0
+  foreach box [dict keys $guides] {
+    lassign $box x1 y1 x2 y2 margin
+    set stray_margin [expr {max($stray_margin, $margin)}]
+    set grown [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    lappend cleared $grown
+    foreach name [dict keys $fill_layers] {
+      file_box guide_index $name {*}$grown
+    }
+  }
+  set removed_before {}
+  remove_fill $guide_index removed_before
+  note "fill: [dict size $guides] guide boxes; removed before routing: [by_layer [dict keys $fill_layers] $removed_before]"
+}
+
 # the router's antenna cure by metal bridges alone, then at most two rounds of bridges on what is left
 detailed_route -bridge_antennas -output_drc $::env(METAL_DIR)/route_drc.rpt -verbose 1
 set antennas [check_antennas]
@@ -360,6 +557,75 @@ foreach name [lrange [lsort $changed] 0 19] {
 }
 set listing [open $::env(METAL_DIR)/changed_wires.txt w]
 puts $listing [join [lsort $changed] "\n"]
+close $listing
+
+# fill that a rerouted wire came nearer than its space or keep-away, off the guides: removed as well, and its
+# surroundings added to the cleared boxes
+if {$fill_count > 0} {
+  set layer_names [dict keys $fill_layers]
+  set wire_index {}
+  set shape [odb::dbShape]
+  foreach name [lsort -unique [list {*}[dict keys $::touched] {*}$changed]] {
+    set net [$::block findNet [escaped $name]]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    lassign [dict get $keepaway [net_class $classes $name]] same adjacent
+    set items [odb::dbWireShapeItr]
+    $items begin [$net getWire]
+    while {[$items next $shape]} {
+      set layers [expr {[$shape isVia] ? [via_layers $shape] : [list [[$shape getTechLayer] getName]]}]
+      foreach layer $layers {
+        set position [lsearch -exact $layer_names $layer]
+        if {$position < 0} {
+          continue
+        }
+        set reach [expr {round(max([dict get $fill_layers $layer], $same) * $dbu)}]
+        file_box wire_index $layer [expr {[$shape xMin] - $reach}] [expr {[$shape yMin] - $reach}] \
+          [expr {[$shape xMax] + $reach}] [expr {[$shape yMax] + $reach}]
+        set reach [expr {round($adjacent * $dbu)}]
+        foreach neighbour [list [expr {$position - 1}] [expr {$position + 1}]] {
+          if {$reach > 0 && $neighbour >= 0 && $neighbour < [llength $layer_names]} {
+            file_box wire_index [lindex $layer_names $neighbour] [expr {[$shape xMin] - $reach}] \
+              [expr {[$shape yMin] - $reach}] [expr {[$shape xMax] + $reach}] [expr {[$shape yMax] + $reach}]
+          }
+        }
+      }
+    }
+  }
+  set removed_after {}
+  set strays [remove_fill $wire_index removed_after]
+  note "fill: removed after routing, near wires off the guides: [by_layer $layer_names $removed_after]"
+  foreach stray [lrange $strays 0 9] {
+    lassign $stray layer x1 y1 x2 y2
+    note [format "  %s fill at %.2f %.2f %.2f %.2f um" $layer [micron $x1] [micron $y1] [micron $x2] [micron $y2]]
+  }
+
+  # each such shape's surroundings cleared like a guide's, by the largest margin, so that no kept fill lies inside a
+  # cleared box
+  set stray_index {}
+  foreach stray $strays {
+    lassign $stray layer x1 y1 x2 y2
+    set grown [list [expr {$x1 - $stray_margin}] [expr {$y1 - $stray_margin}] [expr {$x2 + $stray_margin}] \
+      [expr {$y2 + $stray_margin}]]
+    lappend cleared $grown
+    foreach name $layer_names {
+      file_box stray_index $name {*}$grown
+    }
+  }
+  if {[llength $strays]} {
+    set removed_around {}
+    remove_fill $stray_index removed_around
+    note "fill: removed around them: [by_layer $layer_names $removed_around]"
+  }
+  note "fill: [llength [$::block getFills]] shapes left"
+}
+
+# cleared boxes in nm, for the refill
+set listing [open $::env(METAL_DIR)/cleared.txt w]
+foreach box $cleared {
+  puts $listing [join [lmap value $box {expr {round($value * 1000.0 / $dbu)}}]]
+}
 close $listing
 
 read_extracted after
