@@ -23,6 +23,10 @@ include eco/earlier_strips/earlier_strips.mk
 include eco/spare_cells/spare_cells.mk
 include eco/spare_cells/checks.mk
 include eco/spare_cells/trial.mk
+include eco/fill/fill.mk
+include eco/fill/trial.mk
+include eco/fill/em.mk
+include eco/fill/timing.mk
 include scripts/views.mk
 include scripts/paths.mk
 
@@ -288,9 +292,10 @@ signoff: final
 	$(MAKE) signoff-dark-columns || status=1; \
 	$(MAKE) signoff-earlier-strips || status=1; \
 	$(MAKE) signoff-spare-cells || status=1; \
+	$(MAKE) signoff-fill || status=1; \
 	exit $$status
 
-CI_GOALS := bench dark-columns-bench earlier-strips-bench spare-cells-config model-selftest xprop check-floorplan \
+CI_GOALS := bench dark-columns-bench earlier-strips-bench spare-cells-config fill-config model-selftest xprop check-floorplan \
   equivalence early
 
 ci:
