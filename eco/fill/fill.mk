@@ -78,12 +78,11 @@ fill-density: fill-final
 	$(PYTHON) eco/fill/density.py --gds $(FILL_START).gds --json $(FILL)/density/before.json | tee $(FILL)/density/before.txt
 	$(PYTHON) eco/fill/density.py --gds $(FILL_FINAL).gds --json $(FILL)/density/after.json | tee $(FILL)/density/after.txt
 
-# picture of release 1.4's final layout, drawn by OpenROAD from the DEF
+# picture of release 1.4's final layout, drawn by KLayout from the GDS with the kit's layer colours, since the
+# picture from the DEF leaves out the fill
 fill-picture: fill-final
-	QT_QPA_PLATFORM=offscreen TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  MACRO_LEFS="$(foreach macro,$(FLOW_MACROS),$(MEMORY_LEF_$(macro)))" PICTURE_DEF=$(FILL_FINAL).def \
-	  PICTURE_RESOLUTION=4.0 PICTURE=$(FILL)/final/layout.png \
-	  openroad -exit -no_init flow/picture.tcl > $(FILL)/final/picture.log 2>&1
+	$(PYTHON) flow/picture_gds.py $(FILL_FINAL).gds $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  $(FILL)/final/layout.png > $(FILL)/final/picture.log 2>&1
 	test -s $(FILL)/final/layout.png
 
 # sign-off of release 1.4, with the project's own checks: scan shift through every chain, floorplan targets,
