@@ -15,13 +15,30 @@ FILL_CLASSES_DIR := $(BUILD)/eco/fill/classes
 FILL_CLASSES := $(FILL_CLASSES_DIR)/classes.txt
 FILL_CLASSES_DB ?= $(BUILD)/eco/spare_cells/final/$(TOP).odb
 FILL_CLASSES_DEF ?= $(BUILD)/eco/spare_cells/final/$(TOP).def
-FILL_CLASSES_SPEF ?= $(BUILD)/signoff/$(TOP)_spare_cells/parasitics/slow_1p08V_125C.spef
+FILL_CLASSES_PARASITICS := $(BUILD)/eco/fill/start_parasitics
+FILL_CLASSES_SPEF ?= $(FILL_CLASSES_PARASITICS)/parasitics/slow_1p08V_125C.spef
 FILL_CRITICAL_MARGIN := 0.030
 FILL_CLASSES_CLOCK_LIMIT := 0.148
 
-.PHONY: fill-classes fill-timing do-fill-timing fill-timing-bad
+.PHONY: fill-classes do-fill-classes fill-classes-parasitics do-fill-classes-parasitics fill-timing do-fill-timing \
+  fill-timing-bad
 
-fill-classes:
+# release 1.3's parasitics as sign-off extracts them, in a folder of their own, so that the classes do not wait for
+# release 1.3's whole sign-off run
+fill-classes-parasitics: spare-cells-final
+	$(STAMP) $(BUILD)/eco/fill/start_parasitics.stamp --inputs $(SPARE_FINAL).def $(SPARE_SIGNOFF_CONFIG) \
+	  --outputs $(FILL_CLASSES_SPEF) -- $(MAKE) do-fill-classes-parasitics
+
+do-fill-classes-parasitics:
+	signoff run $(SPARE_SIGNOFF_CONFIG) --only parasitics --out $(FILL_CLASSES_PARASITICS) -j $(THREADS)
+	test -s $(FILL_CLASSES_SPEF)
+
+fill-classes: fill-classes-parasitics
+	$(STAMP) $(BUILD)/eco/fill/classes.stamp --inputs $(FILL_CLASSES_DB) $(FILL_CLASSES_DEF) $(FILL_CLASSES_SPEF) \
+	  $(FILL_RULES) eco/fill/net_classes.py eco/fill/net_classes.tcl eco/fill/fill_bound.py tools/paths_timer.tcl \
+	  --outputs $(FILL_CLASSES) -- $(MAKE) do-fill-classes
+
+do-fill-classes:
 	rm -rf $(FILL_CLASSES_DIR) && mkdir -p $(FILL_CLASSES_DIR)
 	$(PYTHON) eco/fill/net_classes.py --def $(FILL_CLASSES_DEF) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  --db $(FILL_CLASSES_DB) --spef $(FILL_CLASSES_SPEF) --libs $(FILL_TIMING_SLOW_LIBS) --rules $(FILL_RULES) \
