@@ -556,3 +556,96 @@ observed with ``scan_en`` low.
      - The cluster nearest the register port holds a second flop on
        ``reg_clk``, on its own leaf from ``reg_clk``'s tree, in chain 7.
      - own spare check; scan shift simulation (chain 7 at 84 flops)
+
+Release 1.4
+===========
+
+The plan for fill, density and electromigration (specification, sections
+Release 1.4 fill and density, Electromigration and Metal-only changes) was
+reviewed by one reviewer before the fill was built. The reviewer recomputed the
+densities of Activ (about 36.5%), GatPoly (about 24%) and Metal1 (about 39%)
+from the kit's cell and SRAM layouts, found that TopMetal1 can reach 25% with
+fill between the straps, that Metal5 and TopMetal1 fill over the banks is
+legal, that the supply grid's currents are far inside the limits, and that the
+pending row for TopMetal2 is justified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Metal2 to Metal5 need fill over most of the block, and the plan put it
+       at the kit's 0.42 um beside every net, clock nets included. By the
+       extraction analysis's plate figures that adds 52 to 104 aF/um to a
+       145 aF/um clock wire, which would take the worst clock pin to about 160
+       to 186 ps against 150 ps, with no cell left to repair it.
+     - serious
+     - Keep-away by net class derived from the timing budget: the clock
+       trunks and other clock nets from the transition headroom, nets on the
+       paths that the bound would break from their margin, the kit's minimum
+       elsewhere. A fill-aware timing and clock transition check run by
+       ``make signoff``.
+     - fill-aware timing check (``make fill-timing``, and its bad input with
+       the clock nets at the kit's minimum); density configuration
+   * - F2
+     - Fill was kept away from the block's own shapes only, so it could reach
+       the outline and the keep-out's edge, where the chip may route at the
+       abstract's minimum spacing and the kit's fill rules need 0.42 um and
+       3 um.
+     - serious
+     - Fill keeps 0.42 um (Metal1 to Metal5), 3 um (TopMetal1) and 1.1 um
+       (Activ, GatPoly) from the outline and the keep-out's edges, and the
+       integration notes state it.
+     - own fill check of the final GDS (``make fill-check``, fails on a fill
+       shape 0.2 um from the outline)
+   * - F3
+     - A chip fill blockage over the whole block on GatPoly is a no-fill area
+       of 1,935 x 1,210 um, which the kit flags above 400 um on a side
+       (GFil.i), and a blockage as worded would cover the keep-out too.
+     - serious
+     - The integration notes ask for a blockage on Activ and Metal1 to
+       TopMetal1 only, with the keep-out left open, and none on GatPoly.
+     - integration notes, section Fill
+   * - F4
+     - Sign-off's frozen base layers read each cell and place from the DEF,
+       and DRC accepts extra GDS shapes, so Activ or GatPoly fill that a later
+       change regenerated differently, or dropped, would pass while the
+       front-end masks changed.
+     - serious
+     - Activ and GatPoly fill are copied from the released GDS, never
+       generated again, and an own check compares every front-end layer of a
+       changed GDS with the released one.
+     - front-end compare check (``make front-end-bad`` fails on one moved
+       Activ fill shape); filled metal-only trial
+   * - F5
+     - The SPEF and Liberty views are sign-off's, without fill, beside a
+       filled GDS, so the chip's boundary timing is optimistic.
+     - minor
+     - The views say that they are of the wires without fill, and the
+       integration notes give each port class's margin with the fill bound.
+     - integration notes, sections Views and Fill
+   * - F6
+     - The workload sends one frame per 157 cycles against 128 at the peak,
+       so currents taken from it are up to 23% low.
+     - minor
+     - Grid and signal currents are scaled by 157/128.
+     - electromigration checks (``make em``)
+   * - F7
+     - A bound on every net is optimistic for hold, because capacitance on
+       the data slows the data.
+     - minor
+     - Hold is timed with the bound on the capturing clock and none on the
+       data (late arrivals bounded, early arrivals as extracted).
+     - fill-aware timing check
+   * - F8
+     - A metal-only change's layers are not known before routing, so fill
+       cleared by layer beforehand would be in the router's way.
+     - minor
+     - Fill is cleared along the new routes' guides on every metal layer
+       before detailed routing, then refilled on metal layers only.
+     - filled metal-only trial

@@ -5,11 +5,22 @@ Integration notes
 ``glv_datapath`` is delivered as one hard block with its GDS, abstract (LEF),
 routed netlist, Liberty models and constraints for each mode, and parasitics
 for each corner. This note gives what the chip needs to place, supply, clock,
-time, reset, test and program it. The views are release 1.3's.
+time, reset, test and program it. The views are release 1.4's.
 
 Figures measured on a layout name the run they come from (see Runs). Budgets,
 limits and sizes taken from the constraints, the specification or the floorplan
 hold for any layout of this outline.
+
+Release 1.4
+===========
+
+Release 1.4 has release 1.3's function, cells, wires, ports and pins, and adds
+fill on the layers that the block owns (specification, section Release 1.4 fill
+and density). It was made as an ECO on release 1.3's routed database, with no
+cell added, moved or removed and no wire changed. Its routed netlist is release
+1.3's. The figures of release 1.3 hold, since sign-off's extraction leaves out
+the floating fill (run fill-extraction-1); section Fill gives what the fill
+adds, and what the chip must do about it.
 
 Release 1.3
 ===========
@@ -151,7 +162,7 @@ logs of the step are kept in build/views/logs and are not delivered.
    * - file
      - contents
    * - ``glv_datapath.gds``
-     - layout, SRAM macros included
+     - layout, SRAM macros and fill included (section Fill)
    * - ``glv_datapath.lef``
      - abstract: outline, signal pins, supply straps as pins, and obstructions
        that leave the keep-out and TopMetal2 free (section Keep-out)
@@ -161,11 +172,12 @@ logs of the step are kept in build/views/logs and are not delivered.
      - constraints of each mode, self-contained, with the budgets of section
        Boundary timing
    * - ``glv_datapath_func_slow.lib``, ``_typ``, ``_fast``
-     - timing models of mode func at each corner
+     - timing models of mode func at each corner, without fill
    * - ``glv_datapath_shift_slow.lib``, ``_typ``, ``_fast``
-     - timing models of mode shift at each corner
+     - timing models of mode shift at each corner, without fill
    * - ``glv_datapath_slow.spef``, ``_typ``, ``_fast``
-     - parasitics that the block was signed off and modelled with
+     - parasitics that the block was signed off and modelled with, of the
+       wires without fill
    * - ``pins.rst``
      - pin table of the final layout, which must equal the document Pin
        positions
@@ -220,7 +232,9 @@ sign-off use. Sign-off scales its capacitance for the slow and fast corners as
 the table shows. The kit also holds min, nom and max rule files made with open
 tools, which are left out of its own set-up. They give about 2.6 times the wire
 capacitance and were not used, and the block was not timed to closure under
-them.
+them. Sign-off's extraction leaves out the floating fill (run
+fill-extraction-1), so the SPEF files and the models are of the wires without
+fill; section Fill gives the margins at the ports with the fill's bound.
 
 Placement and pins
 ==================
@@ -398,6 +412,132 @@ in the cell library, so none is given here.
 Not analysed: dynamic drop, electromigration of the grid against the kit's
 current limits, and metal density, which the DRC of the sign-off run did not
 check.
+
+Fill
+====
+
+The block fills Activ, GatPoly, Metal1 to Metal5 and TopMetal1 inside its
+outline. It draws nothing on TopMetal2, and the keep-out is empty on every
+layer. Metal fill is on datatype 22 of each layer (8, 10, 30, 50, 67 and 126),
+Activ fill on 1/22 and GatPoly fill on 5/22, all in the top cell; the metal
+fill is also in the DEF's FILLS section.
+
+.. list-table:: Fill distances to the outline and the keep-out's edges
+   :header-rows: 1
+
+   * - layers
+     - distance
+   * - Metal1 to Metal5
+     - 0.42 um
+   * - TopMetal1
+     - 3 um
+   * - Activ, GatPoly
+     - 1.1 um
+
+The chip's own fill must keep its usual spacing to the block's shapes at the
+outline and may fill the keep-out once the monitor is placed. The chip must
+place a fill blockage over the block on Activ and on Metal1 to TopMetal1, with
+the keep-out (1,632.96, 0 to 1,935.36, 302.40 um) left open, and none on
+GatPoly: a GatPoly no-fill area of 1,935 x 1,210 um breaks the kit's rule GFil.i
+(400 um on a side), and the kit's filler already keeps GatPoly fill clear of the
+block's shapes. The block draws no TopMetal2, so the chip's TopMetal2 straps and
+fill must give at least 25% over the block (TM2.c) and at most 70% (TM2.d).
+
+The layers reach these densities over the block (run fill-1, ``make
+fill-density``; the specification, section Densities, gives the windows):
+Activ 37.0%, GatPoly 24.2%, Metal1 39.7%, Metal2 35.6%, Metal3 36.2%, Metal4
+37.6%, Metal5 38.0% and TopMetal1 27.3%. The kit's density rules pass on the
+block's GDS but for TopMetal2's global minimum (run fill-density-1).
+
+The views' parasitics and timing models are of the wires without fill. The
+margins at the ports with the fill's bound (specification, section Fill and
+timing) are:
+
+.. list-table:: Port margins with the fill bound, func (without the bound), ns
+   :header-rows: 1
+
+   * - port class
+     - setup, slow
+     - hold, fast
+   * - ``rs_data``, ``rs_valid``, ``rs_last``
+     - +0.240 (+1.459)
+     - +0.121 (+0.183)
+   * - ``rs_ready``
+     - +2.565 (+3.648)
+     - +0.335 (+0.335)
+   * - ``drum_tick``
+     - +0.382 (+1.679)
+     - +0.133 (+0.201)
+   * - driver bus
+     - +1.783 (+2.898)
+     - +0.141 (+0.141)
+   * - register port inputs
+     - +8.153 (+9.008)
+     - +0.133 (+0.145)
+   * - register port outputs
+     - +9.764 (+10.340)
+     - +0.164 (+0.164)
+
+Inputs take the reference clock pin's late, bounded arrival, and outputs the
+unbounded one. A chip that times the block with its own fill-aware
+extraction should see margins between the two columns.
+
+Electromigration and dynamic drop
+=================================
+
+Currents are scaled to the fast corner, the highest-power corner (32.24 mW at
+the workload against 26.04 mW that sign-off's static drop took at the typical
+corner), and to the peak rate of one frame per 128 core cycles (157 in the
+workload), 1.518 in all (run fill-1). The limits are the SG13G2 Process
+Specification's (section 2.15), which it states for 105 C.
+
+.. list-table:: Electromigration, worst current against its limit (run fill-1)
+   :header-rows: 1
+
+   * - where
+     - worst
+     - place or net
+   * - Metal1 rails and cell pins
+     - 0.152 (0.067 mA on a 0.44 um rail)
+     - VDD at (1156.69, 1115.10)
+   * - Metal4 macro pins, Metal5 straps
+     - 0.015, 0.018
+     - VSS
+   * - TopMetal1 straps
+     - 0.008 (0.48 mA of 60 mA)
+     - VDD at (1533.28, 1050.00)
+   * - Via1 to Via4, TopVia1 stacks
+     - 0.017, 0.012
+     - VDD at (1306.48, 1115.10)
+   * - clock nets, driver's first segment and via
+     - 0.215 (0.086 mA average on a single Via1)
+     - ``clknet_1_0__f_core_clk``
+   * - signal nets
+     - 0.047
+     - ``net5076``
+
+The supply current is 32.95 mA a rail at the fast corner and the peak rate.
+VDD comes in at 148 feed points and VSS at 146 (section Chip grid and feed
+points); the largest carries 0.77 mA (VDD at 1155.28, 1050.00) and 0.58 mA (VSS
+at 1268.68, 1150.00), the mean 0.22 mA, so one TopVia2 cut of 10 mA a feed
+point is enough and the chip's arrays have a wide margin. RMS and peak signal
+currents are reported but unchecked (highest RMS 0.82 mA on a clock net, peak
+10.9 mA), since the Process Specification gives no limit for them. The signal
+check takes the extracted capacitance without fill; each net's fill bound
+would raise the worst clock net's current by at most 23% (53.6 fF on 230.5 fF).
+
+The dynamic drop is a first-order estimate, not a check. At the fast corner
+and the peak rate one core cycle draws 258 pC (32.24 mW: clock tree 7.42,
+registers 12.81, macros 8.19, logic 3.62), 29.9 pC of it in the clock tree's
+rising edge. The decap cells hold 2.43 nF (65,179 cells, from their gate area
+and the Process Specification's gate-oxide capacitance). The clock edge's
+charge alone takes 12.3 mV (0.9% of 1.32 V) from them, and the grid, 23.6 mOhm
+to the worst cell on VDD and 19.4 mOhm on VSS, adds 1.4 and 1.2 mV at the
+window's mean current of 59.5 mA, with a time constant of about 50 ps. If the
+chip supplied nothing for the whole half period after the edge, the decaps
+alone would drop 106 mV (8.0%); the grid's time constant makes that a far
+bound. The estimate leaves out the capacitance of the cells that do not switch
+and of the macros, and the package.
 
 Clocks
 ======

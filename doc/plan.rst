@@ -1297,6 +1297,354 @@ base layers, ports, pins, pin order and outline kept and no cell added. In run
 spare-trial-1 it used cluster spare_c18, rerouted 14 nets on Metal1 to Metal5
 and moved no other wire, and gave SIGNOFF PASS.
 
+On a filled layout (release 1.4 and later) the script must also redo the
+metal fill that a change disturbs, and keep the base layers' fill as released.
+The layers of a change's new wires are not known before routing, so after the
+incremental global route it removes the metal fill on every layer from Metal1
+to TopMetal1 within a margin of each touched net's guides: the net's class
+keep-away or the layer's fill spacing, whichever is larger, plus one routing
+track of the layer that needs most (5.28 um for a net of class ``other``, from
+TopMetal1's 3 um fill spacing and 2.28 um pitch). After detailed routing it
+removes any fill that a new wire came closer to than that, since the router
+treats fill as an obstruction at wire spacing. The cleared boxes are then
+refilled on metal layers alone by the fill script, kept 3 um inside the boxes'
+edges, because the script places fill by the drawn metal and does not see the
+fill kept around a box. Activ and GatPoly fill are copied from the released
+GDS, never generated again. Sign-off's frozen base layers compare cells and
+places from the DEF and cannot see GDS-only shapes, so an own check
+(``eco/fill/compare_front_end.py``) compares every front-end layer of the
+changed GDS with the released one, flattened, from the wells to the contacts,
+fill included. It fails on a copy with one Activ fill shape moved (``make
+front-end-bad``).
+
+The trial was repeated on a filled trial base, release 1.1's spare layout with
+fill by the same rules and classes (``make fill-trial``, outside ``make
+signoff``). The same 14 nets were rerouted and no other net's wires changed.
+The script removed 1,900 fill shapes in 104 boxes (674, 403, 482, 284 and 57 on
+Metal2 to TopMetal1) and the refill put back 1,095, since the refill lays a
+new pattern and leaves the 3 um border of each box empty. The front-end layers
+of the changed GDS equal the base's on all twelve layers that it holds. Its
+configuration signs it off frozen against the filled base, with base layers
+kept and no cell added (run fill-trial-1).
+
+Release 1.4 fill and density
+============================
+
+Release 1.3 left the GDS unfilled. Release 1.4 fills the layers that the
+block owns, as an ECO on release 1.3's routed database, so that the kit's
+density rules can be met and the chip's filler has nothing to do over the
+block. It adds no cell and changes no wire or function: the RTL, testbench and
+model are release 1.2's, release 1.3's spares stay, and release 1.2's routed
+netlist is the reference for equivalence.
+
+The block fills Activ, GatPoly, Metal1 to Metal5 and TopMetal1 inside its
+outline. TopMetal2 belongs to the chip supply and gets no fill, and the
+keep-out stays empty on every layer for the SoC's process monitor. Metal and
+TopMetal1 fill are floating shapes in the routed database, so that they are in
+the DEF (section FILLS) and the GDS. Activ and GatPoly fill are added to the GDS
+alone, outside every cell and macro, because a device layer may not lie over a
+cell. No fill goes over a macro on Metal1 to Metal4, which the banks' abstracts
+obstruct. The project's own fill script (``eco/fill/fill.py``) reads release
+1.3's GDS, whose wires carry their net names, and writes the fill by the rules
+of ``eco/fill/rules.json``. The installed platform's fill rules also fill
+TopMetal2 and fill up to the outline, so they are not used.
+
+.. list-table:: Fill by layer
+   :header-rows: 1
+
+   * - layer
+     - fill shapes (um)
+     - to the outline and the keep-out's edges
+     - to other shapes
+   * - Metal1
+     - 3.6 squares, then 2.0 and 1.0 wide pieces
+     - 0.42 um
+     - by net class (below)
+   * - Metal2 to Metal4
+     - 5.0 squares at 0.45 um spacing, then 5.0 x 2.0 down to 1.0 x 1.0
+     - 0.42 um
+     - by net class; none over a macro
+   * - Metal5
+     - 4.0 squares at 1.0 um spacing, then smaller pieces
+     - 0.42 um
+     - by net class
+   * - TopMetal1
+     - 8.0 and 5.2 squares at 3.2 um spacing
+     - 3 um
+     - 3 um, or more by net class
+   * - Activ
+     - 3.4 squares, rows 7.0 um apart
+     - 1.1 um
+     - 1.1 um from every cell and macro
+   * - GatPoly
+     - 5.0 x 1.4, in the rows between the Activ fill
+     - 1.1 um
+     - 1.1 um from every cell and macro and from the Activ fill
+
+The distances to the outline and the keep-out's edges are the kit's fill
+spacing to metal (MFil.c, TM1Fil.c, AFil.c and GFil.d), because the chip may
+route at the abstract's minimum spacing just outside the block and inside the
+keep-out. An own check of the final GDS (``make fill-check``) holds these
+distances, finds no fill in the keep-out and nothing on TopMetal2, and fails on
+a copy with one Metal3 fill shape 0.2 um inside the west edge
+(``make fill-check-bad``).
+
+Keep-away by net class
+----------------------
+
+Fill beside a wire adds capacitance to it. Metal2 to Metal5 carry only 12 to
+19% of drawn metal against the kit's global minimum of 35% (Mn.j), so fill is
+needed over most of the block, and its keep-away is set by net class from the
+timing budget. A net takes the first class of the table that lists it; the
+keep-away is the plan-view distance to fill on the wire's own layer (beside)
+and on the metal layers directly above and below.
+
+.. list-table:: Keep-away by net class
+   :header-rows: 1
+
+   * - class
+     - nets
+     - beside / above and below (um)
+     - bound on Metal2 (aF/um)
+   * - ``clock_trunk``
+     - 11
+     - 8 / 4
+     - 13.7
+   * - ``clock``
+     - 1,311
+     - 1.5 / 0.5 on Metal2 and Metal3, 2 / 1 elsewhere
+     - 72.7
+   * - ``critical_wide``
+     - 130
+     - 3.5 / 1.5
+     - 32.5
+   * - ``critical``
+     - 3,532
+     - 1 / 0.5 on Metal2 to Metal4, 3.5 / 1.5 elsewhere
+     - 92.9
+   * - ``other``
+     - 31,773
+     - 0.42 / 0 (3 um beside on TopMetal1)
+     - 190.6
+
+The classes are derived on release 1.3's layout and sign-off parasitics by
+``make fill-classes``, round by round, with each net's bound as below:
+
+* Clock nets whose worst pin exceeds 148 ps at the slow corner with the bound
+  at the clock class's keep-away form the trunk class (11 nets). The binding
+  trunk, ``clknet_1_0__f_core_clk``, is 1,502 um long, 704 um of it on
+  TopMetal1, and drives its worst load at 121.9 ps without fill and 0.49 ps per
+  fF; its bound at 8 / 4 um is 47.8 fF and takes the pin to 147.9 ps. The
+  clock transition limit of 150 ps leaves 17 ps over the 133 ps of run
+  spare-cells-1.
+* Every data net starts in ``other``. Each round times both modes at the slow
+  corner with the bound and moves every net of the worst setup path to each
+  endpoint under +30 ps into ``critical``; a path whose nets are all critical
+  already moves them to ``critical_wide``. Twelve rounds leave none (func
+  setup from -4.246 ns in the first round to +0.035 ns, shift +0.084 ns). The
+  binding path runs to a 512x32 bank's ``A_ADDR[0]`` through four nets of
+  about 400 um on TopMetal1, where the fill's own spacing of 3 um already sets
+  a large bound.
+* The smaller keep-aways on Metal2 to Metal4 of ``critical`` and on Metal2 and
+  Metal3 of ``clock`` are there for density: with 3.5 / 1.5 um and 2 / 1 um on
+  every layer the classes also converge, but Metal2 and Metal3 reach only 33.3
+  and 34.4%.
+
+The bound of a net takes the fill as grounded and present along every routed
+segment at its class's keep-away (fill floats, so this bounds it). The
+permittivity comes from the maximum area capacitance between metal layers and
+the isolator thickness of the SG13G2 Process Specification (sections 2.16 and
+2.17), 44.3 aF/um. The beside term is the sidewall plate of both sides at the
+keep-away, or at the layer's fill spacing where that is wider (3 um on
+TopMetal1). The term of each adjacent layer is the plate over the wire's width
+where fill may lie over it, and otherwise each strip of the wire taken at its
+distance from the nearer fill edge. Every term is raised by 1.4 for fringe,
+the upper end of the nominal rules' coupling against the plate (section
+Extraction). At minimum spacing the beside term gives 289 aF/um against 235
+aF/um from the nominal rules, so the bound stays above the basis of every other
+figure. Over the block the bound adds 342 pF to the 1.12 / 1 / 0.88 scaled
+capacitance of sign-off's SPEF.
+
+Fill and timing
+---------------
+
+Sign-off extracts the routed wires without the fill: on release 1.4's layout
+its three SPEF files are identical to release 1.3's (run fill-extraction-1),
+although the DEF that it reads holds every fill shape. Sign-off's timing, power
+and the views' parasitics and Liberty are therefore of the wires without fill.
+The project's own fill-aware timing check stands in (``make fill-timing``, run
+by ``make signoff`` on release 1.4).
+
+Each net's bound is added to its ground capacitance in sign-off's SPEF at each
+corner, spread over the net's nodes in proportion to their own ground
+capacitance, in the file's base unit, so that the corner's scale (1.12 slow,
+0.88 fast) applies to it as to the wires. The check times the layout at the
+slow and fast corners in both modes, one corner per session, with the
+committed constraints. Late arrivals take the bounded parasitics and early
+arrivals the extracted ones, so setup carries the bound on the launching clock
+and the data, and hold carries it on the capturing clock alone, since fill on
+a data path only delays it. Each session shows this at one clock sink, whose
+early arrival must not move. Without the bound the check must match sign-off's
+slack within 5 ps. It fails on negative setup or hold slack with the bound, on
+a clock pin over 150 ps, and on a session that ends early or a report that it
+cannot read, and it fails with the clock classes filled at the kit's minimum
+(291 clock pins over 150 ps, worst 262.1 ps; ``make fill-timing-bad``).
+
+.. list-table:: Worst slack without and with the fill bound (ns)
+   :header-rows: 1
+
+   * - mode
+     - setup, slow
+     - hold, fast
+     - worst clock pin, slow
+   * - func
+     - +1.140 / +0.035
+     - +0.133 / +0.076
+     - 132.6 / 147.9 ps
+   * - shift
+     - +1.217 / +0.084
+     - +0.133 / +0.076
+     - 132.6 / 147.9 ps
+
+The integration notes give each port class's margin with the bound.
+
+Densities
+---------
+
+.. list-table:: Density by layer, drawn and fill over the die (%), and the kit's limits
+   :header-rows: 1
+
+   * - layer
+     - release 1.3
+     - release 1.4
+     - 800 um windows, release 1.4
+     - global limits
+     - window limits
+   * - Activ
+     - 36.77
+     - 37.02
+     - 35.5 to 40.7
+     - 35 to 55 (AFil.g, g1)
+     - 25 to 65 (AFil.g2, g3)
+   * - GatPoly
+     - 24.05
+     - 24.17
+     - 22.9 to 27.9
+     - 15 or more (GFil.g)
+     -
+   * - Metal1
+     - 38.23
+     - 39.72
+     - 36.5 to 42.1
+     - 35 to 60 (M1.j, k)
+     - 25 to 75 (M1Fil.h, k)
+   * - Metal2
+     - 15.36
+     - 35.59
+     - 26.6 to 42.1
+     - 35 to 60 (M2.j, k)
+     - 25 to 75
+   * - Metal3
+     - 19.46
+     - 36.19
+     - 27.8 to 43.0
+     - 35 to 60
+     - 25 to 75
+   * - Metal4
+     - 18.50
+     - 37.63
+     - 28.2 to 45.6
+     - 35 to 60
+     - 25 to 75
+   * - Metal5
+     - 12.31
+     - 38.03
+     - 26.9 to 49.1
+     - 35 to 60
+     - 25 to 75
+   * - TopMetal1
+     - 14.61
+     - 27.34
+     - 21.2 to 32.0
+     - 25 to 70 (TM1.c, d)
+     -
+   * - TopMetal2
+     - 0
+     - 0
+     - 0
+     - 25 to 70 (TM2.c, d), the chip's
+     -
+
+The figures come from ``make fill-density`` on the final GDS files (macros'
+own layers included), with windows 800 um wide on a 400 um step and a last row
+and column flush with the far edges. Activ, GatPoly and Metal1 meet their rules
+without fill, because the rows are full of cells. Activ and GatPoly fill finds
+room only outside the rows and macros (0.25 and 0.12% of the die). Metal2 to
+Metal5 meet the global minimum with 1.1 to 3.0 points to spare, Metal2 least,
+because no fill may go over the banks on Metal1 to Metal4 and the clock and
+critical classes keep fill away from some 5,000 nets.
+
+Density is judged by the kit's density rules in a second sign-off
+configuration of release 1.4's layout, which equals the release's own in all
+else and runs the decks alone. TopMetal2's global minimum (TM2.c, 25%) cannot
+be met by a block that draws no TopMetal2, so that row is the chip's and is
+listed pending with its figure. The integration notes ask the chip for a fill
+blockage over the block on Activ and Metal1 to TopMetal1, with the keep-out
+left open, and for none on GatPoly, because the kit flags a GatPoly no-fill
+area larger than 400 um on a side (GFil.i).
+
+Electromigration
+================
+
+The supply grid and the signal nets are held to the SG13G2 Process
+Specification's maximum current densities (section 2.15, measurement condition
+A.v). The document states them for less than 0.01% failures in 11 years at
+105 C and gives no figure for 125 C, so the checks use the 105 C figures as
+they stand, with no derating.
+
+.. list-table:: Current limits
+   :header-rows: 1
+
+   * - layer
+     - limit
+   * - Metal1
+     - 0.36 mA up to 0.36 um wide, 1 mA/um wider
+   * - Metal2 to Metal5
+     - 0.6 mA up to 0.3 um wide, 2 mA/um wider
+   * - TopMetal1, TopMetal2
+     - 15 and 16 mA/um
+   * - Cont, Via1 to Via4
+     - 0.3 and 0.4 mA a cut
+   * - TopVia1, TopVia2
+     - 1.4 and 10 mA a cut
+
+The grid check (``make em-grid``) reads sign-off's current in every segment of
+VDD and VSS, which sign-off solves at the workload's power at the typical
+corner. It scales every current by the highest of the three corners' power
+over that power (the fast corner, 32.24 against 26.04 mW) and by 157/128, the
+workload's average frame spacing against the peak of one frame per 128
+cycles, 1.518 in all. Each wire segment is held to the limit of the width that
+it lies on, and each via to its cut count. It gives the current through each
+chip feed point, for the chip's TopVia2 arrays.
+
+The signal check (``make em-signal``) takes each net's capacitance from the
+slow corner's SPEF (1.12 times nominal), the highest supply (1.32 V) and the
+workload's toggle rate scaled by 157/128, clock nets first. The average
+current is C V times the toggle rate, checked at the driver's first routed
+segment and first via against the limits above. RMS and peak currents are
+reported but unchecked, since the document gives no limit for them. Both checks
+fail on any segment, via or net over its limit, and each is seen to fail once
+on a raised input (a Metal1 grid segment at 1 mA, a clock net's rate raised a
+hundredfold).
+
+Dynamic drop is given as a first-order estimate, not a check. The charge of
+one core cycle at the peak rate and the fast corner (258 pC) is taken to flow
+in the half period after the core_clk edge, against the 2.43 nF of the decap
+cells (gate area from their layout, gate-oxide capacitance from section 2.16 of
+the Process Specification) and the grid's resistance (from sign-off's static
+drop). It ignores the capacitance of the cells that do not switch and of the
+macros, and the package.
+
 Verification
 ============
 

@@ -12,13 +12,52 @@ the gains) and about 30,000 standard cells, at 115.2 MHz at the slow corner.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of release 1.3 (run spare-cells-1): the eight corner-turn
-banks in two halves on the west, the gain macros in the north-east, the lanes
-along the east edge beside their driver pins, and the empty keep-out at the
-south-east corner. Decap cells fill the gaps in the rows. It is release 1.0's
-layout with the dark-column count of release 1.1, the three gates of release
-1.2 and the 68 spare-cell clusters of release 1.3 added in the gaps of the
-rows.
+The routed layout of release 1.4 (run fill-1): the eight corner-turn banks in
+two halves on the west, the gain macros in the north-east, the lanes along the
+east edge beside their driver pins, and the empty keep-out at the south-east
+corner. Decap cells fill the gaps in the rows, and metal fill covers the block
+outside the banks on Metal1 to Metal4 and over them on Metal5 and TopMetal1.
+It is release 1.0's layout with the dark-column count of release 1.1, the
+three gates of release 1.2, the 68 spare-cell clusters of release 1.3 and the
+fill of release 1.4.
+
+## Release 1.4
+
+Release 1.4 fills the layers that the block owns, checks the kit's density
+rules and checks electromigration (specification, sections Release 1.4 fill and
+density and Electromigration). It is an ECO on release 1.3's routed database
+that adds fill alone: no cell is added, moved or removed, no wire changes, and
+the function, netlist and spares are release 1.3's. Metal1 to Metal5 and
+TopMetal1 get floating fill in the database, and Activ and GatPoly get fill in
+the GDS alone, outside every cell and macro. Nothing is drawn on TopMetal2, in
+the keep-out, or over the banks on Metal1 to Metal4, and the fill keeps the
+kit's fill spacing from the outline and the keep-out's edges (`make
+fill-check`). Each net's keep-away from fill is set by its class, derived from
+the timing budget: 11 clock trunks, the other clock nets, and the 3,662 nets of
+the paths that a fill bound would break (`make fill-classes`).
+
+Sign-off's extraction leaves out the floating fill, so sign-off's timing, the
+power and the views' parasitics and models are of the wires without it (run
+fill-extraction-1). The project's own fill-aware timing check (`make
+fill-timing`) times the layout with a bound on what fill can add to each net,
+and `make em` holds the grid and the signal nets to the process's current
+limits. Release 1.4 is signed off by its own configuration,
+signoff/glv_datapath_fill.toml, frozen against release 1.3 with no cell added,
+and by a density configuration, signoff/glv_datapath_fill_density.toml, whose
+one open row is TopMetal2's global minimum, which belongs to the chip.
+
+A metal-only change on a filled layout clears the metal fill along its new
+routes and refills it, and keeps the Activ and GatPoly fill as released; an own
+check compares the front-end layers. The trial was repeated on a filled layout
+(`make fill-trial`, run fill-trial-1 in Runs).
+
+Release 1.4 was signed off in the working tree (run fill-1, commit abb99fd):
+SIGNOFF PASS with every own check passing, among them the fill check, the
+fill-aware timing (setup +0.035 ns, hold +0.076 ns, clock pins at most 147.9
+ps) and both electromigration checks. Its density configuration finds only
+TopMetal2's global minimum open, listed pending as the chip's (run
+fill-density-1). The clean-checkout run of `make signoff` through release 1.4
+is still to be done.
 
 ## Release 1.3
 
@@ -99,8 +138,9 @@ still rebuilds and signs off release 1.0 before release 1.1.
 
 ## Hand-off views
 
-Built by `make views` after `make signoff` into build/views, from release 1.3's
-layout:
+Built by `make views` after `make signoff` into build/views, from release 1.4's
+layout. The GDS holds the fill; the parasitics and timing models are of the
+wires without it (Integration notes, section Fill):
 
 | view | files |
 |---|---|
@@ -114,13 +154,17 @@ layout:
 
 ## Targets and results
 
-Release 1.3 is signed off: `make signoff` gave SIGNOFF PASS for release 1.3
-(run spare-cells-1 in Runs, figures in runs/signoff.csv) with every own check
-passing, after releases 1.0, 1.1 and 1.2, and the clean checkout of run
-release-1.3 repeated it for all four. Slack is the sign-off run's, on
-extracted parasitics with 5% derates and the specified uncertainties. Release
-1.0's own figures are those of run signoff-4, release 1.1's those of run
-dark-columns-1, release 1.2's those of run earlier-strips-1.
+Release 1.4 is signed off in the working tree: `make signoff-fill` gave
+SIGNOFF PASS for release 1.4 (run fill-1 in Runs, figures in
+runs/signoff.csv) with every own check passing, and its density configuration
+failed on TopMetal2's global minimum alone, which stands pending as the chip's
+(run fill-density-1). Release 1.4's sign-off figures equal release 1.3's (run
+spare-cells-1), because sign-off's extraction leaves out the fill. Releases
+1.0 to 1.3 are signed off as before, each from a clean checkout (run
+release-1.3). Slack is the sign-off run's, on extracted parasitics with 5%
+derates and the specified uncertainties. Release 1.0's own figures are those
+of run signoff-4, release 1.1's those of run dark-columns-1, release 1.2's
+those of run earlier-strips-1.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -140,7 +184,14 @@ dark-columns-1, release 1.2's those of run earlier-strips-1.
 | pin edges | raster west, driver east, tick and registers north | as required, unchanged by the ECOs | spare-cells-1 |
 | routing layers | Metal2 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS | spare-cells-1 (own check) |
 | static IR drop | 3% per rail | 0.043% (0.51 mV at 26.1 mW), fed at the chip's assumed straps | spare-cells-1 |
-| DRC and LVS | no violation | 0 and clean | spare-cells-1 |
+| DRC and LVS | no violation | 0 and clean, with fill | fill-1 |
+| density | the kit's density rules, TopMetal2 the chip's | Metal2 to Metal5 35.6, 36.2, 37.6 and 38.0% against 35% global; every 800 um window of Metal1 to Metal5 26.6% or more against 25%; Activ 37.0, GatPoly 24.2, Metal1 39.7, TopMetal1 27.3%; TopMetal2 0% (pending, the chip's) | fill-density-1 |
+| fill | Activ, GatPoly, Metal1 to TopMetal1; 0.42 um (3 um on TopMetal1, 1.1 um front end) from the outline and the keep-out; none on TopMetal2 | 225,540 metal fill shapes, 514 Activ and 411 GatPoly; own check passes, and fails on a shape 0.2 um from the edge | fill-1 (own check) |
+| fill-aware timing | no negative slack, clock pins 150 ps, with each net's fill bound | setup +0.035 ns (func) and +0.084 ns (shift) at slow, hold +0.076 ns at fast, worst clock pin 147.9 ps (own check) | fill-1 |
+| electromigration | the Process Specification's limits (stated for 105 C), at the highest-power corner and the peak rate | grid: worst 0.152 of its limit (a Metal1 rail); clock nets 0.215, signal nets 0.047 (average current); RMS and peak unchecked | fill-1 (own checks) |
+| dynamic drop | first-order estimate | 12.3 mV from the clock edge's charge on 2.43 nF of decap, 1.4 mV across the grid; 106 mV if the chip supplied nothing for half a period | fill-1 (estimate) |
+| feed points | current a chip TopVia2 array carries | at most 0.77 mA (VDD) and 0.58 mA (VSS) of 32.95 mA a rail; one 10 mA cut each | fill-1 |
+| metal-only trial on fill | base layers and front-end fill kept, no cell added | SIGNOFF PASS: the same 14 nets rerouted on the filled spare layout of release 1.1, 0 cells added, base layers and all twelve front-end layers unchanged; 1,900 fill shapes cleared, 1,095 refilled | fill-trial-1 |
 | withdrawn 1024x32 shape | synthesis fails on an instance | fails, naming all eight | signoff-4 (fault withdrawn_shape) |
 | latency across strip swaps | measured in every frame | 9 in every frame | bench |
 | full scan | eight chains, one clock domain each | 603, 599, 622, 597, 605, 597, 599 and 84 flops, shifted in simulation; shift length 622 as in release 1.2 | spare-cells-1 |
@@ -154,9 +205,11 @@ findings, release 1.0's RTL (frozen at commit 888be45), the reference model and
 the bench (release 1.2: twelve runs, 100% of lines and branches, 28 of 30 and 18
 of 20 mutants caught), constraints for both modes with the clock transition
 limit, the layout to a merged GDS with decap cells and a post-route ECO stage,
-release 1.1's and release 1.2's functional ECOs and release 1.3's spare cells,
-each on the layout before it with its own sign-off, erratum U1 from release 1.2
-on, the route-only script for metal-only changes with its trial, the hand-off views by
+release 1.1's and release 1.2's functional ECOs, release 1.3's spare cells and
+release 1.4's fill with its density, fill-aware timing and electromigration
+checks, each on the layout before it with its own sign-off, erratum U1 from release 1.2
+on, the route-only script for metal-only changes with its trials on the spare
+and the filled layout, the hand-off views by
 mode and corner with the abstract checked against the layout (`make views`),
 and the whole sign-off runs with the project's own checks (clock tree on
 extracted parasitics at every corner and mode, worst paths by class within a
@@ -201,9 +254,32 @@ Open and known weak points:
 - DARK saturates only after 5.3 million cycles, so its check is the bench's
   dark_saturation run outside sign-off (`make dark-columns-saturation`, which
   `make signoff` runs).
-- The static drop rests on an assumed chip TopMetal2 grid (Integration notes,
-  section Supply). Dynamic drop, electromigration and metal density were not
-  checked.
+- The static drop and the feed-point currents rest on an assumed chip
+  TopMetal2 grid (Integration notes, section Supply). The dynamic drop is a
+  first-order estimate, not a simulation.
+- Sign-off's extraction leaves out the floating fill, so sign-off's timing and
+  power, and the views' parasitics and models, are of the wires without it.
+  The fill-aware timing check stands in with a bound that takes the fill as
+  grounded along every routed segment; its margins are thin (setup +0.035 ns,
+  the clock transition 2.1 ps under 150 ps), because a 512x32 bank's address
+  path and one clock trunk set the keep-aways. Metal1 fill near the cells' own
+  pins keeps the kit's minimum whatever the net's class, since the pins carry
+  no net name in the GDS, and the bound counts routed wire only.
+- The current limits are the Process Specification's, which it gives for 105 C
+  and not for 125 C; no derating was applied. The signal check takes the
+  extracted capacitance without fill (each net's fill bound would raise the
+  worst clock net's current from 0.215 to at most 0.265 of its limit) and
+  scales the clock nets' rate by 157/128 like the data's. RMS and peak
+  currents have no limit to check against.
+- Metal2's global density has 0.6 points to spare over 35%. A later change
+  that adds keep-away or removes fill on Metal2 must measure it again.
+- A metal-only change's refill stays 3 um inside each cleared box, because the
+  fill script places fill by the drawn metal and does not see the fill kept
+  around it, so fill thins near a change (1,900 shapes removed, 1,095 put back
+  in run fill-trial-1).
+- Release 1.4 has not yet been run from a clean checkout: `make signoff` on a
+  fresh clone, which rebuilds and signs off releases 1.0 to 1.4 in turn, takes
+  over three hours and is still to be done.
 - Open risk: the block is timed on the platform's nominal extraction rules,
   scaled by 1.12 and 0.88. The kit's own min, nom and max rules, which its set-up
   leaves out, give 2.7 times the wire capacitance and line-to-line coupling
@@ -227,16 +303,18 @@ and ABC for `make mutant-units` and, for `make model`, Rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench with coverage and mutants, the lock, design and bench of releases 1.1 and 1.2, the configurations of release 1.3 and its trial with release 1.3's lock and design, the reference model's own tests for every release, four-state reset check, flow through global placement, floorplan check, equivalence of the placed netlist, early sign-off |
+| `make ci` | the test command: bench with coverage and mutants, the lock, design and bench of releases 1.1 and 1.2, the configurations of release 1.3 and its trial with release 1.3's lock and design, the configurations of release 1.4, its density and its filled trial, the reference model's own tests for every release, four-state reset check, flow through global placement, floorplan check, equivalence of the placed netlist, early sign-off |
 | `make layout` | synthesis to release 1.0's final GDS, through the post-route ECO |
 | `make dark-columns` | release 1.1: the patched copy, its synthesis, the ECO on release 1.0's layout and its final GDS |
 | `make earlier-strips` | release 1.2: the patched copy, its synthesis, the change set and the netlist edit checked before layout, the ECO on release 1.1's layout and its final GDS |
 | `make spare-cells` | release 1.3: the cluster points, the spare-cell ECO on release 1.2's layout and its final GDS |
-| `make signoff` | every release: the layout, the project's own checks, the whole sign-off run, then the clock-tree check and the path report on its parasitics, for release 1.0, release 1.1 (with DARK's saturation run), release 1.2 (with its unit proofs) and release 1.3 (with its spare-cluster check) |
+| `make fill` | release 1.4: the net classes, the metal fill into release 1.3's layout, its final GDS with Activ and GatPoly fill |
+| `make signoff` | every release: the layout, the project's own checks, the whole sign-off run, then the clock-tree check and the path report on its parasitics, for release 1.0, release 1.1 (with DARK's saturation run), release 1.2 (with its unit proofs), release 1.3 (with its spare-cluster check) and release 1.4 (with its density configuration, fill check, fill-aware timing and electromigration checks) |
 | `make spare-trial` | the metal-only trial outside the release: spares on release 1.1's layout, release 1.2's mask from one cluster by the route-only script, scan shift, changed layers, a change that adds a cell (which must be refused), and its sign-off |
+| `make fill-trial`, `make signoff-fill-trial` | the metal-only trial on a filled layout, outside the release: fill cleared and refilled, front-end layers compared, a moved Activ fill shape that the comparison must fail, and its sign-off |
 | `make spare-cells-table` | the document Spare cells, from release 1.3's final DEF |
 | `make earlier-strips-bench-before`, `make earlier-strips-trial-cones` | the bench's enable run on release 1.1's RTL, which must fail; the fallback ECO by cone copies, outside the release |
-| `make views` | after `make signoff`: release 1.3's GDS, LEF (checked against the DEF), netlist, SDC and Liberty for modes func and shift at three corners, SPEF per corner, pin table check |
+| `make views` | after `make signoff`: release 1.4's GDS, LEF (checked against the DEF), netlist, SDC and Liberty for modes func and shift at three corners, SPEF per corner, pin table check |
 | `make extraction-basis`, `make extraction-corners` | the extraction rules against the process data, and the layout timed on the kit's own rules (outside CI) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make mutant-proofs` | the proof that a surviving mutant equals the RTL, and a real bug that it must reject (outside CI) |
