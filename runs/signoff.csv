@@ -44,6 +44,36 @@ glv_datapath_earlier_strips,setup_slack_ns,1.17029
 glv_datapath_earlier_strips,synth_cells,29646
 glv_datapath_earlier_strips,timed_endpoints,20380
 glv_datapath_earlier_strips,wire_length_um,2.06642e+06
+glv_datapath_fill,bench_frame_cycles,64
+glv_datapath_fill,bench_latency_cycles,9
+glv_datapath_fill,cell_area_um2,579381
+glv_datapath_fill,core_area_um2,2.2934e+06
+glv_datapath_fill,die_area_um2,2.34101e+06
+glv_datapath_fill,excepted_endpoints,6106
+glv_datapath_fill,exceptions,7
+glv_datapath_fill,hold_slack_ns,0.13291
+glv_datapath_fill,max_delays_ns,8
+glv_datapath_fill,period_ns,8.68
+glv_datapath_fill,power_mw,26.092
+glv_datapath_fill,setup_slack_ns,1.1403
+glv_datapath_fill,synth_cells,35635
+glv_datapath_fill,timed_endpoints,20518
+glv_datapath_fill,wire_length_um,2.0943e+06
+glv_datapath_fill_trial,bench_frame_cycles,64
+glv_datapath_fill_trial,bench_latency_cycles,9
+glv_datapath_fill_trial,cell_area_um2,579362
+glv_datapath_fill_trial,core_area_um2,2.2934e+06
+glv_datapath_fill_trial,die_area_um2,2.34101e+06
+glv_datapath_fill_trial,excepted_endpoints,6108
+glv_datapath_fill_trial,exceptions,7
+glv_datapath_fill_trial,hold_slack_ns,0.13291
+glv_datapath_fill_trial,max_delays_ns,8
+glv_datapath_fill_trial,period_ns,8.68
+glv_datapath_fill_trial,power_mw,26.0929
+glv_datapath_fill_trial,setup_slack_ns,1.14105
+glv_datapath_fill_trial,synth_cells,29646
+glv_datapath_fill_trial,timed_endpoints,20522
+glv_datapath_fill_trial,wire_length_um,2.09455e+06
 glv_datapath_spare_cells,bench_frame_cycles,64
 glv_datapath_spare_cells,bench_latency_cycles,9
 glv_datapath_spare_cells,cell_area_um2,579381
