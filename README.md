@@ -56,8 +56,9 @@ SIGNOFF PASS with every own check passing, among them the fill check, the
 fill-aware timing (setup +0.035 ns, hold +0.076 ns, clock pins at most 147.9
 ps) and both electromigration checks. Its density configuration finds only
 TopMetal2's global minimum open, listed pending as the chip's (run
-fill-density-1). The clean-checkout run of `make signoff` through release 1.4
-is still to be done.
+fill-density-1). `make views` then built release 1.4's views from that layout,
+with the abstract check and the pin table passing. The clean-checkout run of
+`make signoff` through release 1.4 is still to be done.
 
 ## Release 1.3
 
