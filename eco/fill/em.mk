@@ -60,10 +60,12 @@ em-grid: em-power
 	$(EM_GRID) --report $(EM_DIR)/grid/report.txt
 
 # signal and clock nets: average current at the driver's first segment and via, and a raised rate that must fail
+# each net's capacitance with the fill's bound from the fill-aware timing check, which make signoff-fill runs first
+EM_FILL_BOUND ?= $(FILL_TIMING_DIR)/bound/bounds.tsv
 EM_SIGNAL = timeout 900 $(PYTHON) eco/fill/em_signal.py --def $(EM_DEF) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
   $(foreach lef,$(EM_LEFS),--lef $(lef)) --spef $(EM_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
   $(foreach session,$(EM_SESSIONS),--session $(session)/nets.tsv) --fast-session $(EM_POWER)/fast_1p32V_m40C/nets.tsv \
-  --limits $(EM_LIMITS)
+  --limits $(EM_LIMITS) --fill-bound $(EM_FILL_BOUND)
 EM_HOT_NET = $(EM_DIR)/signal/hot_net
 
 em-signal: em-power

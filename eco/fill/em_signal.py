@@ -213,6 +213,7 @@ def read_activity(path):
 
 def read_spef_caps(path):
     scale = None
+    factor = None
     names = {}
     caps = {}
     in_map = False
@@ -230,7 +231,8 @@ def read_spef_caps(path):
                 unit = {"PF": 1e-12, "FF": 1e-15}.get(fields[2].upper())
                 if unit is None:
                     fail(f"{path}: unread {line.strip()}")
-                scale = float(fields[1]) * unit
+                factor = float(fields[1])
+                scale = factor * unit
             elif line.startswith("*NAME_MAP"):
                 in_map = True
             elif line.startswith("*D_NET"):
@@ -243,7 +245,23 @@ def read_spef_caps(path):
                     fail(f"{path}: unread {line.strip()}")
     if scale is None or not caps:
         fail(f"{path}: no C_UNIT or no nets")
-    return {name: value * scale for name, value in caps.items()}
+    return {name: value * scale for name, value in caps.items()}, factor
+
+
+def read_fill_bound(path):
+    # each net's fill bound in fF, in the SPEF's base unit, from the fill-aware timing check
+    bound = {}
+    with open(need_file(path)) as stream:
+        header = stream.readline().split("\t")
+        if header[:3] != ["net", "class", "bound_fF"]:
+            fail(f"{path}: unread header")
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            try:
+                bound[fields[0].replace("\\", "")] = float(fields[2])
+            except (IndexError, ValueError):
+                fail(f"{path}: unread line {line.strip()[:80]}")
+    return bound
 
 
 def read_session(path):
@@ -273,13 +291,15 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--supply", type=float, default=1.32, help="highest supply, V")
     parser.add_argument("--frame-ratio", default="157/128", help="average frame period over the peak one")
+    parser.add_argument("--fill-bound", help="bounds.tsv of the fill-aware timing check, added to each net")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
     limits = json.loads(Path(need_file(arguments.limits)).read_text())
     frames = Fraction(arguments.frame_ratio)
     rates = read_activity(arguments.activity)
-    caps = read_spef_caps(arguments.spef)
+    caps, corner_factor = read_spef_caps(arguments.spef)
+    fill_bound = read_fill_bound(arguments.fill_bound) if arguments.fill_bound else None
     sessions = [read_session(path) for path in arguments.session]
     fast = read_session(arguments.fast_session)
     widths, lef_vias = read_tech(arguments.tech_lef)
@@ -362,6 +382,10 @@ def main():
             fail(f"{net}: no parasitics in {arguments.spef}")
         pin_cap = max(session[net][1] for session in sessions if net in session)
         capacitance = caps[net] + pin_cap
+        if fill_bound is not None:
+            if net not in fill_bound:
+                fail(f"{net}: no fill bound in {arguments.fill_bound}")
+            capacitance += fill_bound[net] * 1e-15 * corner_factor
         rate = rates[rate_key] * float(frames)
         if not wires and not placed:
             fail(f"{net}: no routing in the DEF")
@@ -402,7 +426,8 @@ def main():
 
     counts = {kind: sum(1 for entry in results if entry["kind"] == kind) for kind in ("clock", "signal")}
     say(f"{counts['clock']} clock and {counts['signal']} signal nets at {arguments.supply:.2f} V, "
-        f"rates x {frames.numerator}/{frames.denominator}, slow corner capacitance, fast corner transitions")
+        f"rates x {frames.numerator}/{frames.denominator}, slow corner capacitance"
+        f"{' with each fill bound' if fill_bound is not None else ''}, fast corner transitions")
     say("average current checked against the metal and via limits at 105 C; RMS and peak unchecked, "
         "as the Process Specification gives no limit for them; MHz is the rate over two")
     for kind in ("clock", "signal"):
