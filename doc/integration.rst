@@ -509,22 +509,23 @@ Specification's (section 2.15), which it states for 105 C.
    * - Via1 to Via4, TopVia1 stacks
      - 0.017, 0.012
      - VDD at (1306.48, 1115.10)
-   * - clock nets, driver's first segment and via
-     - 0.215 (0.086 mA average on a single Via1)
+   * - clock nets, driver's first segment and via, with the fill bound
+     - 0.265 (0.106 mA average on a single Via1)
      - ``clknet_1_0__f_core_clk``
-   * - signal nets
-     - 0.047
-     - ``net5076``
+   * - signal nets, with the fill bound
+     - 0.092
+     - ``net10503``
 
 The supply current is 32.95 mA a rail at the fast corner and the peak rate.
 VDD comes in at 148 feed points and VSS at 146 (section Chip grid and feed
 points); the largest carries 0.77 mA (VDD at 1155.28, 1050.00) and 0.58 mA (VSS
 at 1268.68, 1150.00), the mean 0.22 mA, so one TopVia2 cut of 10 mA a feed
 point is enough and the chip's arrays have a wide margin. RMS and peak signal
-currents are reported but unchecked (highest RMS 0.82 mA on a clock net, peak
-10.9 mA), since the Process Specification gives no limit for them. The signal
-check takes the extracted capacitance without fill; each net's fill bound
-would raise the worst clock net's current by at most 23% (53.6 fF on 230.5 fF).
+currents are reported but unchecked (highest RMS 1.02 mA on a clock net, peak
+27.0 mA on a signal net), since the Process Specification gives no limit for
+them. The signal check adds each net's fill bound (specification, section Fill
+and timing) to its extracted capacitance; without it the worst clock net is at
+0.215 and the worst signal net at 0.047.
 
 The dynamic drop is a first-order estimate, not a check. At the fast corner
 and the peak rate one core cycle draws 258 pC (32.24 mW: clock tree 7.42,

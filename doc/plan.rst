@@ -1628,8 +1628,9 @@ it lies on, and each via to its cut count. It gives the current through each
 chip feed point, for the chip's TopVia2 arrays.
 
 The signal check (``make em-signal``) takes each net's capacitance from the
-slow corner's SPEF (1.12 times nominal), the highest supply (1.32 V) and the
-workload's toggle rate scaled by 157/128, clock nets first. The average
+slow corner's SPEF (1.12 times nominal) with the net's fill bound added
+(section Fill and timing), the highest supply (1.32 V) and the workload's
+toggle rate scaled by 157/128, clock nets first. The average
 current is C V times the toggle rate, checked at the driver's first routed
 segment and first via against the limits above. RMS and peak currents are
 reported but unchecked, since the document gives no limit for them. Both checks

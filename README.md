@@ -189,7 +189,7 @@ those of run earlier-strips-1.
 | density | the kit's density rules, TopMetal2 the chip's | Metal2 to Metal5 35.6, 36.2, 37.6 and 38.0% against 35% global; every 800 um window of Metal1 to Metal5 26.6% or more against 25%; Activ 37.0, GatPoly 24.2, Metal1 39.7, TopMetal1 27.3%; TopMetal2 0% (pending, the chip's) | fill-density-1 |
 | fill | Activ, GatPoly, Metal1 to TopMetal1; 0.42 um (3 um on TopMetal1, 1.1 um front end) from the outline and the keep-out; none on TopMetal2 | 225,540 metal fill shapes, 514 Activ and 411 GatPoly; own check passes, and fails on a shape 0.2 um from the edge | fill-1 (own check) |
 | fill-aware timing | no negative slack, clock pins 150 ps, with each net's fill bound | setup +0.035 ns (func) and +0.084 ns (shift) at slow, hold +0.076 ns at fast, worst clock pin 147.9 ps (own check) | fill-1 |
-| electromigration | the Process Specification's limits (stated for 105 C), at the highest-power corner and the peak rate | grid: worst 0.152 of its limit (a Metal1 rail); clock nets 0.215, signal nets 0.047 (average current); RMS and peak unchecked | fill-1 (own checks) |
+| electromigration | the Process Specification's limits (stated for 105 C), at the highest-power corner and the peak rate | grid: worst 0.152 of its limit (a Metal1 rail); with each net's fill bound, clock nets 0.265 and signal nets 0.092 (average current); RMS and peak unchecked | fill-1 (own checks) |
 | dynamic drop | first-order estimate | 12.3 mV from the clock edge's charge on 2.43 nF of decap, 1.4 mV across the grid; 106 mV if the chip supplied nothing for half a period | fill-1 (estimate) |
 | feed points | current a chip TopVia2 array carries | at most 0.77 mA (VDD) and 0.58 mA (VSS) of 32.95 mA a rail; one 10 mA cut each | fill-1 |
 | metal-only trial on fill | base layers and front-end fill kept, no cell added | SIGNOFF PASS: the same 14 nets rerouted on the filled spare layout of release 1.1, 0 cells added, base layers and all twelve front-end layers unchanged; 1,900 fill shapes cleared, 1,095 refilled | fill-trial-1 |
@@ -267,11 +267,10 @@ Open and known weak points:
   pins keeps the kit's minimum whatever the net's class, since the pins carry
   no net name in the GDS, and the bound counts routed wire only.
 - The current limits are the Process Specification's, which it gives for 105 C
-  and not for 125 C; no derating was applied. The signal check takes the
-  extracted capacitance without fill (each net's fill bound would raise the
-  worst clock net's current from 0.215 to at most 0.265 of its limit) and
-  scales the clock nets' rate by 157/128 like the data's. RMS and peak
-  currents have no limit to check against.
+  and not for 125 C; no derating was applied. The signal check adds each net's
+  fill bound to its extracted capacitance and scales the clock nets' rate by
+  157/128 like the data's, both on the safe side. RMS and peak currents have
+  no limit to check against.
 - Metal2's global density has 0.6 points to spare over 35%. A later change
   that adds keep-away or removes fill on Metal2 must measure it again.
 - A metal-only change's refill stays 3 um inside each cleared box, because the
