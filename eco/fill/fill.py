@@ -164,6 +164,10 @@ def metal_fill(layout, top, rules, outline, classes, area_limit, report):
         drawn = flat(layout, top, rule["gds"], skip_macros=rule["macro"])
         pins = flat(layout, top, [rule["gds"][0], 2], skip_macros=rule["macro"])
         blocked = grow(drawn + pins, space)
+        if area_limit is not None:
+            # a refill keeps the fill spacing to the fill that stays around its area
+            kept = flat(layout, top, rule["fill"], skip_macros=False)
+            blocked += grow(kept, um(max(gap for _, _, gap in rule["shapes"]), dbu))
         for kind in kinds:
             blocked += grow(by_layer[name][kind], um(keep(keepaway, kind, name)[0], dbu))
             for neighbour in (position - 1, position + 1):

@@ -81,10 +81,9 @@ fill-trial-eco: fill-trial-base earlier-strips-edit
 	test -s $(FILL_TRIAL)/eco/$(TOP).odb && test -s $(FILL_TRIAL)/eco/cleared.txt
 	grep "^fill: " $(FILL_TRIAL)/reports/metal_only.txt
 
-# refill of the cleared boxes on the metal layers, by the fill engine on a GDS streamed from the routed database.
-# The engine does not see the fill kept outside the boxes and aligns its pattern to each box, so the refill stays
-# 3 um inside the boxes' edges: TopMetal1's fill space (TM1Fil.b), the largest of the filled layers.
-FILL_TRIAL_REFILL_INSET := 3000
+# refill of the cleared boxes on the metal layers, by the fill engine on a GDS streamed from the routed database,
+# which keeps each layer's fill spacing to the fill that stays around the boxes
+FILL_TRIAL_REFILL_INSET := 0
 
 fill-trial-refill: fill-trial-eco
 	rm -rf $(FILL_TRIAL)/refill && mkdir -p $(FILL_TRIAL)/refill
