@@ -1307,9 +1307,8 @@ track of the layer that needs most (5.28 um for a net of class ``other``, from
 TopMetal1's 3 um fill spacing and 2.28 um pitch). After detailed routing it
 removes any fill that a new wire came closer to than that, since the router
 treats fill as an obstruction at wire spacing. The cleared boxes are then
-refilled on metal layers alone by the fill script, kept 3 um inside the boxes'
-edges, because the script places fill by the drawn metal and does not see the
-fill kept around a box. Activ and GatPoly fill are copied from the released
+refilled on metal layers alone by the fill script, which keeps each layer's
+fill spacing to the fill that stays around the boxes. Activ and GatPoly fill are copied from the released
 GDS, never generated again. Sign-off's frozen base layers compare cells and
 places from the DEF and cannot see GDS-only shapes, so an own check
 (``eco/fill/compare_front_end.py``) compares every front-end layer of the
@@ -1321,11 +1320,11 @@ The trial was repeated on a filled trial base, release 1.1's spare layout with
 fill by the same rules and classes (``make fill-trial``, outside ``make
 signoff``). The same 14 nets were rerouted and no other net's wires changed.
 The script removed 1,900 fill shapes in 104 boxes (674, 403, 482, 284 and 57 on
-Metal2 to TopMetal1) and the refill put back 1,095, since the refill lays a
-new pattern and leaves the 3 um border of each box empty. The front-end layers
-of the changed GDS equal the base's on all twelve layers that it holds. Its
-configuration signs it off frozen against the filled base, with base layers
-kept and no cell added (run fill-trial-1).
+Metal2 to TopMetal1) and the refill put back 1,663, since it lays a new
+pattern beside the new wires. The front-end layers of the changed GDS equal
+the base's on all twelve layers that it holds. Its configuration signs it off
+frozen against the filled base, with base layers kept and no cell added (run
+fill-trial-2; run fill-trial-1 had refilled 3 um inside the boxes).
 
 Release 1.4 fill and density
 ============================

@@ -49,7 +49,7 @@ one open row is TopMetal2's global minimum, which belongs to the chip.
 A metal-only change on a filled layout clears the metal fill along its new
 routes and refills it, and keeps the Activ and GatPoly fill as released; an own
 check compares the front-end layers. The trial was repeated on a filled layout
-(`make fill-trial`, run fill-trial-1 in Runs).
+(`make fill-trial`, runs fill-trial-1 and fill-trial-2 in Runs).
 
 Release 1.4 was signed off in the working tree (run fill-1, commit abb99fd):
 SIGNOFF PASS with every own check passing, among them the fill check, the
@@ -192,7 +192,7 @@ those of run earlier-strips-1.
 | electromigration | the Process Specification's limits (stated for 105 C), at the highest-power corner and the peak rate | grid: worst 0.152 of its limit (a Metal1 rail); with each net's fill bound, clock nets 0.265 and signal nets 0.092 (average current); RMS and peak unchecked | fill-1 (own checks) |
 | dynamic drop | first-order estimate | 12.3 mV from the clock edge's charge on 2.43 nF of decap, 1.4 mV across the grid; 106 mV if the chip supplied nothing for half a period | fill-1 (estimate) |
 | feed points | current a chip TopVia2 array carries | at most 0.77 mA (VDD) and 0.58 mA (VSS) of 32.95 mA a rail; one 10 mA cut each | fill-1 |
-| metal-only trial on fill | base layers and front-end fill kept, no cell added | SIGNOFF PASS: the same 14 nets rerouted on the filled spare layout of release 1.1, 0 cells added, base layers and all twelve front-end layers unchanged; 1,900 fill shapes cleared, 1,095 refilled | fill-trial-1 |
+| metal-only trial on fill | base layers and front-end fill kept, no cell added | SIGNOFF PASS: the same 14 nets rerouted on the filled spare layout of release 1.1, 0 cells added, base layers and all twelve front-end layers unchanged; 1,900 fill shapes cleared, 1,663 refilled, DRC clean | fill-trial-2 |
 | withdrawn 1024x32 shape | synthesis fails on an instance | fails, naming all eight | signoff-4 (fault withdrawn_shape) |
 | latency across strip swaps | measured in every frame | 9 in every frame | bench |
 | full scan | eight chains, one clock domain each | 603, 599, 622, 597, 605, 597, 599 and 84 flops, shifted in simulation; shift length 622 as in release 1.2 | spare-cells-1 |
@@ -273,10 +273,10 @@ Open and known weak points:
   no limit to check against.
 - Metal2's global density has 0.6 points to spare over 35%. A later change
   that adds keep-away or removes fill on Metal2 must measure it again.
-- A metal-only change's refill stays 3 um inside each cleared box, because the
-  fill script places fill by the drawn metal and does not see the fill kept
-  around it, so fill thins near a change (1,900 shapes removed, 1,095 put back
-  in run fill-trial-1).
+- A metal-only change's refill lays a new pattern beside the new wires, so fill
+  thins a little near a change (1,900 shapes removed, 1,663 put back in run
+  fill-trial-2). The trial tried one change, on release 1.1's filled spare
+  layout rather than release 1.4's.
 - Release 1.4 has not yet been run from a clean checkout: `make signoff` on a
   fresh clone, which rebuilds and signs off releases 1.0 to 1.4 in turn, takes
   over three hours and is still to be done.
