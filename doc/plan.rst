@@ -1755,9 +1755,12 @@ proofs of the surviving mutants (in tests/).
   out after 900 s), not proved.
 * 95, ``frame_reading & ~frame_age[0]`` stuck at 1 in the corner-turn read
   enable: it breaks the bank-read rule (section Bank reads), which is proved on
-  the RTL, so it is caught by that proof. Its equivalence at the lanes was not
-  decided: PDR timed out after 1,500 s (frame 37) with one clock and after
-  1,800 s (frame 56) with both.
+  the RTL, so it is caught by that proof. At the unit level, column reader and
+  corner turn together give the same lane pattern as the RTL in shown frames
+  at ages 3 to 66: PDR proved it in 5,121 s with one clock and the capture
+  model (``make mutant-units-open``), after time-outs at 1,500 s (frame 37)
+  and, with both clocks, at 1,800 s (frame 56). Like 24, it rests on the
+  argued window in which the lanes use the pattern.
 * 102, ``read_enable[7]`` inverted in one bank's enable: it breaks the bank
   enable rule, which is proved on the RTL, and is proved at the unit level
   (30 s) to give the same read data in every cycle in which a bank is captured.

@@ -89,7 +89,7 @@ UNIT_OPTIONS_corner_turn_capture := --multiclock
 UNIT_RTL_column_reader_banks_equal := $(UNIT_FRAMES) rtl/column_reader.sv rtl/sram_512x32.sv
 UNIT_MODELS_column_reader_banks_equal := $(UNIT_FRAME_MODELS) tests/units/sram_watch.sv tests/units/corner_turn_model.sv
 UNIT_RENAME_column_reader_banks_equal := column_reader
-UNIT_TIMEOUT_column_reader_banks_equal := 1800
+UNIT_TIMEOUT_column_reader_banks_equal := 10000
 UNIT_RTL_calibration_lane_pattern := $(UNIT_FRAMES) rtl/calibration_lane.sv
 UNIT_MODELS_calibration_lane_pattern := $(UNIT_FRAME_MODELS)
 UNIT_OPTIONS_calibration_lane_pattern := --multiclock
@@ -122,7 +122,8 @@ mutant-units:
 	$(call unit_proof,corner_turn_capture,bug_capture_on_read,failed)
 	echo "PASS  unit proofs: 24 and 102 equal at the outputs read, 95 and 102 break the read and enable rules"
 
-# not decided within the time-out so far; each still rejects its bad input
+# the long proofs, outside `make mutant-units`: 95 at the banks takes about 85 minutes, and the lane pattern has not
+# been decided within its time-out; each unit first rejects its bad input
 mutant-units-open:
 	mkdir -p $(UNIT_PROOFS)
 

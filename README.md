@@ -224,10 +224,11 @@ Open and known weak points:
   `$past` assertions.
 - Four mutants survive the bench, all from release 1.0's RTL. 21 is proved
   equal to the RTL from reset (`make mutant-proofs`); 24 and 102 are proved
-  at the unit level with PDR, 24 resting on an argued window of the lanes'
-  pattern, and 95 and 102 break bank-read and bank-enable rules that are
-  proved on the RTL (`make mutant-units`). The equivalence of 95 at the lanes
-  is undecided after 1,800 s (specification, section Verification).
+  at the unit level with PDR (`make mutant-units`), and 95 as well in 5,121 s
+  (`make mutant-units-open`, outside `make signoff`); 24 and 95 rest on an
+  argued window of the lanes' pattern, which a lane proof has not decided.
+  95 and 102 also break bank-read and bank-enable rules that are proved on
+  the RTL (specification, section Verification).
 - Erratum U1 stays open in releases 1.0 and 1.1: they show strip 0 of an
   earlier load, and may refill its half while the frame reads it, if one
   CONTROL write raises ENABLE and LOAD together while that load's halves are
@@ -318,7 +319,7 @@ and ABC for `make mutant-units` and, for `make model`, Rumur.
 | `make extraction-basis`, `make extraction-corners` | the extraction rules against the process data, and the layout timed on the kit's own rules (outside CI) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make mutant-proofs` | the proof that a surviving mutant equals the RTL, and a real bug that it must reject (outside CI) |
-| `make mutant-units` | unit proofs of the other survivors and of the bank rules, each against a bad input (outside CI; `make mutant-units-open` runs the undecided ones) |
+| `make mutant-units` | unit proofs of the other survivors and of the bank rules, each against a bad input (outside CI; `make mutant-units-open` runs the long ones: 95 at the banks, about 85 minutes, and the undecided lane pattern) |
 | `make decap-probe` | the kit's decap cells beside every library cell under the kit's DRC (outside CI) |
 
 The test command is `make ci`. build/ holds every result, and `make` rebuilds
