@@ -1752,7 +1752,7 @@ proofs of the surviving mutants (in tests/).
   reader gives the same enables, ramp and read address as the RTL in every
   cycle, and the same lane pattern in shown frames at ages 3 to 66. That the
   lanes use the pattern only in that window is argued (a lane proof of it timed
-  out after 900 s), not proved.
+  out after 900 s, and again after 10,000 s at PDR frame 14), not proved.
 * 95, ``frame_reading & ~frame_age[0]`` stuck at 1 in the corner-turn read
   enable: it breaks the bank-read rule (section Bank reads), which is proved on
   the RTL, so it is caught by that proof. At the unit level, column reader and
