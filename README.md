@@ -51,14 +51,17 @@ routes and refills it, and keeps the Activ and GatPoly fill as released; an own
 check compares the front-end layers. The trial was repeated on a filled layout
 (`make fill-trial`, runs fill-trial-1 and fill-trial-2 in Runs).
 
-Release 1.4 was signed off in the working tree (run fill-1, commit abb99fd):
-SIGNOFF PASS with every own check passing, among them the fill check, the
-fill-aware timing (setup +0.035 ns, hold +0.076 ns, clock pins at most 147.9
-ps) and both electromigration checks. Its density configuration finds only
-TopMetal2's global minimum open, listed pending as the chip's (run
-fill-density-1). `make views` then built release 1.4's views from that layout,
-with the abstract check and the pin table passing. The clean-checkout run of
-`make signoff` through release 1.4 is still to be done.
+Release 1.4 is commit 4f075c9. A clean checkout of it ran `make signoff` and
+then `make views` (run release-1.4 in Runs, 220 minutes on eight threads):
+releases 1.0 to 1.4 each gave SIGNOFF PASS with the record check, every own
+check passed, among them the fill check, the fill-aware timing (setup +0.035
+ns, hold +0.076 ns, clock pins at most 147.9 ps) and both electromigration
+checks, the density configuration found only TopMetal2's global minimum open,
+listed pending as the chip's, and release 1.4's views were written and checked.
+Its final layout is identical to that of run fill-1 (commit abb99fd), from
+which the figures below come, with the density figures of run fill-density-1.
+The commits after 4f075c9 change documents, records and the time-out of a
+unit proof that `make signoff` does not run.
 
 ## Release 1.3
 
@@ -155,14 +158,13 @@ wires without it (Integration notes, section Fill):
 
 ## Targets and results
 
-Release 1.4 is signed off in the working tree: `make signoff-fill` gave
-SIGNOFF PASS for release 1.4 (run fill-1 in Runs, figures in
-runs/signoff.csv) with every own check passing, and its density configuration
-failed on TopMetal2's global minimum alone, which stands pending as the chip's
-(run fill-density-1). Release 1.4's sign-off figures equal release 1.3's (run
-spare-cells-1), because sign-off's extraction leaves out the fill. Releases
-1.0 to 1.3 are signed off as before, each from a clean checkout (run
-release-1.3). Slack is the sign-off run's, on extracted parasitics with 5%
+Releases 1.0 to 1.4 are signed off from a clean checkout of release 1.4's
+commit (run release-1.4 in Runs). Release 1.4's own figures are those of run
+fill-1 (figures in runs/signoff.csv), whose final layout the release run
+rebuilt byte for byte, and its density configuration failed on TopMetal2's
+global minimum alone, which stands pending as the chip's (runs fill-density-1
+and release-1.4). Release 1.4's sign-off figures equal release 1.3's (run
+spare-cells-1), because sign-off's extraction leaves out the fill. Slack is the sign-off run's, on extracted parasitics with 5%
 derates and the specified uncertainties. Release 1.0's own figures are those
 of run signoff-4, release 1.1's those of run dark-columns-1, release 1.2's
 those of run earlier-strips-1.
@@ -278,9 +280,6 @@ Open and known weak points:
   thins a little near a change (1,900 shapes removed, 1,663 put back in run
   fill-trial-2). The trial tried one change, on release 1.1's filled spare
   layout rather than release 1.4's.
-- Release 1.4 has not yet been run from a clean checkout: `make signoff` on a
-  fresh clone, which rebuilds and signs off releases 1.0 to 1.4 in turn, takes
-  over three hours and is still to be done.
 - Open risk: the block is timed on the platform's nominal extraction rules,
   scaled by 1.12 and 0.88. The kit's own min, nom and max rules, which its set-up
   leaves out, give 2.7 times the wire capacitance and line-to-line coupling
