@@ -1,4 +1,4 @@
-# electromigration of the supply grid and the signal nets, and the dynamic drop estimate, on sign-off's output
+# electromigration of the supply grid and the signal nets at 125 C, and the dynamic drop estimate, on sign-off's output
 
 EM_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_fill
 EM_DEF ?= $(BUILD)/eco/fill/final/$(TOP).def
@@ -41,25 +41,26 @@ do-em-power:
 EM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(FLOW_MACROS),$(MEMORY_LEF_$(macro)))
 EM_SESSIONS = $(foreach corner,$(EM_CORNERS),$(EM_POWER)/$(corner))
 
-# supply grid: sign-off's currents at the highest-power corner and the peak frame rate, and a raised segment that must fail
+# supply grid: sign-off's currents at the highest-power corner and the peak frame rate
 EM_GRID = timeout 900 $(PYTHON) eco/fill/em_grid.py --def $(EM_DEF) --ir $(EM_SIGNOFF)/ir $(foreach lef,$(EM_LEFS),--lef $(lef)) \
   --limits $(EM_LIMITS) $(foreach session,$(EM_SESSIONS),--power $(session)/summary.txt)
 EM_HOT_SEGMENT = $(EM_DIR)/grid/hot_segment
 
+# the raised segment lies between its 125 C and 105 C limits, so it fails only on the derated limit
 em-grid: em-power
 	rm -rf $(EM_DIR)/grid && mkdir -p $(EM_HOT_SEGMENT)
 	$(PYTHON) tests/cases/em_grid_hot_segment.py --current $(EM_SIGNOFF)/ir/VDD.current.csv --layer Metal1 \
-	  --out $(EM_HOT_SEGMENT)/VDD.current.csv | tee $(EM_HOT_SEGMENT)/copy.log
+	  --amperes 1.5e-4 --out $(EM_HOT_SEGMENT)/VDD.current.csv | tee $(EM_HOT_SEGMENT)/copy.log
 	if $(EM_GRID) --current VDD=$(EM_HOT_SEGMENT)/VDD.current.csv --report $(EM_HOT_SEGMENT)/report.txt \
 	  > $(EM_HOT_SEGMENT)/run.log 2>&1; then echo "FAIL  the grid check passed a current file with a raised segment"; exit 1; fi
 	place=$$(sed -n 's/^raised Metal1 segment at \(([0-9., ]*)\) .*/\1/p' $(EM_HOT_SEGMENT)/copy.log); test -n "$$place"; \
-	grep -F "FAIL  VDD Metal1 " $(EM_HOT_SEGMENT)/report.txt | grep -F "at $$place"
-	grep "^em_grid: FAIL  1 segments or vias over their limits" $(EM_HOT_SEGMENT)/report.txt
-	echo "PASS  the grid check fails the current file with a raised Metal1 segment"
+	grep -F "FAIL  VDD Metal1 " $(EM_HOT_SEGMENT)/report.txt | grep -F "at $$place" | grep " at 125 C (0\.[0-9]* of .* at 105 C"
+	grep "^em_grid: FAIL  1 segments or vias over their limits at 125 C" $(EM_HOT_SEGMENT)/report.txt
+	echo "PASS  the grid check fails the current file with a Metal1 segment over its 125 C limit and under its 105 C one"
 
 	$(EM_GRID) --report $(EM_DIR)/grid/report.txt
 
-# signal and clock nets: average current at the driver's first segment and via, and a raised rate that must fail
+# signal and clock nets: average current at the driver's first segment and via
 # each net's capacitance with the fill's bound from the fill-aware timing check, which make signoff-fill runs first
 EM_FILL_BOUND ?= $(FILL_TIMING_DIR)/bound/bounds.tsv
 EM_SIGNAL = timeout 900 $(PYTHON) eco/fill/em_signal.py --def $(EM_DEF) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
@@ -68,15 +69,16 @@ EM_SIGNAL = timeout 900 $(PYTHON) eco/fill/em_signal.py --def $(EM_DEF) --tech-l
   --limits $(EM_LIMITS) --fill-bound $(EM_FILL_BOUND)
 EM_HOT_NET = $(EM_DIR)/signal/hot_net
 
+# three times its rate puts clknet_0_core_clk between its 125 C and 105 C limits
 em-signal: em-power
 	rm -rf $(EM_DIR)/signal && mkdir -p $(EM_HOT_NET)
 	$(PYTHON) tests/cases/em_signal_hot_net.py --activity $(EM_SIGNOFF)/activity/activity.tcl --pin clkbuf_0_core_clk/X \
-	  --out $(EM_HOT_NET)/activity.tcl | tee $(EM_HOT_NET)/copy.log
+	  --factor 3 --out $(EM_HOT_NET)/activity.tcl | tee $(EM_HOT_NET)/copy.log
 	if $(EM_SIGNAL) --activity $(EM_HOT_NET)/activity.tcl --report $(EM_HOT_NET)/report.txt > $(EM_HOT_NET)/run.log 2>&1; then \
 	  echo "FAIL  the signal check passed an activity with a raised clock rate"; exit 1; fi
-	grep "^FAIL  clock net clknet_0_core_clk: " $(EM_HOT_NET)/report.txt
-	grep "^em_signal: FAIL  1 nets over their limits" $(EM_HOT_NET)/report.txt
-	echo "PASS  the signal check fails the activity with a raised rate on clknet_0_core_clk"
+	grep "^FAIL  clock net clknet_0_core_clk: .* at 125 C (0\.[0-9]* of .* at 105 C)" $(EM_HOT_NET)/report.txt
+	grep "^em_signal: FAIL  1 nets over their limits at 125 C" $(EM_HOT_NET)/report.txt
+	echo "PASS  the signal check fails clknet_0_core_clk at three times its rate, over its 125 C limit and under its 105 C one"
 
 	$(EM_SIGNAL) --activity $(EM_SIGNOFF)/activity/activity.tcl --report $(EM_DIR)/signal/report.txt
 

@@ -14,6 +14,7 @@ from pathlib import Path
 STACK = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
           "Node1 Y location", "Current"]
+BOLTZMANN = 8.617333262e-5
 BUCKET = 20000
 VIA_REACH = 1000
 FAIL_LINES = 40
@@ -29,6 +30,28 @@ def need_file(path):
     if not Path(path).is_file() or Path(path).stat().st_size == 0:
         fail(f"missing file {path}")
     return path
+
+
+def derating(limits):
+    """Factor from the stated limits to the judged temperature by Black's equation, and the two temperatures."""
+    rule = limits.get("derating")
+    if not isinstance(rule, dict):
+        fail("no derating in the limits file")
+    try:
+        stated, judged = float(rule["from_c"]), float(rule["to_c"])
+        energy, exponent = float(rule["activation_energy_ev"]), float(rule["current_exponent"])
+    except (KeyError, TypeError, ValueError) as error:
+        fail(f"unread derating in the limits file: {error}")
+    if energy <= 0 or exponent <= 0 or judged < stated:
+        fail("the derating needs a positive activation energy and exponent and a higher temperature")
+    factor = math.exp(energy / (exponent * BOLTZMANN) * (1 / (judged + 273.15) - 1 / (stated + 273.15)))
+    return factor, f"{stated:g} C", f"{judged:g} C"
+
+
+def derating_line(limits, factor, judged):
+    rule = limits["derating"]
+    return (f"limits at {judged} are {factor:.4f} of the Process Specification's figures (Black's equation, "
+            f"{rule['activation_energy_ev']:g} eV, n = {rule['current_exponent']:g}, assumed)")
 
 
 def limit_of_wire(limits, layer, width):
@@ -335,6 +358,7 @@ def main():
     arguments = parser.parse_args()
 
     limits = json.loads(Path(need_file(arguments.limits)).read_text())
+    factor, stated, judged = derating(limits)
     out = []
 
     def say(line=""):
@@ -363,6 +387,7 @@ def main():
     say(f"  sign-off's ir     {signoff_power * 1e3:8.3f} mW at {volts:.2f} V")
     say(f"scale {scale:.4f} = {corners[highest] * 1e3:.3f} mW ({highest}) / {signoff_power * 1e3:.3f} mW "
         f"x {frames.numerator}/{frames.denominator} (peak frame rate)")
+    say(derating_line(limits, factor, judged))
 
     # shapes: the supply nets' wires and vias, and the supply pins of every cell and macro
     vias = read_vias(arguments.def_path)
@@ -461,8 +486,9 @@ def main():
                 key = (kind, net)
                 if key not in worst or ratio > worst[key][0]:
                     worst[key] = (ratio, scaled, limit, detail, where)
-                if ratio > 1:
-                    over.append(f"{net} {kind} {scaled:.4f} mA over {limit:.4f} mA ({detail}) at {where}")
+                if ratio / factor > 1:
+                    over.append(f"{net} {kind} {scaled:.4f} mA over {limit * factor:.4f} mA at {judged} "
+                                f"({ratio:.3f} of {limit:.4f} mA at {stated}, {detail}) at {where}")
                 inside0 = [item for box, item in source_index.at(x0, y0) if layer0 == sources[item][0] and inside(box, x0, y0)]
                 inside1 = [item for box, item in source_index.at(x1, y1) if layer1 == sources[item][0] and inside(box, x1, y1)]
                 if inside0 and not inside1:
@@ -477,15 +503,17 @@ def main():
         feeds.append((net, sources, feed))
 
     say("")
-    say("worst current over its limit, per layer and net (limits at 105 C)")
-    say(f"{'layer':<10} {'net':<4} {'current/limit':>13} {'mA':>9} {'limit mA':>9}  {'shape':<10} place (um)")
+    say(f"worst current over its limit at {stated} and at {judged}, per layer and net")
+    say(f"{'layer':<10} {'net':<4} {'ratio ' + stated:>11} {'ratio ' + judged:>11} {'mA':>9} {'limit ' + stated:>11} "
+        f"{'limit ' + judged:>11}  {'shape':<10} place (um)")
     order = STACK + list(limits["cuts"])
     for (kind, net), (ratio, scaled, limit, detail, where) in sorted(worst.items(), key=lambda item: (order.index(item[0][0]), item[0][1])):
-        say(f"{kind:<10} {net:<4} {ratio:13.4f} {scaled:9.4f} {limit:9.4f}  {detail:<10} {where}")
+        say(f"{kind:<10} {net:<4} {ratio:11.4f} {ratio / factor:11.4f} {scaled:9.4f} {limit:11.4f} {limit * factor:11.4f}  "
+            f"{detail:<10} {where}")
 
-    per_via = limits["cuts"]["TopVia2"]["per_cut"]
+    per_via = limits["cuts"]["TopVia2"]["per_cut"] * factor
     say("")
-    say(f"feed points: current and TopVia2 cuts needed at {per_via:g} mA a cut")
+    say(f"feed points: current and TopVia2 cuts needed at {per_via:.3g} mA a cut ({judged})")
     for net, sources, feed in feeds:
         top = max(range(len(feed)), key=feed.__getitem__)
         layer, x1, y1, x2, y2 = sources[top]
@@ -504,9 +532,9 @@ def main():
             say(f"FAIL  {line}")
         if len(over) > FAIL_LINES:
             say(f"FAIL  and {len(over) - FAIL_LINES} more")
-        say(f"em_grid: FAIL  {len(over)} segments or vias over their limits")
+        say(f"em_grid: FAIL  {len(over)} segments or vias over their limits at {judged}")
     else:
-        say("em_grid: PASS")
+        say(f"em_grid: PASS at {judged}")
     Path(arguments.report).write_text("\n".join(out[:-1] + [""] + detail + ["", out[-1]]) + "\n")
     return 1 if over else 0
 

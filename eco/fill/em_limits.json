@@ -1,6 +1,15 @@
 {
   "source": "SG13G2 Process Specification, Rev. 1.2, section 2.15 Maximum Current Densities, measurement condition A.v",
-  "condition": "less than 0.01% failures in 11 years of operation at 105 C; the document gives no figure for 125 C",
+  "condition": "less than 0.01% failures in 11 years of operation at 105 C; for this process the document gives no figure at another temperature and no derating",
+  "derating": {
+    "from_c": 105,
+    "to_c": 125,
+    "equation": "Black's equation, J(to) / J(from) = exp((Ea / (n k)) (1 / T(to) - 1 / T(from))), T in kelvin; J. R. Black, Electromigration - A Brief Survey and Some Recent Results, IEEE Transactions on Electron Devices, 1969",
+    "activation_energy_ev": 0.9,
+    "current_exponent": 1,
+    "assumption": "Ea and n are the project's assumption for aluminium-copper lines, not figures of the Process Specification: the highest activation energy and the lowest exponent of the range 0.7 to 0.9 eV and n = 1 to 2 give the smallest limit for a derating upward in temperature, 0.2497 of the 105 C figure (0.7 eV with n = 2 would give 0.58)",
+    "scope": "every metal, contact and via alike, since the Process Specification states the contact and via limits under the same condition and gives them no rule of their own"
+  },
   "units": {"current": "mA", "width": "um"},
   "metals": {
     "Metal1":    {"narrow": {"min_width": 0.16, "max_width": 0.36, "current": 0.36}, "per_width": 1.0},

@@ -6,12 +6,15 @@ import json
 import math
 import re
 import sys
+from collections import defaultdict
 from fractions import Fraction
 from pathlib import Path
 
-from em_grid import def_statements, fail, limit_of_wire, need_file, place, read_lef_pins, read_vias
+from em_grid import (def_statements, derating, derating_line, fail, limit_of_wire, need_file, place, read_lef_pins,
+                     read_vias)
 
 WORST_NETS = 10
+KINDS = ("clock", "gated clock", "signal")
 FAIL_LINES = 40
 MAP_LINE = re.compile(r"^(\*\d+)\s+(\S+)\s*$")
 ENTRY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
@@ -163,7 +166,7 @@ def overlap(one, two):
 
 
 def first_segment(pin_shapes, wires, placed):
-    """The vias from the pin up to the first wire and the wires that leave them, or the wires on the pin."""
+    """The vias (x, y, via) from the pin up to the first wire and the wires that leave them, or the wires on the pin."""
     on_pin = [(x, y, via) for x, y, via in placed
               if any(layer in (via["bottom"], via["top"]) and inside((x1, y1, x2, y2), x, y)
                      for layer, x1, y1, x2, y2 in pin_shapes)]
@@ -171,23 +174,47 @@ def first_segment(pin_shapes, wires, placed):
         x, y, via = min(on_pin, key=lambda item: item[2]["cuts"])
         pin_layers = {shape[0] for shape in pin_shapes}
         layer = via["top"] if via["bottom"] in pin_layers else via["bottom"]
-        stack = [via]
+        stack = [(x, y, via)]
         while True:
             leaving = [wire for wire in wires if wire[0] == layer and inside(wire[1], x, y)]
             if leaving:
                 return stack, leaving
             # a stacked via: follow it to the first wire
-            stacked = [item[2] for item in placed if item[0] == x and item[1] == y and item[2] not in stack
+            stacked = [item for item in placed if item[0] == x and item[1] == y and item not in stack
                        and layer in (item[2]["bottom"], item[2]["top"])]
             if not stacked:
                 return stack, []
             stack.append(stacked[0])
-            layer = stacked[0]["top"] if layer == stacked[0]["bottom"] else stacked[0]["bottom"]
+            layer = stacked[0][2]["top"] if layer == stacked[0][2]["bottom"] else stacked[0][2]["bottom"]
     leaving = [wire for wire in wires for layer, x1, y1, x2, y2 in pin_shapes
                if wire[0] == layer and overlap(wire[1], (x1, y1, x2, y2))]
-    ends = [via for x, y, via in placed for wire in leaving
+    ends = [(x, y, via) for x, y, via in placed for wire in leaving
             if wire[0] in (via["bottom"], via["top"]) and inside(wire[1], x, y)]
     return ends, leaving
+
+
+def ungated_clocks(kinds, connections, drivers):
+    """Clock nets that a clock port reaches through buffers and inverters alone, with no clock gate ahead of them."""
+    nets_of = defaultdict(list)
+    for net, pins in connections.items():
+        for instance, _ in pins:
+            if instance != "PIN":
+                nets_of[instance].append(net)
+    ungated = {}
+
+    def reached(net):
+        if net not in ungated:
+            ungated[net] = False
+            driver = drivers[net]
+            if kinds[net] == "clock" and "/" not in driver:
+                ungated[net] = True
+            elif kinds[net] == "clock":
+                # a cell with one input and one output is followed; a clock gate, mux or register stops the walk
+                nets = nets_of[driver.rsplit("/", 1)[0]]
+                ungated[net] = len(set(nets)) == 2 and reached(next(other for other in nets if other != net))
+        return ungated[net]
+
+    return {net for net in kinds if reached(net)}
 
 
 def read_activity(path):
@@ -296,6 +323,7 @@ def main():
     arguments = parser.parse_args()
 
     limits = json.loads(Path(need_file(arguments.limits)).read_text())
+    factor, stated, judged = derating(limits)
     frames = Fraction(arguments.frame_ratio)
     rates = read_activity(arguments.activity)
     caps, corner_factor = read_spef_caps(arguments.spef)
@@ -337,15 +365,19 @@ def main():
             shapes.append((layer, min(xs), min(ys), max(xs), max(ys)))
         return shapes
 
-    results = []
-    problems = []
+    routed = {}
+    kinds = {}
+    connections = {}
     for tokens in def_statements(arguments.def_path, "NETS"):
         net = tokens[1].replace("\\", "")
         kind = "signal"
         rule = None
         index = 2
+        pins = []
         while index < len(tokens) and tokens[index] == "(":
-            index = tokens.index(")", index) + 1
+            close = tokens.index(")", index)
+            pins.append((tokens[index + 1].replace("\\", ""), tokens[index + 2]))
+            index = close + 1
         wires, placed = [], []
         while index < len(tokens):
             if tokens[index] != "+":
@@ -371,9 +403,22 @@ def main():
                 placed += more_vias
             else:
                 fail(f"{arguments.def_path}: {net}: unread + {key}")
-
         if net not in fast:
             fail(f"{net}: not in the timing session")
+        routed[net] = (wires, placed)
+        kinds[net] = kind
+        connections[net] = pins
+
+    # clock nets ahead of every clock gate toggle every cycle at any workload, so the frame ratio is not applied
+    ungated = ungated_clocks(kinds, connections, {net: fast[net][0] for net in kinds})
+    clock_ports = sorted({fast[net][0] for net in ungated if "/" not in fast[net][0]})
+
+    results = []
+    problems = []
+    for net, (wires, placed) in routed.items():
+        kind = kinds[net]
+        if kind == "clock" and net not in ungated:
+            kind = "gated clock"
         driver, _, _, slew = fast[net]
         rate_key = driver.replace("/", ".")
         if rate_key not in rates:
@@ -386,7 +431,7 @@ def main():
             if net not in fill_bound:
                 fail(f"{net}: no fill bound in {arguments.fill_bound}")
             capacitance += fill_bound[net] * 1e-15 * corner_factor
-        rate = rates[rate_key] * float(frames)
+        rate = rates[rate_key] if net in ungated else rates[rate_key] * float(frames)
         if not wires and not placed:
             fail(f"{net}: no routing in the DEF")
         stack, leaving = first_segment(pin_shapes(driver), wires, placed)
@@ -396,8 +441,12 @@ def main():
         metal_limit = limit_of_wire(limits, layer, width / 1000)
         if metal_limit is None:
             fail(f"{net}: no limit for {layer} {width / 1000:.3f} um wide")
-        via = min(stack, key=lambda item: limits["cuts"][item["cut"]]["per_cut"] * item["cuts"]) if stack else None
-        via_limit = limits["cuts"][via["cut"]]["per_cut"] * via["cuts"] if via else math.inf
+        if stack:
+            via_x, via_y, via = min(stack, key=lambda item: limits["cuts"][item[2]["cut"]]["per_cut"] * item[2]["cuts"])
+            via_limit = limits["cuts"][via["cut"]]["per_cut"] * via["cuts"]
+        else:
+            via_x = via_y = via = None
+            via_limit = math.inf
         # every transition moves C V through the driver's first segment within the driver's transition time
         charge = capacitance * arguments.supply
         average = charge * rate * 1e3
@@ -410,10 +459,12 @@ def main():
             rms = charge * math.sqrt(rate / slew) * 1e3
         limit = min(metal_limit, via_limit)
         entry = {"net": net, "kind": kind, "driver": driver, "layer": layer, "width": width / 1000,
-                 "via": f"{via['cut']} x{via['cuts']}" if via else "none", "cap": capacitance, "rate": rate,
-                 "slew": slew, "average": average, "rms": rms, "peak": peak, "limit": limit, "margin": average / limit}
+                 "via": f"{via['cut']} x{via['cuts']}" if via else "none",
+                 "via_at": f"({via_x / 1000:.3f}, {via_y / 1000:.3f})" if via else "", "via_binds": via_limit <= metal_limit,
+                 "cap": capacitance, "rate": rate, "slew": slew, "average": average, "rms": rms, "peak": peak,
+                 "limit": limit, "margin": average / limit, "hot": average / (limit * factor)}
         results.append(entry)
-        if average > limit:
+        if entry["hot"] > 1:
             problems.append(entry)
 
     if len(results) != len(fast):
@@ -424,35 +475,47 @@ def main():
         print(line)
         out.append(line)
 
-    counts = {kind: sum(1 for entry in results if entry["kind"] == kind) for kind in ("clock", "signal")}
-    say(f"{counts['clock']} clock and {counts['signal']} signal nets at {arguments.supply:.2f} V, "
-        f"rates x {frames.numerator}/{frames.denominator}, slow corner capacitance"
+    counts = {kind: sum(1 for entry in results if entry["kind"] == kind) for kind in KINDS}
+    own = [entry["rate"] / 2e6 for entry in results if entry["kind"] == "clock"]
+    say(f"{counts['clock']} clock nets ahead of every clock gate, {counts['gated clock']} gated clock nets and "
+        f"{counts['signal']} signal nets at {arguments.supply:.2f} V, slow corner capacitance"
         f"{' with each fill bound' if fill_bound is not None else ''}, fast corner transitions")
-    say("average current checked against the metal and via limits at 105 C; RMS and peak unchecked, "
+    say(f"clock nets from {' and '.join(clock_ports) or 'no port'} to the first clock gate at their own rate "
+        f"({min(own, default=0):.1f} to {max(own, default=0):.1f} MHz), gated clock and signal nets at the workload's "
+        f"rate x {frames.numerator}/{frames.denominator}")
+    say(f"average current checked against the metal and via limits at {judged}; RMS and peak unchecked, "
         "as the Process Specification gives no limit for them; MHz is the rate over two")
-    for kind in ("clock", "signal"):
+    say(derating_line(limits, factor, judged))
+    for kind in KINDS:
         say("")
-        say(f"worst {WORST_NETS} {kind} nets")
-        say(f"{'net':<40} {'segment':<16} {'via':<11} {'C fF':>7} {'MHz':>7} {'avg mA':>8} {'limit':>7} "
-            f"{'avg/limit':>9} {'rms mA':>8} {'peak mA':>8}")
+        say(f"worst {WORST_NETS} {kind} nets, average current over its limit at {stated} and at {judged}")
+        say(f"{'net':<40} {'segment':<16} {'via':<11} {'C fF':>7} {'MHz':>7} {'avg mA':>8} {'limit ' + stated:>11} "
+            f"{'limit ' + judged:>11} {'ratio ' + stated:>11} {'ratio ' + judged:>11} {'rms mA':>8} {'peak mA':>8}  "
+            f"via at (um)")
         chosen = sorted((entry for entry in results if entry["kind"] == kind), key=lambda entry: -entry["margin"])
         for entry in chosen[:WORST_NETS]:
             say(f"{entry['net'][:40]:<40} {entry['layer'] + ' ' + format(entry['width'], '.2f'):<16} {entry['via']:<11} "
-                f"{entry['cap'] * 1e15:7.1f} {entry['rate'] / 2e6:7.1f} {entry['average']:8.4f} {entry['limit']:7.3f} "
-                f"{entry['margin']:9.4f} {entry['rms']:8.4f} {entry['peak']:8.3f}")
+                f"{entry['cap'] * 1e15:7.1f} {entry['rate'] / 2e6:7.1f} {entry['average']:8.4f} {entry['limit']:11.4f} "
+                f"{entry['limit'] * factor:11.4f} {entry['margin']:11.4f} {entry['hot']:11.4f} {entry['rms']:8.4f} "
+                f"{entry['peak']:8.3f}  {entry['via_at']}")
         if chosen:
             top_rms = max(chosen, key=lambda entry: entry["rms"])
             top_peak = max(chosen, key=lambda entry: entry["peak"])
             say(f"highest {kind} RMS {top_rms['rms']:.4f} mA ({top_rms['net']}), "
                 f"peak {top_peak['peak']:.3f} mA ({top_peak['net']}), unchecked")
     say("")
-    for entry in problems[:FAIL_LINES]:
-        say(f"FAIL  {entry['kind']} net {entry['net']}: {entry['average']:.4f} mA average over {entry['limit']:.4f} mA "
-            f"at {entry['layer']} {entry['width']:.2f} um, via {entry['via']}")
+    for entry in sorted(problems, key=lambda entry: -entry["hot"])[:FAIL_LINES]:
+        if entry["via_binds"]:
+            cause = f"{entry['via']} at {entry['via_at']}"
+        else:
+            cause = f"{entry['layer']} {entry['width']:.2f} um"
+        say(f"FAIL  {entry['kind']} net {entry['net']}: {entry['average']:.4f} mA average over {entry['limit'] * factor:.4f} mA "
+            f"at {judged} ({entry['margin']:.3f} of {entry['limit']:.4f} mA at {stated}), set by {cause} "
+            f"from {entry['driver']}")
     if problems:
-        say(f"{Path(sys.argv[0]).stem}: FAIL  {len(problems)} nets over their limits")
+        say(f"{Path(sys.argv[0]).stem}: FAIL  {len(problems)} nets over their limits at {judged}")
     else:
-        say(f"{Path(sys.argv[0]).stem}: PASS")
+        say(f"{Path(sys.argv[0]).stem}: PASS at {judged}")
     Path(arguments.report).write_text("\n".join(out) + "\n")
     return 1 if problems else 0
 
