@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Check the spare-cell clusters of a final DEF against the cluster points of its start DEF."""
+"""Check the spare-cell clusters of a final DEF against the cluster points of its start DEF, with the spares that
+a metal-only change has taken into use."""
 import argparse
 import re
 import sys
@@ -223,14 +224,26 @@ def trace_chains(design):
     return chains, problems
 
 
-def coverage(design, clusters):
+def read_used(path):
+    names = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if len(words) > 1:
+            raise Unparsed(f"{path} line {number}: more than one name")
+        names += words
+    if not names:
+        raise Unparsed(f"{path}: no spare named")
+    return names
+
+
+def coverage(design, clusters, extra=()):
     # the farthest of a cluster's members from a point is the largest of four sums over the sign pairs, so each
     # cluster reduces to its four minima of s1 x + s2 y
     signs = [(1, 1), (1, -1), (-1, 1), (-1, -1)]
     reach = {name: [min(s1 * x + s2 * y for x, y in centres) for s1, s2 in signs] for name, centres in clusters.items()}
     worst, count, cells = (0.0, None, None), 0, []
     for inst, entry in design.components.items():
-        if inst.startswith("spare_") or design.masters[entry["master"]]["class"] != "CORE":
+        if (inst.startswith("spare_") and inst not in extra) or design.masters[entry["master"]]["class"] != "CORE":
             continue
         x, y = entry["centre"] if entry["place"] else (float("inf"), 0.0)
         distance, cluster = min((max(s1 * x + s2 * y - low for (s1, s2), low in zip(signs, lows)), name)
@@ -261,6 +274,19 @@ def check(arguments):
         raise Unparsed(f"{arguments.layout}: no u_register_port flops")
     centroid = tuple(sum(centre[axis] for centre in port_flops) / len(port_flops) for axis in (0, 1))
     reg_cluster = grid.nearest(plan, centroid)[6:]
+
+    # spares in use
+    used = {}
+    for inst in read_used(arguments.used) if arguments.used else []:
+        match = SPARE.match(inst)
+        if inst in used:
+            fail(f"used spare {inst} is listed twice")
+        elif inst not in design.components:
+            fail(f"used spare {inst} is not in the DEF")
+        elif not match or match.group(1) not in points or match.group(2) not in [*GATES, "flop", "reg_flop"]:
+            fail(f"used spare {inst} is not a spare gate or flop")
+        else:
+            used[inst] = match.group(1)
 
     # instances by cluster
     found = {}
@@ -320,6 +346,8 @@ def check(arguments):
         return None
 
     for inst in [inst for parts in found.values() for part, inst in parts.items() if part in GATES]:
+        if inst in used:
+            continue
         for problem in filter(None, (tie_of(inst, pin, "tielo") for pin in design.pins(inst, "INPUT"))):
             fail(f"{inst} {problem}")
         for pin in design.pins(inst, "OUTPUT"):
@@ -355,7 +383,8 @@ def check(arguments):
                 fail(f"{leaf} drives {show(load)} pin {pin}, not a spare flop's clock")
     for flop, clock in sorted(spare_flops.items()):
         for problem in filter(None, (tie_of(flop, "D", "tielo"), tie_of(flop, "RESET_B", "tiehi"))):
-            fail(f"{flop} {problem}")
+            if flop not in used:
+                fail(f"{flop} {problem}")
         path, end = design.upstream(design.pins_of.get((flop, "CLK")), BUFFER)
         if not path or path[0] not in leaves:
             fail(f"{flop} pin CLK is not driven by a spare clock leaf (driver {show(path[0]) if path else end})")
@@ -383,7 +412,8 @@ def check(arguments):
             if (inst == "PIN" and pin.startswith("scan_out[")) or (inst != "PIN" and pin == "SCD"):
                 reached = (inst, pin)
             break
-        if not reached or inverted:
+        # a used flop's Q takes functional loads, and its chain place is held by the chain trace
+        if (not reached or inverted) and flop not in used:
             fail(f"{flop} pin Q drives {len(loads)} pins, not exactly one scan input or scan output"
                  f"{' (inverted)' if reached else ''}")
         if flop not in chain_of:
@@ -405,12 +435,43 @@ def check(arguments):
     # functional cells within reach of a complete cluster
     members = {cluster: [design.components[inst]["centre"] for part, inst in parts.items()
                          if part in GATES or part == "flop"] for cluster, parts in complete.items()}
-    count, worst, far = coverage(design, members)
+    count, worst, far = coverage(design, members, used)
     if far:
         fail(f"{len(far)} functional cells farther than {grid.RULE_UM:g} um from a cluster with every spare")
         for distance, inst, cluster in far[:20]:
             lines.append(f"  {show(inst)} at {distance:.2f} um from {'spare_' + cluster if cluster else 'no cluster'}")
         lines += [f"  and {len(far) - 20} more"] if len(far) > 20 else []
+
+    # spares in use, and the cells that lose their cluster to them
+    in_use = sorted(set(used.values()) & set(members))
+    if arguments.used:
+        tied = 0
+        clusters = ", ".join(f"spare_{cluster}" for cluster in sorted(set(used.values())))
+        lines.append(f"used spares: {len(used)} in {clusters}")
+        for inst in sorted(used):
+            pins = []
+            for pin in design.pins(inst, "INPUT") + design.pins(inst, "OUTPUT"):
+                net = design.pins_of.get((inst, pin))
+                pins.append(f"{pin} {show(net) if net else 'open'}")
+                if design.direction(inst, pin) == "OUTPUT":
+                    pins[-1] += f" ({len(design.loads(net)) if net else 0} loads)"
+            if inst in spare_flops:
+                tied += not tie_of(inst, "D", "tielo") and not tie_of(inst, "RESET_B", "tiehi")
+            else:
+                tied += not any(tie_of(inst, pin, "tielo") for pin in design.pins(inst, "INPUT")) and not any(
+                    design.loads(design.pins_of.get((inst, pin))) for pin in design.pins(inst, "OUTPUT"))
+            lines.append(f"  {inst} {design.master(inst)}: {', '.join(pins)}")
+        lines.append(f"  {tied} of them still tied as spares")
+        kept = {cluster: centres for cluster, centres in members.items() if cluster not in in_use}
+        _, left_worst, left_far = coverage(design, kept, used)
+        already = {inst for _, inst, _ in far}
+        lost = [(distance, inst, cluster) for distance, inst, cluster in left_far if inst not in already]
+        lines.append(f"{len(lost)} functional cells (used spares included) lose their complete cluster within"
+                     f" {grid.RULE_UM:g} um to the used spares, accepted, worst {lost[0][0] if lost else 0:.2f} um")
+        for distance, inst, cluster in lost:
+            x, y = design.components[inst]["centre"]
+            lines.append(f"  {show(inst)} at {x:.2f}, {y:.2f} um, {distance:.2f} um from"
+                         f" {'spare_' + cluster if cluster else 'no cluster'}")
 
     summary = [
         f"points: {len(points)} from {arguments.start} ({sum(point['kind'] == 'channel' for point in points.values())}"
@@ -423,9 +484,19 @@ def check(arguments):
         f"coverage: {count} functional cells, worst {worst[0]:.2f} um, {show(worst[1] or 'none')}"
         f" to {'spare_' + worst[2] if worst[2] else 'no cluster'}",
     ]
+    if arguments.used:
+        summary[1] += f", {len(in_use)} in use"
+        summary[-1] += f", the {len(used)} used spares counted as functional cells and their clusters as complete"
+        nearest = f"spare_{left_worst[2]}" if left_worst[2] else "no cluster"
+        summary.append(f"coverage without the used clusters: worst {left_worst[0]:.2f} um,"
+                       f" {show(left_worst[1] or 'none')} to {nearest}")
     lines[:0] = summary
     if failures:
         lines.append(f"check_spares: FAIL  {len(failures)} problems")
+    elif arguments.used:
+        lines.append(f"check_spares: PASS  {len(complete) - len(in_use)} complete clusters and {len(in_use)} in use,"
+                     f" offsets within {plan['cap_um']:g} um, every functional cell within {grid.RULE_UM:g} um but"
+                     f" {len(lost)} that lose their cluster to the used spares")
     else:
         lines.append(f"check_spares: PASS  {len(complete)} complete clusters, offsets within {plan['cap_um']:g} um,"
                      f" every functional cell within {grid.RULE_UM:g} um")
@@ -439,6 +510,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--halo", type=float, required=True, help="macro halo, um")
     parser.add_argument("--bank", required=True, help="master of the corner-turn bank macros")
+    parser.add_argument("--used", help="spares taken into use, one instance a line")
     parser.add_argument("--report")
     arguments = parser.parse_args()
     try:

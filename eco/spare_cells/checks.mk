@@ -1,4 +1,5 @@
-# spare clusters: their own check on the final layout and on a copy without one cluster, and their table
+# spare clusters: their own check on the final layout, on a copy without one cluster and, with spares in use, on a
+# copy with an unused spare rewired, and their table
 
 SPARE_FINAL_DEF ?= $(BUILD)/eco/spare_cells/final/$(TOP).def
 SPARE_START_DEF ?= $(BUILD)/eco/earlier_strips/final/$(TOP).def
@@ -6,13 +7,31 @@ SPARE_CHECKS ?= $(BUILD)/eco/spare_cells/checks
 SPARE_BAD_CLUSTER ?= centre
 SPARE_RUN ?= spare-cells-1
 SPARE_TABLE ?= doc/spare_cells.rst
+SPARE_USED ?=
+SPARE_USED_BY ?= Release 1.5
+SPARE_USED_FOR ?= STATUS bit 3 (TICK_SEEN)
 
 # the cluster points take the flow's macro halo of 4 um, as the ECO does
 SPARE_CHECK_INPUTS = --start $(SPARE_START_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
   --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(FLOW_MACROS),--lef $(MEMORY_LEF_$(macro))) \
   --halo 4 --bank RM_IHPSG13_1P_512x32_c2_bm_bist
-CHECK_SPARES = timeout 600 $(PYTHON) eco/spare_cells/check_spares.py $(SPARE_CHECK_INPUTS)
+CHECK_SPARES = timeout 600 $(PYTHON) eco/spare_cells/check_spares.py $(SPARE_CHECK_INPUTS)$(if $(SPARE_USED), \
+  --used $(SPARE_USED))
 SPARE_REMOVED = $(SPARE_CHECKS)/cluster_removed
+SPARE_REWIRED = $(SPARE_CHECKS)/unused_rewired
+
+# with spares in use, a spare of a free cluster moved off its tie must still fail
+define spare_rewired_case
+rm -rf $(SPARE_REWIRED) && mkdir -p $(SPARE_REWIRED)
+$(PYTHON) tests/cases/spare_unused_rewired.py --def $(SPARE_FINAL_DEF) --used $(SPARE_USED) \
+  --out $(SPARE_REWIRED)/$(TOP).def | tee $(SPARE_REWIRED)/copy.log
+if $(CHECK_SPARES) --def $(SPARE_REWIRED)/$(TOP).def --report $(SPARE_REWIRED)/report.txt \
+  > $(SPARE_REWIRED)/run.log 2>&1; then \
+  echo "FAIL  the spare check passed a layout with an unused spare rewired"; exit 1; fi
+spare=$$(sed -n 's/^rewired \([^:]*\): pin \([^ ]*\) .*/\1 pin \2/p' $(SPARE_REWIRED)/copy.log); test -n "$$spare"; \
+grep "^FAIL  $$spare driven by" $(SPARE_REWIRED)/report.txt; \
+echo "PASS  the spare check fails the layout with $$spare rewired"
+endef
 
 .PHONY: spare-cells-check spare-cells-table
 
@@ -31,10 +50,11 @@ spare-cells-check:
 	grep -A3 "^FAIL  [0-9]* functional cells farther" $(SPARE_REMOVED)/report.txt \
 	  || echo "no functional cell loses its cluster"; \
 	echo "PASS  the spare check fails the layout without $$cluster"
+	$(if $(SPARE_USED),$(spare_rewired_case))
 
 	test "$$(cat $(SPARE_CHECKS)/spares.status)" -eq 0
 	tail -1 $(SPARE_CHECKS)/spares.txt | grep "^check_spares: PASS"
 
 spare-cells-table:
 	$(PYTHON) eco/spare_cells/spare_table.py --def $(SPARE_FINAL_DEF) $(SPARE_CHECK_INPUTS) --run $(SPARE_RUN) \
-	  --out $(SPARE_TABLE)
+	  $(if $(SPARE_USED),--used $(SPARE_USED) --used-by "$(SPARE_USED_BY)" --used-for "$(SPARE_USED_FOR)" )--out $(SPARE_TABLE)
