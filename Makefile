@@ -27,6 +27,8 @@ include eco/fill/fill.mk
 include eco/fill/trial.mk
 include eco/fill/em.mk
 include eco/fill/timing.mk
+include eco/tick_seen/tick_seen.mk
+include eco/tick_seen/bench.mk
 include scripts/views.mk
 include scripts/paths.mk
 
@@ -280,23 +282,33 @@ equivalence-final: final
 	$(EQUIV_RUN) $(TOP) $(FINAL).v $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/equivalence-final \
 	  $(FLOW_BUILD)/synth/files.f $(SC_SLOW_LIB) $(MACRO_SLOW_LIBS)
 
-# the project's own checks of the final layout, then the whole sign-off run
-signoff: final
+# every release's layout, then each release's sign-off run with the project's own checks. Whole sign-off runs take a
+# lock and go one at a time, while the own checks of another release run beside them.
+SIGNOFF_LOCK = flock $(abspath $(BUILD))/signoff.lock
+SIGNOFF_JOBS := 2
+RELEASE_FINALS := final dark-columns-final earlier-strips-final spare-cells-final fill-final tick-seen-final
+RELEASE_SIGNOFFS := signoff-release-1-0 signoff-dark-columns signoff-earlier-strips signoff-spare-cells signoff-fill \
+  signoff-tick-seen
+
+signoff:
+	$(MAKE) $(RELEASE_FINALS)
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=recurse $(RELEASE_SIGNOFFS)
+
+# release 1.0: the project's own checks of the final layout, then the whole sign-off run
+.PHONY: signoff-release-1-0
+
+signoff-release-1-0: final
 	$(MAKE) xprop check-tm2 check-flow power-sources equivalence-final
 	$(MAKE) do-check-scan SCAN_NETLIST=$(FINAL).v
 	$(CHECK_FLOORPLAN) --def $(FINAL).def --outline $(FLOW_BUILD)/outline.json --stitched --final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) check-clock-tree CLOCK_DB=$(FINAL).odb CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)/parasitics || status=1; \
 	$(MAKE) paths PATHS_DB=$(FINAL).odb PATHS_SPEF_DIR=$(BUILD)/signoff/$(TOP)/parasitics || status=1; \
-	$(MAKE) signoff-dark-columns || status=1; \
-	$(MAKE) signoff-earlier-strips || status=1; \
-	$(MAKE) signoff-spare-cells || status=1; \
-	$(MAKE) signoff-fill || status=1; \
 	exit $$status
 
-CI_GOALS := bench dark-columns-bench earlier-strips-bench spare-cells-config fill-config model-selftest xprop check-floorplan \
-  equivalence early
+CI_GOALS := bench dark-columns-bench earlier-strips-bench tick-seen-bench spare-cells-config fill-config tick-seen-config \
+  model-selftest tick-seen-model-selftest xprop check-floorplan equivalence early
 
 ci:
 	passed=0; failed=0; \

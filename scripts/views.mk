@@ -1,7 +1,7 @@
 # hand-off views: GDS, netlist, LEF, SDC and Liberty for each mode, and SPEF for each corner
 
 VIEWS := $(BUILD)/views
-VIEW_LAYOUT ?= $(FILL_FINAL)
+VIEW_LAYOUT ?= $(TICK_FINAL)
 VIEW_ODB ?= $(VIEW_LAYOUT).odb
 VIEW_DEF ?= $(VIEW_LAYOUT).def
 VIEW_GDS ?= $(VIEW_LAYOUT).gds
@@ -10,12 +10,13 @@ VIEW_OUTLINE ?= $(FLOW_BUILD)/outline.json
 VIEW_THREADS := 2
 
 # the layout is only built here when the views are taken from one of the project's own final layouts, by default
-# release 1.4's
+# release 1.5's
 VIEW_LAYOUT_GOAL := $(if $(filter $(FLOW_BUILD)/final/$(TOP).odb,$(VIEW_ODB)),final) \
   $(if $(filter $(DARK_FINAL).odb,$(VIEW_ODB)),dark-columns-final) \
   $(if $(filter $(EARLIER_FINAL).odb,$(VIEW_ODB)),earlier-strips-final) \
   $(if $(filter $(SPARE_FINAL).odb,$(VIEW_ODB)),spare-cells-final) \
-  $(if $(filter $(FILL_FINAL).odb,$(VIEW_ODB)),fill-final)
+  $(if $(filter $(FILL_FINAL).odb,$(VIEW_ODB)),fill-final) \
+  $(if $(filter $(TICK_FINAL).odb,$(VIEW_ODB)),tick-seen-final)
 
 # libraries by corner
 VIEW_CORNERS := slow typ fast
@@ -29,7 +30,7 @@ VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreac
 # files, which are delivered as TOP_CORNER.spef. The kit also holds min, nom and max rules made with open tools,
 # left out of its own set-up; they give about 2.6 times the wire capacitance and are not used. Sign-off's
 # extraction leaves out the floating fill, so the parasitics and the Liberty models are of the wires without it.
-VIEW_PARASITICS ?= $(BUILD)/signoff/$(TOP)_fill/parasitics
+VIEW_PARASITICS ?= $(BUILD)/signoff/$(TOP)_tick_seen/parasitics
 VIEW_SPEF_slow = $(VIEW_PARASITICS)/slow_1p08V_125C.spef
 VIEW_SPEF_typ = $(VIEW_PARASITICS)/typ_1p20V_25C.spef
 VIEW_SPEF_fast = $(VIEW_PARASITICS)/fast_1p32V_m40C.spef

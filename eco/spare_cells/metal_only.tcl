@@ -173,6 +173,15 @@ proc timing_figures {} {
   return $figures
 }
 
+proc timing_table {heading before after} {
+  note ""
+  note [format "%-48s %17s %17s" $heading "before" "after"]
+  note [format "%-48s %8s %8s %8s %8s" "" setup hold setup hold]
+  foreach {label setup hold} $before {label_after setup_after hold_after} $after {
+    note [format "%-48s %8s %8s %8s %8s" $label $setup $hold $setup_after $hold_after]
+  }
+}
+
 proc placements {} {
   set result {}
   foreach inst [$::block getInsts] {
@@ -457,6 +466,16 @@ dict for {name value} $::touched {
 note "touched nets: [dict size $::touched], $destroyed of them had wires: [lsort [dict keys $::touched]]"
 global_route -end_incremental
 
+# a plan stops here, before any wire is drawn: the edited netlist, and its timing with the touched nets estimated
+# from their global routes
+if {[info exists ::env(METAL_PLAN_NETLIST)]} {
+  estimate_parasitics -global_routing
+  timing_table "slack, extracted before and estimated after, ns" $timing_before [timing_figures]
+  write_verilog -remove_cells [find_physical_only_masters] $::env(METAL_PLAN_NETLIST)
+  note "plan: netlist written, nothing routed"
+  exit
+}
+
 # metal fill along the touched nets' guides, cleared on every filled layer, since the layers that the router
 # takes are known only after routing. A net's margin is its class's keep-away or the fill-to-metal space (0.42 um on
 # Metal1 to Metal5 by MFil.c, 3 um on TopMetal1), whichever is larger, plus that layer's track pitch, because the
@@ -629,12 +648,6 @@ foreach box $cleared {
 close $listing
 
 read_extracted after
-set timing_after [timing_figures]
-note ""
-note [format "%-48s %17s %17s" "slack on extracted parasitics, ns" "before" "after"]
-note [format "%-48s %8s %8s %8s %8s" "" setup hold setup hold]
-foreach {label setup hold} $timing_before {label_after setup_after hold_after} $timing_after {
-  note [format "%-48s %8s %8s %8s %8s" $label $setup $hold $setup_after $hold_after]
-}
+timing_table "slack on extracted parasitics, ns" $timing_before [timing_figures]
 
 write_db $::env(METAL_OUTPUT)
