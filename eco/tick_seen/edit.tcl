@@ -1,9 +1,11 @@
 set fanout_limit 8
 
 # the flop's cluster has its clock within the functional registers' arrivals (1.419 to 1.633 ns at slow), and sits
-# beside read_hold[3]; the decode and the next-state gates share the cluster at the register port
+# beside read_hold[3]; the decode and the next-state gates share the cluster at the register port, and the read's
+# select comes from the next cluster east
 set flop_cluster spare_c08
 set port_cluster spare_c01
+set read_cluster spare_c09
 
 proc spare {cluster part master} {
   set inst [instance ${cluster}_$part]
@@ -52,6 +54,7 @@ proc named_net {name} {
 set flop [spare $flop_cluster flop sg13g2_sdfrbpq_1]
 set read_gate [spare $flop_cluster aoi21 sg13g2_a21oi_1]
 set read_inverter [spare $flop_cluster inv_0 sg13g2_inv_1]
+set select_gate [spare $read_cluster mux2 sg13g2_mux2_1]
 set finished_gate [spare $flop_cluster mux2 sg13g2_mux2_1]
 set upper_gate [spare $flop_cluster nor2_0 sg13g2_nor2_1]
 set lower_gate [spare $flop_cluster nor2_1 sg13g2_nor2_1]
@@ -68,7 +71,7 @@ set write_gate [spare $port_cluster mux2 sg13g2_mux2_1]
 set quiet_gate [spare $port_cluster oai21 sg13g2_o21ai_1]
 set perform_gate [spare $flop_cluster oai21 sg13g2_o21ai_1]
 set perform_inverter [spare $port_cluster inv_1 sg13g2_inv_1]
-set used [list $flop $read_gate $read_inverter $finished_gate $upper_gate $lower_gate $zero_gate $bit0_inverter \
+set used [list $flop $read_gate $read_inverter $select_gate $finished_gate $upper_gate $lower_gate $zero_gate $bit0_inverter \
   $clear_gate $next_gate $next_inverter $bits12_gate $bits34_gate $address_gate $access_gate $write_gate $quiet_gate \
   $perform_gate $perform_inverter]
 
@@ -119,7 +122,7 @@ foreach inst $used {
     lappend rewired $inst $pin
   }
 }
-note "spares: [llength $used] cells of $flop_cluster and $port_cluster, every input to be used on its own tie"
+note "spares: [llength $used] cells of $flop_cluster, $port_cluster and $read_cluster, every input to be used on its own tie"
 
 # registers and release 1.1's decode nets, by query
 set address {}
@@ -135,11 +138,23 @@ set done [free_slot [named_net eco_dark_read_done_net] "the access done"]
 set macro_write [free_slot [tapped {u_gain_memory.macro_write$_DFF_PP0_}] macro_write]
 set read_wait [free_slot [tapped {u_gain_memory.read_wait[2]$_DFF_PP0_}] "read_wait\[2\]"]
 set high_tie [free_slot [pin_net [instance ${port_cluster}_tiehi] L_HI] "${port_cluster}'s tie-high"]
+set flop_high [free_slot [pin_net [instance ${flop_cluster}_tiehi] L_HI] "${flop_cluster}'s tie-high"]
+
+# release 1.1's and-or at read_hold[3]'s data pin, (dark enable & count) | read logic. The bit enters on its product
+# side, which the slow read logic does not reach: (dark enable | finished) & (finished ? bit : count), the two
+# enables never high together.
 set hold [instance {u_register_port.read_hold[3]$_DFFE_PP_}]
-set hold_data [pin_net $hold D]
-if {[$hold_data getName] ne "eco_dark_read_data_3_net"} {
-  stop "read_hold\[3\]/D is on [$hold_data getName], not release 1.1's eco_dark_read_data_3_net"
+set read_data [instance eco_dark_read_data_3]
+if {[[$read_data getMaster] getName] ne "sg13g2_a21o_1" || [[driver [pin_net $hold D]] getInst] ne $read_data} {
+  stop "read_hold\[3\]/D is not driven by release 1.1's and-or eco_dark_read_data_3"
 }
+set dark_enable [pin_net $read_data A1]
+set count [pin_net $read_data A2]
+if {![string match eco_dark_read_enable_net* [$dark_enable getName]]} {
+  stop "eco_dark_read_data_3/A1 is on [$dark_enable getName], not release 1.1's read enable"
+}
+note "read: eco_dark_read_data_3 with A1 on [$dark_enable getName] ([load_count $dark_enable] loads, one moved\
+  to the new or) and A2 on [$count getName] ([load_count $count] loads, one moved to the select)"
 note "taps: held_addr\[0:4\] on [lmap net $address {$net getName}], held_we on [$write_enable getName],\
   held_wdata\[3\] on [$write_bit getName]"
 
@@ -223,8 +238,8 @@ proc wire {inst pin net} {
 proc rewire {} {
   global flop read_gate read_inverter finished_gate upper_gate lower_gate zero_gate bit0_inverter clear_gate next_gate \
     next_inverter bits12_gate bits34_gate address_gate access_gate write_gate rewired address write_enable write_bit \
-    middle high valid done hold hold_data tick reset flop_q quiet_gate perform_gate perform_inverter macro_write \
-    read_wait high_tie
+    middle high valid done hold tick reset flop_q quiet_gate perform_gate perform_inverter macro_write \
+    read_wait high_tie flop_high select_gate read_data dark_enable count
 
   foreach {inst pin} $rewired {
     reconnect $inst $pin NULL
@@ -302,14 +317,20 @@ proc rewire {} {
   wire $flop D $next
   wire $flop RESET_B $reset
 
-  # read: read_hold[3]'s data, or the bit in a finished STATUS access
-  set read_low [new_net tick_seen_read_inverted]
-  set read [new_net tick_seen_read]
+  # read: the bit in a finished STATUS access, on the product side of read_hold[3]'s and-or
+  set enable_low [new_net tick_seen_read_enable_inverted]
+  set enable [new_net tick_seen_read_enable]
+  set selected [new_net tick_seen_read_selected]
   wire $read_gate A1 $finished
-  wire $read_gate A2 $flop_q
-  wire $read_gate B1 $hold_data
-  wire $read_gate Y $read_low
-  wire $read_inverter A $read_low
-  wire $read_inverter Y $read
-  wire $hold D $read
+  wire $read_gate A2 $flop_high
+  wire $read_gate B1 $dark_enable
+  wire $read_gate Y $enable_low
+  wire $read_inverter A $enable_low
+  wire $read_inverter Y $enable
+  wire $select_gate A0 $count
+  wire $select_gate A1 $flop_q
+  wire $select_gate S $finished
+  wire $select_gate X $selected
+  wire $read_data A1 $enable
+  wire $read_data A2 $selected
 }

@@ -1,6 +1,6 @@
 # spares that release 1.5 takes for TICK_SEEN, named as in release 1.4's DEF
 
-# the bit's flop, the read term, the finished-access decode and the write's gain-idle term, beside read_hold[3]
+# the bit's flop, the read enable, the finished-access decode and the write's gain-idle term, beside read_hold[3]
 spare_c08_flop
 spare_c08_aoi21
 spare_c08_inv_0
@@ -22,3 +22,6 @@ spare_c01_nand2_0
 spare_c01_nand2_1
 spare_c01_mux2
 spare_c01_oai21
+
+# the read's select, the next cluster east of read_hold[3]
+spare_c09_mux2
