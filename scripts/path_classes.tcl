@@ -156,7 +156,17 @@ foreach call $output_delays {
   }
 }
 
-# spare gates' outputs have no net, so they have no parasitics either and are left out of the count
+proc unloaded {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net in {"" NULL}} {
+    return 1
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  return [expr {[llength $loads] == 0 && [llength [get_ports -quiet -of_objects $net]] == 0}]
+}
+
+# spare gates' outputs have no net, and a tie cell that a metal-only change left without loads drives a net
+# without wire; neither has parasitics or a timing path, so both are left out of the count
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> open partial]} {
   fail "unread annotation report: $annotation"
@@ -170,7 +180,7 @@ foreach line [split [lindex [regexp -inline {Found \d+ unannotated drivers\.(.*?
   }
   incr listed
   set pin [get_pins -quiet $name]
-  if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+  if {$pin ne "" && [unloaded $pin]} {
     incr dangling
   }
 }

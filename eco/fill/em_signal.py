@@ -368,6 +368,7 @@ def main():
     routed = {}
     kinds = {}
     connections = {}
+    unloaded = []
     for tokens in def_statements(arguments.def_path, "NETS"):
         net = tokens[1].replace("\\", "")
         kind = "signal"
@@ -403,6 +404,11 @@ def main():
                 placed += more_vias
             else:
                 fail(f"{arguments.def_path}: {net}: unread + {key}")
+        # a tie cell that a metal-only change left without loads drives a net of one pin and no wire, which
+        # carries no current
+        if len(pins) < 2 and not wires and not placed:
+            unloaded.append(net)
+            continue
         if net not in fast:
             fail(f"{net}: not in the timing session")
         routed[net] = (wires, placed)
@@ -467,8 +473,8 @@ def main():
         if entry["hot"] > 1:
             problems.append(entry)
 
-    if len(results) != len(fast):
-        fail(f"{len(results)} nets in the DEF, {len(fast)} in the timing session")
+    if len(results) + len(unloaded) != len(fast):
+        fail(f"{len(results) + len(unloaded)} nets in the DEF, {len(fast)} in the timing session")
     out = []
 
     def say(line=""):
@@ -480,6 +486,8 @@ def main():
     say(f"{counts['clock']} clock nets ahead of every clock gate, {counts['gated clock']} gated clock nets and "
         f"{counts['signal']} signal nets at {arguments.supply:.2f} V, slow corner capacitance"
         f"{' with each fill bound' if fill_bound is not None else ''}, fast corner transitions")
+    if unloaded:
+        say(f"{len(unloaded)} nets of one pin and no wire carry no current: {', '.join(sorted(unloaded))}")
     say(f"clock nets from {' and '.join(clock_ports) or 'no port'} to the first clock gate at their own rate "
         f"({min(own, default=0):.1f} to {max(own, default=0):.1f} MHz), gated clock and signal nets at the workload's "
         f"rate x {frames.numerator}/{frames.denominator}")

@@ -101,7 +101,17 @@ proc reference_arrival {pin clock side} {
   expr {($side eq "max" ? $late : $early) - [sta::time_sta_ui [lindex [$clock waveform] 0]]}
 }
 
-# every driver annotated, but for the spare gates' outputs, which have no net
+proc unloaded {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net in {"" NULL}} {
+    return 1
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  return [expr {[llength $loads] == 0 && [llength [get_ports -quiet -of_objects $net]] == 0}]
+}
+
+# every driver annotated, but for the spare gates' outputs, which have no net, and tie cells that a metal-only
+# change left without loads, whose nets have no wire
 proc check_annotation {label} {
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> open partial]} {
@@ -116,7 +126,7 @@ proc check_annotation {label} {
     }
     incr listed
     set pin [get_pins -quiet $name]
-    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    if {$pin ne "" && [unloaded $pin]} {
       incr dangling
     }
   }
