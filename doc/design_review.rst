@@ -649,3 +649,97 @@ pending row for TopMetal2 is justified.
      - Fill is cleared along the new routes' guides on every metal layer
        before detailed routing, then refilled on metal layers only.
      - filled metal-only trial
+
+Release 1.5
+===========
+
+The plan for the tick-seen status bit, made by the metal and via masks alone
+on release 1.4's database, and for the electromigration limits at 125 C was
+reviewed by one reviewer before the change was built (specification,
+section Release 1.5 tick-seen bit). The reviewer read it
+against the register port and control RTL, release 1.1's read-path ECO, the
+constraints, the bench's status checks, the route-only script and the filled
+trial's runs. The set-wins logic, the reset behaviour, the spare flop's load
+count, the distance from a cluster to the tick pin and to the register port,
+the tick's setup with the fill bound, the qualified crossing, Metal2's density
+margin against a refill, the frozen base layers and the chain length were
+found to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The plan joined the bit at ``access_rdata`` and decoded the clear from a
+       STATUS select. Synthesis merged read_hold's hold multiplexer into the
+       read logic and combinational nets keep no names, so none of these nets
+       can be found and the netlist-copy edit would stop at its first query.
+       A multiplexer at read_hold[3]'s data pin selected by the address alone
+       is wrong too: after a STATUS read ``held_addr`` stays 0x001, a tick two
+       cycles later sets the bit and read_hold[3] follows it, and the register
+       side, sampling two to three ``reg_clk`` cycles later on an unrelated
+       edge, can catch it switching.
+     - serious
+     - The bit joins as release 1.1's count did, with D OR (finished STATUS
+       access AND TICK_SEEN) at read_hold[3]'s data pin. The finished access
+       and the clear are decoded from the ``held_addr``, ``held_we`` and
+       ``held_wdata[3]`` registers and release 1.1's named decode nets. This
+       takes about 16 gates from two or three clusters, planned before any
+       layout.
+     - netlist-copy proof (``make tick-seen-edit``, run tick-seen-plan-1);
+       equiv in tick-seen-2
+   * - M2
+     - Black's equation from 105 to 125 C gives 0.25 of the 105 C limits at
+       the conservative end for a rise in temperature (0.9 eV, n = 1). A low
+       activation energy would be optimistic. The worst clock net, a
+       ``core_clk`` trunk on one Via1 cut at 0.265 of its 105 C limit, then
+       reads 1.06 of its 125 C limit. The plan's mend, a wider or doubled
+       route, cannot be made by the route-only script without rerouting the
+       whole 1,502 um trunk and clearing its fill, and that trunk sets the
+       fill-aware worst clock pin (147.9 ps, 2.1 ps left). The excess comes
+       from scaling clock nets by the frame ratio 157/128. Without it the net
+       reads 0.865.
+     - serious
+     - The highest activation energy and lowest current exponent of the range
+       are used, stated as the project's assumption, with Black's paper cited
+       for the equation. Clock nets ahead of every
+       clock gate are taken at their own rate, and only gated branches and data
+       are scaled by the frame ratio. A net still over its limit is mended in
+       the same change by a second cut at its driver, a via edit, or listed
+       with its figure.
+     - both electromigration checks on releases 1.4 and 1.5 (runs em-125-1
+       and tick-seen-2)
+   * - M3
+     - The bench takes a STATUS clear as happening anywhere between the
+       request's rise and ``reg_ack``, so one tick near the write passes
+       whichever way the clear goes. Release 1.4's RTL and a fault that
+       removes the bit both fail at the first case, which shows nothing of
+       the rest, and a build in which the clear wins passes equivalence and
+       the bench.
+     - minor
+     - An early tick with ENABLE high sets TICK_EARLY and TICK_SEEN in the
+       same cycle, one write of 0xA clears both, and the tick is stepped one
+       core cycle at a time across the write, the two bits agreeing at every
+       step. A second fault entry makes the clear win.
+     - the bench's TICK_SEEN cases; faults tick_seen_reverted and
+       tick_seen_clear_wins (run tick-seen-2)
+   * - M4
+     - The plan named the status write's path for hold, but its registers are
+       on ``reg_clk`` and hold is false from ``reg_clk`` to ``core_clk``, so
+       that path is not timed for hold. The short paths that are timed are
+       ``drum_tick`` (minimum input delay 0) into a spare flop whose clock can
+       arrive at 1.732 ns, against the tick's +0.133 ns of hold to registers
+       whose clock arrives by 1.633 ns, and the flop's Q into read_hold[3],
+       where an early spare flop (1.124 ns) launches 0.295 ns ahead of
+       read_hold (1.419 ns or later).
+     - minor
+     - The flop is taken from a cluster whose clock arrives between 1.419 and
+       1.633 ns, and both paths are timed at the fast corner on the netlist
+       copy before any layout.
+     - fast-corner timing of the netlist copy (run tick-seen-plan-1); sign-off
+       in tick-seen-2

@@ -5,11 +5,78 @@ Integration notes
 ``glv_datapath`` is delivered as one hard block with its GDS, abstract (LEF),
 routed netlist, Liberty models and constraints for each mode, and parasitics
 for each corner. This note gives what the chip needs to place, supply, clock,
-time, reset, test and program it. The views are release 1.4's.
+time, reset, test and program it. The views are release 1.5's.
 
 Figures measured on a layout name the run they come from (see Runs). Budgets,
 limits and sizes taken from the constraints, the specification or the floorplan
 hold for any layout of this outline.
+
+Release 1.5
+===========
+
+Release 1.5 adds TICK_SEEN at bit 3 of STATUS (0x001), a sticky bit that shows
+software whether the motion block's ticks reach the block (interface, section
+Status bits). Before it, a stopped drum or a broken tick line could not be told
+from a turning drum before an exposure, because T cannot be read, TICK_EARLY
+needs two close ticks with ENABLE high, and with ENABLE high and no tick the
+block waits without a sign.
+
+The bit is set at the end of every core cycle in which ``drum_tick`` is high
+and the core is out of reset, whatever ENABLE is. A write of 0x8 to STATUS
+clears it and leaves the other bits, and a core reset clears it too. A tick in
+the cycle of the clear wins, so no tick is lost to a clear. To check the ticks, software
+writes 0x8 to STATUS, waits longer than one column period (the time between two
+ticks at the drum's speed) after the acknowledge, and reads STATUS again. A set
+bit shows that at least one tick reached the block in that time. It does not
+show that ticks are accepted, since ENABLE may be low, nor that they are spaced
+correctly. A tick line stuck high sets it too, and TICK_EARLY shows that fault
+once ENABLE is high. A clear bit means that no tick came, because the drum is
+stopped or turning slower than the wait, or the tick line is broken. Releases
+1.0 to 1.4 read 0 at bit 3 and ignore a write to it, so there a clear bit says
+nothing.
+
+Release 1.5 is a metal-only change on release 1.4's routed and filled
+database, made from spare cells of release 1.3 (the document Spare cells marks
+the spares used). No cell is added, moved or removed, and the base layers
+(wells, Activ, GatPoly and contacts, Activ and GatPoly fill included) are
+release 1.4's, as are the ports, pins, outline, keep-out and grid. Ten masks
+change: Metal1 to Metal5 and Via1 to Via4 for the new wires and the fill
+redone around them, and TopMetal1 for its fill alone (run tick-seen-2). TopVia1,
+TopVia2 and TopMetal2 do not change. The spare flop that holds
+the bit keeps its clock leaf and its place on its scan chain, and the shift
+length stays 622 cycles. Because the flop now captures the bit, the chip's scan
+patterns must be generated from release 1.5's netlist. Releases 1.4 and 1.5
+are held to the current limits taken to 125 C (section Electromigration and
+dynamic drop). The specification, section Release 1.5 tick-seen bit, gives the
+logic, the spares and the taps.
+
+The figures of release 1.4 hold for release 1.5 except where this table gives
+release 1.5's (run tick-seen-2). The new wires add 0.01 mW.
+
+.. list-table:: Release 1.5 against release 1.4
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - setup and hold slack, sign-off
+     - +1.140, +0.133 ns
+     - +1.140, +0.133 ns
+   * - register crossing into the core (8 ns maximum)
+     - +1.217 ns
+     - +1.209 ns
+   * - fill-aware setup, func and shift
+     - +0.035, +0.084 ns
+     - +0.035, +0.074 ns
+   * - fill-aware hold, worst clock pin
+     - +0.076 ns, 147.9 ps
+     - +0.076 ns, 147.9 ps
+   * - power at the workload (typical corner)
+     - 26.09 mW
+     - 26.09 mW
+   * - Metal2 global density
+     - 35.59%
+     - 35.57%
 
 Release 1.4
 ===========
@@ -485,47 +552,64 @@ extraction should see margins between the two columns.
 Electromigration and dynamic drop
 =================================
 
-Currents are scaled to the fast corner, the highest-power corner (32.24 mW at
-the workload against 26.04 mW that sign-off's static drop took at the typical
-corner), and to the peak rate of one frame per 128 core cycles (157 in the
-workload), 1.518 in all (run fill-1). The limits are the SG13G2 Process
-Specification's (section 2.15), which it states for 105 C.
+Grid currents are scaled to the fast corner, the highest-power corner (32.24 mW
+at the workload against 26.04 mW that sign-off's static drop took at the
+typical corner), and to the peak rate of one frame per 128 core cycles (157 in
+the workload), 1.518 in all. Clock nets ahead of every clock gate are taken at
+their own rate, and gated clock branches and data nets at the peak frame rate.
+The limits are the SG13G2 Process Specification's (section 2.15), which it
+states for 105 C, taken to 125 C by a factor of 0.2497 (specification, section
+Electromigration). Every figure of release 1.4 is within its 125 C limit (run
+em-125-1).
 
-.. list-table:: Electromigration, worst current against its limit (run fill-1)
+.. list-table:: Electromigration on release 1.4, worst current against its limit (run em-125-1)
    :header-rows: 1
 
    * - where
-     - worst
+     - 105 C
+     - 125 C
      - place or net
    * - Metal1 rails and cell pins
-     - 0.152 (0.067 mA on a 0.44 um rail)
+     - 0.152
+     - 0.610 (0.067 mA on a 0.44 um rail)
      - VDD at (1156.69, 1115.10)
    * - Metal4 macro pins, Metal5 straps
      - 0.015, 0.018
+     - 0.062, 0.071
      - VSS
    * - TopMetal1 straps
-     - 0.008 (0.48 mA of 60 mA)
+     - 0.008
+     - 0.032 (0.48 mA of 15.0 mA)
      - VDD at (1533.28, 1050.00)
    * - Via1 to Via4, TopVia1 stacks
      - 0.017, 0.012
+     - 0.068, 0.049
      - VDD at (1306.48, 1115.10)
-   * - clock nets, driver's first segment and via, with the fill bound
-     - 0.265 (0.106 mA average on a single Via1)
+   * - clock nets ahead of every clock gate, driver's first segment and via,
+       with the fill bound
+     - 0.216
+     - 0.865 (0.086 mA average on a single Via1 cut)
      - ``clknet_1_0__f_core_clk``
+   * - gated clock nets, with the fill bound
+     - 0.067
+     - 0.267
+     - ``clknet_0_gen_lane_8__u_lane__0001_``
    * - signal nets, with the fill bound
      - 0.092
+     - 0.368
      - ``net10503``
 
 The supply current is 32.95 mA a rail at the fast corner and the peak rate.
 VDD comes in at 148 feed points and VSS at 146 (section Chip grid and feed
-points); the largest carries 0.77 mA (VDD at 1155.28, 1050.00) and 0.58 mA (VSS
-at 1268.68, 1150.00), the mean 0.22 mA, so one TopVia2 cut of 10 mA a feed
-point is enough and the chip's arrays have a wide margin. RMS and peak signal
-currents are reported but unchecked (highest RMS 1.02 mA on a clock net, peak
-27.0 mA on a signal net), since the Process Specification gives no limit for
-them. The signal check adds each net's fill bound (specification, section Fill
-and timing) to its extracted capacitance; without it the worst clock net is at
-0.215 and the worst signal net at 0.047.
+points). The largest carries 0.77 mA (VDD at 1155.28, 1050.00) and 0.58 mA (VSS
+at 1268.68, 1150.00), the mean 0.22 mA, so one TopVia2 cut a feed point (2.50
+mA at 125 C) is enough and the chip's arrays have a wide margin. RMS and peak
+signal currents are reported but unchecked (highest RMS 0.92 mA on a clock net,
+peak 27.0 mA on a signal net), since the Process Specification gives no limit
+for them. The signal check adds each net's fill bound (specification, section
+Fill and timing) to its extracted capacitance. Without it the worst clock net
+is at 0.702 of its 125 C limit, the worst gated clock net at 0.240 and the
+worst signal net at 0.188.
 
 The dynamic drop is a first-order estimate, not a check. At the fast corner
 and the peak rate one core cycle draws 258 pC (32.24 mW: clock tree 7.42,
@@ -953,15 +1037,19 @@ Programming sequence
 1. Clear ENABLE (this also clears LOAD) and wait for the raster DMA's current
    transfer to end. Raster words arriving meanwhile are accepted and discarded.
 2. Write BLEND, LEFT_RAMP, RIGHT_RAMP and GAIN, and clear STATUS.
-3. Set LOAD, then start the DMA with strip 0 of the new exposure.
-4. Set ENABLE before the drum reaches column 0. The first tick then shows column
+3. From release 1.5, check the ticks. Write 0x8 to STATUS, wait longer than
+   one column period after the acknowledge, and read STATUS. If bit 3
+   (TICK_SEEN) is clear, no tick reached the block. Start no exposure until
+   the drum or its tick line is mended.
+4. Set LOAD, then start the DMA with strip 0 of the new exposure.
+5. Set ENABLE before the drum reaches column 0. The first tick then shows column
    0 of strip 0. In releases 1.0 and 1.1, LOAD must be set before ENABLE
    (erratum U1). From release 1.2 this order is no longer needed: one write may
    set both, and a tick in the cycle in which LOAD rises gives a dark frame
    with UNDERRUN, never a strip of the earlier load.
-5. Read STATUS between exposures, or as often as needed. UNDERRUN, TICK_EARLY and
+6. Read STATUS between exposures, or as often as needed. UNDERRUN, TICK_EARLY and
    FRAMING are sticky.
-6. From release 1.1, write DARK_COLUMNS when a plate starts, which clears it,
+7. From release 1.1, write DARK_COLUMNS when a plate starts, which clears it,
    and read it when the plate is done. Dark frames before the plate's first strip
    and after its last one count too.
 

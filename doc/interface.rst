@@ -52,18 +52,22 @@ high is one tick, so a tick two cycles long is two ticks, the second one early.
      - T
      - frame
      - status
-   * - core in reset, or ENABLE low
+   * - core in reset
      - unchanged
      - none
      - none
+   * - ENABLE low
+     - unchanged
+     - none
+     - TICK_SEEN (release 1.5)
    * - ENABLE high, fewer than 80 cycles after the last accepted tick
      - T+1
      - none
-     - TICK_EARLY
+     - TICK_EARLY, TICK_SEEN
    * - ENABLE high, otherwise (accepted)
      - T+1
      - per the scheduling rules, for period T div 64 and column T mod 64
-     - UNDERRUN when the last rule applies
+     - TICK_SEEN, and UNDERRUN when the last rule applies
 
 The first tick after ENABLE rises has T = 0. It is accepted unless it comes less
 than 80 cycles after the last accepted tick, before ENABLE fell.
@@ -159,7 +163,8 @@ Where requests meet
    * - both resets together
      - as a core reset followed by a register reset. No request survives.
    * - ENABLE low and ticks
-     - ticks are ignored and T holds
+     - ticks are ignored and T holds. From release 1.5 each one sets
+       TICK_SEEN.
    * - write of DARK_COLUMNS in the cycle in which a field counts (release 1.1)
      - that field is 1 after the write, the other 0 unless it also counts
    * - read of DARK_COLUMNS while frames or early ticks are being counted
@@ -170,6 +175,22 @@ Where requests meet
      - the frame is sent and counted in DARK at its first beat
    * - a field at 0xFFFF and one more lost column
      - the field stays at 0xFFFF until a write or a core reset
+   * - write of one to TICK_SEEN, performed by the core in a cycle in which
+       ``drum_tick`` is high (release 1.5)
+     - the tick wins and the bit stays set
+   * - a tick with ENABLE low, or with ENABLE high whether it is accepted or
+       early
+     - TICK_SEEN is set in every case
+   * - a tick while the core is in reset
+     - TICK_SEEN is not set
+   * - ``core_rst_n`` with TICK_SEEN set
+     - the bit is cleared and reads 0 until the first tick after the core
+       leaves reset
+   * - ``reg_rst_n`` with TICK_SEEN set
+     - the bit is kept
+   * - read of STATUS while ticks arrive
+     - bit 3 as it was in the cycle in which the core performed the read. A
+       tick in that cycle or later shows at the next read.
 
 Resets
 ------
@@ -203,21 +224,33 @@ register side has left reset.
 Status bits
 -----------
 
+STATUS (0x001) holds four sticky bits. TICK_SEEN was added in release 1.5.
+
 .. list-table::
    :header-rows: 1
 
    * - bit
+     - name
      - set when
-   * - UNDERRUN
+   * - 0
+     - UNDERRUN
      - an accepted tick finds strip P neither shown, full, bad nor ended (the
        last scheduling rule)
-   * - TICK_EARLY
+   * - 1
+     - TICK_EARLY
      - a tick with ENABLE high comes less than 80 cycles after the last accepted
        tick
-   * - FRAMING
+   * - 2
+     - FRAMING
      - a strip's ``rs_last`` and its 2,048th word disagree, while LOAD is high
+   * - 3
+     - TICK_SEEN
+     - at the end of every core cycle in which ``drum_tick`` is high and the
+       core is out of reset, whatever ENABLE is and whether the tick is
+       accepted, early or ignored
 
-Every bit is sticky until a write of one to it, or a core reset.
+Every bit is sticky until a write of one to it, or a core reset. Releases 1.0
+to 1.4 read 0 at bit 3 and ignore a write to it.
 
 Dark-column count
 -----------------

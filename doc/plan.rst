@@ -525,10 +525,10 @@ An address outside the map is acknowledged, reads 0 and ignores writes.
        formatter store strips
    * - 0x001
      - STATUS
-     - 0 UNDERRUN, 1 TICK_EARLY, 2 FRAMING
+     - 0 UNDERRUN, 1 TICK_EARLY, 2 FRAMING, 3 TICK_SEEN (release 1.5)
      - read, write one to clear
      - 0
-     - sticky error bits
+     - sticky status bits: three errors, and from release 1.5 a tick seen
    * - 0x002
      - DARK_COLUMNS (release 1.1)
      - 15:0 DARK, 31:16 EARLY
@@ -560,7 +560,11 @@ An address outside the map is acknowledged, reads 0 and ignores writes.
      - none (memory)
      - word w holds the gains of pixels 4w to 4w+3, pixel 4w+j in bits 8j+7 to 8j
 
-A status bit that is set in the same cycle as a write of one to it stays set.
+TICK_SEEN is set at the end of every core cycle in which ``drum_tick`` is high
+and the core is out of reset, whatever ENABLE is and whether the tick is
+accepted, early or ignored. Releases 1.0 to 1.4 read 0 at bit 3 (section
+Release 1.5 tick-seen bit). A status bit that is set in the same cycle as a
+write of one to it stays set.
 A write of CONTROL that both sets LOAD and clears ENABLE leaves LOAD clear. A
 write that sets LOAD while ENABLE is high before and after it leaves LOAD
 unchanged.
@@ -1326,6 +1330,27 @@ the base's on all twelve layers that it holds. Its configuration signs it off
 frozen against the filled base, with base layers kept and no cell added (run
 fill-trial-2; run fill-trial-1 had refilled 3 um inside the boxes).
 
+Release 1.5 (section Release 1.5 tick-seen bit) is the first such change on a
+released layout, and it taught the following. A tap is found by query and its
+load count checked, and release 1.1's tap buffers and named decode nets had
+loads to spare, so no tap needed a spare buffer. A decode net built for one
+use need not suit another: release 1.1's done includes the last cycle of a gain
+access, which is right for a read and wrong for a write, and the equivalence
+of the edited netlist copy found it before any layout, so that proof comes
+first. The comparisons pair registers by name, so the RTL register takes the
+spare flop's name, and the unused spare flops are taken out of the copies. A
+cluster has one AOI21 and one mux, and a fix of this size took 20 spares from
+three clusters, with muxes and OAI21 gates tied as AND2, NAND2 and NOR2, where
+the plan counted 16 gates. Using the clusters at the register port leaves 525
+cells there without a complete cluster within 200 um, so a later change at the
+register port must reach farther clusters. The fill-aware timing check found
+what sign-off cannot: two gates added after release 1.1's and-or ate the slow
+read logic's fill-aware margin, so the bit was moved onto that gate's product
+side, off the slow path. Clearing the fill on every layer changed TopMetal1's
+mask for fill alone; putting back the shapes that no new wire needs would keep
+that mask. The router still moved the wires of two untouched nets beside the
+new ones, which cost one of them 10 ps of fill-aware setup slack.
+
 Release 1.4 fill and density
 ============================
 
@@ -1597,45 +1622,80 @@ Electromigration
 
 The supply grid and the signal nets are held to the SG13G2 Process
 Specification's maximum current densities (section 2.15, measurement condition
-A.v). The document states them for less than 0.01% failures in 11 years at
-105 C and gives no figure for 125 C, so the checks use the 105 C figures as
-they stand, with no derating.
+A.v) taken to 125 C, the temperature at which the block is timed. The document
+states them for less than 0.01% failures in 11 years of operation at 105 C and
+gives for this process neither a figure at another temperature nor a derating.
+The limits are therefore derated by Black's equation (J. R. Black,
+"Electromigration - A Brief Survey and Some Recent Results", IEEE Transactions
+on Electron Devices, 1969), with T in kelvin::
+
+    J(125 C) / J(105 C) = exp((Ea / (n k)) (1 / 398.15 K - 1 / 378.15 K))
+
+The activation energy Ea = 0.9 eV and the current exponent n = 1 are this
+project's assumption for aluminium-copper lines, not figures of the Process
+Specification. They are the high end of the activation energy and the low end
+of the exponent usually taken for that metal system (0.7 to 0.9 eV, n = 1 to
+2), which gives the smallest limit for a derating upward in temperature. The
+factor is 0.2497, where 0.7 eV with n = 2 would give 0.58. Contacts and vias
+take the same factor, because section 2.15 states their limits under the same
+condition and gives them no rule of their own.
 
 .. list-table:: Current limits
    :header-rows: 1
 
    * - layer
-     - limit
+     - 105 C, Process Specification
+     - 125 C, checked
    * - Metal1
      - 0.36 mA up to 0.36 um wide, 1 mA/um wider
+     - 0.090 mA, 0.250 mA/um
    * - Metal2 to Metal5
      - 0.6 mA up to 0.3 um wide, 2 mA/um wider
+     - 0.150 mA, 0.499 mA/um
    * - TopMetal1, TopMetal2
      - 15 and 16 mA/um
+     - 3.75 and 4.00 mA/um
    * - Cont, Via1 to Via4
      - 0.3 and 0.4 mA a cut
+     - 0.075 and 0.100 mA a cut
    * - TopVia1, TopVia2
      - 1.4 and 10 mA a cut
+     - 0.350 and 2.50 mA a cut
 
 The grid check (``make em-grid``) reads sign-off's current in every segment of
 VDD and VSS, which sign-off solves at the workload's power at the typical
 corner. It scales every current by the highest of the three corners' power
 over that power (the fast corner, 32.24 against 26.04 mW) and by 157/128, the
 workload's average frame spacing against the peak of one frame per 128
-cycles, 1.518 in all. Each wire segment is held to the limit of the width that
+cycles, 1.518 in all. The ungated clock tree's share is scaled too, which
+errs on the safe side. Each wire segment is held to the limit of the width that
 it lies on, and each via to its cut count. It gives the current through each
 chip feed point, for the chip's TopVia2 arrays.
 
 The signal check (``make em-signal``) takes each net's capacitance from the
 slow corner's SPEF (1.12 times nominal) with the net's fill bound added
 (section Fill and timing), the highest supply (1.32 V) and the workload's
-toggle rate scaled by 157/128, clock nets first. The average
-current is C V times the toggle rate, checked at the driver's first routed
-segment and first via against the limits above. RMS and peak currents are
-reported but unchecked, since the document gives no limit for them. Both checks
-fail on any segment, via or net over its limit, and each is seen to fail once
-on a raised input (a Metal1 grid segment at 1 mA, a clock net's rate raised a
-hundredfold).
+toggle rate. The average current is C V times the toggle rate, checked at the
+driver's first routed segment and first via against the limits above. Clock
+nets ahead of every clock gate, from the ``core_clk`` and ``reg_clk`` ports
+through the clock buffers to the register clock pins and the clock gates'
+inputs, toggle every cycle at any workload and are taken at their own rate
+(115.2 and 50 MHz). The ratio 157/128 applies to the gated clock branches and
+to data nets. A clock net counts as ungated only if the walk back from it
+reaches a clock port through cells with one input and one output, so a clock
+gate or any other cell leaves the nets behind it scaled. RMS and peak currents
+are reported but unchecked, since the document gives no limit for them.
+
+Both checks report the worst figure of each layer or kind of net against the
+limits at 105 C and at 125 C. They fail on any segment, via or net over its
+125 C limit and list it with its cause (the wire's width, or the via, its cut
+count and place). Each is seen
+to fail once on a raised input that lies between its two limits (a Metal1 grid
+segment at 0.15 mA before scaling, and ``clknet_0_core_clk`` at three times its
+rate). A net over its limit in a metal-only change is mended by a second cut
+at its driver (a via edit), because the route-only script would reroute the
+whole net and clear its fill. The integration notes give release 1.4's margins
+(run em-125-1).
 
 Dynamic drop is given as a first-order estimate, not a check. The charge of
 one core cycle at the peak rate and the fast corner (258 pC) is taken to flow
@@ -1644,6 +1704,234 @@ cells (gate area from their layout, gate-oxide capacitance from section 2.16 of
 the Process Specification) and the grid's resistance (from sign-off's static
 drop). It ignores the capacitance of the cells that do not switch and of the
 macros, and the package.
+
+Release 1.5 tick-seen bit
+=========================
+
+Software cannot see the drum ticks: T is not readable, TICK_EARLY needs two
+close ticks with ENABLE high, and with ENABLE high and no tick the block waits
+without a sign. Release 1.5 adds STATUS bit 3, TICK_SEEN (section Register
+map), so that before an exposure software can clear it, wait one column
+period and read it again. It is the first change made by the metal and via
+masks alone on a released layout, release 1.4's routed and filled database:
+every cell, well, Activ, GatPoly and contact shape of release 1.4 stays, its
+fill included, and no cell is added, moved or removed.
+
+The RTL change (``eco/tick_seen/rtl.patch``, on release 1.2's patched copy) is
+written as the change builds it. The bit's register sits at the top level and
+is named ``spare_c08_flop``, after the spare flop that holds it, because the
+comparisons pair registers by name. Its next state is ``drum_tick | (bit &
+~clear)``, where the clear is a performed STATUS write with data bit 3 set, and
+``control_registers`` ORs ``status_select & bit`` into bit 3 of
+``access_rdata``. A change that needed a new cell would not be release 1.5.
+
+Logic and spares
+----------------
+
+Synthesis merged read_hold's hold multiplexer into the read logic and keeps
+no name on a combinational net, so neither ``access_rdata`` nor a STATUS
+select or write net exists in release 1.4. The bit therefore joins at read_hold[3]'s data pin,
+as release 1.1's count did: ``D | (finished & bit)``. STATUS reads 0 at bit 3
+and the term is 0 outside a finished STATUS access, so read_hold keeps its
+held value between accesses. Release 1.1 already added an and-or gate there,
+``eco_dark_read_data_3``, which gives ``read logic | (dark enable & count)``,
+and the bit enters on that gate's product side: its A1 becomes ``dark enable |
+finished`` and its A2 ``finished ? bit : count``, which is right because a
+DARK_COLUMNS and a STATUS access never finish together. A first layout put a
+second and-or after that gate. It added 0.35 ns to the slow read logic's
+crossing into read_hold[3], and the fill-aware timing check failed it at
+-0.267 ns, where release 1.4 had +0.083 ns. On the product side the bit misses
+that path. The finished access is
+decoded from the held address and release 1.1's decode nets (address bit 0
+set, bits 1 to 4 clear, bits 5 to 11 clear, access valid, and done). Release
+1.1's done also holds in the last cycle of a gain access, where STATUS is not
+performed, so the clear is qualified again with neither ``macro_write`` nor
+``read_wait[2]``, which with done leaves the gain memory idle: clear =
+finished & ``held_we`` & ``held_wdata[3]`` & ~(``macro_write`` |
+``read_wait[2]``).
+
+The flop is taken from cluster spare_c08, whose clock arrives at 1.603 ns at
+the slow corner with derates at 1, within the functional registers' 1.419 to
+1.633 ns. A flop clocked later would eat into the tick's hold at the flop, and
+one clocked earlier would launch ahead of read_hold. The cluster stands beside
+read_hold[3] (flop at 1,048.3, 975.2 um; read_hold[3] at 1,052.6, 986.6 um).
+Cluster spare_c01, at the register port's held registers 150 um north, gives
+the address decode, the next state and the write term. Its own flop arrives at
+1.728 ns and is not used. The read's select is the 2:1 mux of cluster
+spare_c09, 130 um east. Twenty spares are used (document Spare cells). A mux
+with A0 on its tie-low cell serves as an AND2, an OAI21 with A2 low as a NAND2,
+and an OAI21 with B1 on the tie-high cell as a NOR2. An AOI21 with A2 on the
+tie-high cell and an inverter make an OR2.
+
+.. list-table:: Gates
+   :header-rows: 1
+
+   * - spare
+     - output
+     - function
+   * - spare_c01_nor2_0, spare_c01_nor2_1
+     - ``tick_seen_address_bits_1_2_clear``, ``..._3_4_clear``
+     - address bits 1 and 2, 3 and 4 clear
+   * - spare_c08_nand2_0, spare_c08_inv_1, spare_c08_nor2_1
+     - ``tick_seen_lower``
+     - address bit 0 set and bits 1 to 4 clear
+   * - spare_c01_nand2_0, spare_c01_nand2_1, spare_c08_nor2_0
+     - ``tick_seen_upper``
+     - bits 5 to 11 clear, access valid and done
+   * - spare_c08_mux2
+     - ``tick_seen_status_finished``
+     - finished STATUS access
+   * - spare_c01_oai21, spare_c08_oai21, spare_c01_inv_1
+     - ``tick_seen_write``
+     - ``held_we`` with the gain memory not finishing
+   * - spare_c01_mux2, spare_c08_nand2_1
+     - ``tick_seen_kept``
+     - not the clear
+   * - spare_c01_aoi21, spare_c01_inv_0
+     - ``tick_seen_next``
+     - the flop's next state
+   * - spare_c08_flop
+     - ``spare_c08_scan_out_net``
+     - TICK_SEEN, reset by the core reset; clock leaf and chain place kept
+   * - spare_c08_aoi21, spare_c08_inv_0
+     - ``tick_seen_read_enable``
+     - dark enable or finished STATUS access, to ``eco_dark_read_data_3``/A1
+   * - spare_c09_mux2
+     - ``tick_seen_read_selected``
+     - the bit in a STATUS access, else DARK's bit 3, to
+       ``eco_dark_read_data_3``/A2
+
+Nine nets run between spare_c01 and spare_c08, about 150 um: the two address
+pairs, ``tick_seen_address_upper_set``, ``tick_seen_access_pending``,
+``tick_seen_gain_not_done``, ``tick_seen_write_one`` and ``tick_seen_next``
+south, ``tick_seen_write_inverted`` and ``tick_seen_kept`` north, with the
+bit itself to both. The bit and the finished access go 130 um east to
+spare_c09, and its select comes back to ``eco_dark_read_data_3``.
+
+Every tap is found by query, and the script stops if a register or named net
+is missing or already has eight loads, the Liberty fanout limit.
+
+.. list-table:: Taps
+   :header-rows: 1
+
+   * - signal
+     - net
+     - loads before
+   * - ``drum_tick`` after its input buffer
+     - release 1.1's tap ``eco_dark_tap_drum_tick_net``
+     - 1
+   * - ``held_addr[0]`` to ``[4]``
+     - release 1.1's taps ``eco_dark_tap__0161__net`` to ``..._0165__net``
+     - 2 each
+   * - ``held_we``
+     - release 1.1's tap ``eco_dark_tap__1376__net``
+     - 1
+   * - ``held_wdata[3]``
+     - its output ``_0803_``
+     - 2
+   * - ``macro_write``, ``read_wait[2]``
+     - release 1.1's taps ``eco_dark_tap__1378__net``, ``..._1371__net``
+     - 2 each
+   * - bits 5 to 8 and 9 to 11 clear, access valid, done
+     - ``eco_dark_read_middle_net``, ``..._high_net``, ``..._valid_net``,
+       ``..._done_net``
+     - 1 each
+   * - core reset
+     - ``net7731``, the net with a free load nearest the flop in the buffer tree
+       of ``status[0]``'s reset (51 um)
+     - 4
+   * - dark enable, DARK's bit 3
+     - ``eco_dark_read_enable_net_fanout_0_net`` and ``eco_dark_cone_43_net``,
+       moved from ``eco_dark_read_data_3`` to the new gates
+     - unchanged
+
+Before any layout
+-----------------
+
+A register-by-register comparison of release 1.4's final netlist with the
+resynthesised release 1.5 netlist (``make tick-seen-changes``) finds exactly
+two registers whose next state changes, ``spare_c08_flop`` and
+``u_register_port.read_hold[3]``. The unused spare flops are taken out of the
+copy first, since with scan enable low their outputs reach only scan inputs,
+and the kept flop takes its register's name and a core register's clear,
+which change no value that a flop with its data tied low can hold. A spare
+flop whose output reaches a functional pin stops that step
+(``tests/cases/spare_flop_loaded.py``).
+
+``make tick-seen-edit`` runs the change script
+(``eco/tick_seen/edit.tcl``) on release 1.4's database through the route-only
+script, stopped after the incremental global route, and writes the edited
+netlist. That netlist is proved equal to the release 1.5 RTL and, register by
+register, to its resynthesised netlist. The new paths are timed there with the
+touched nets estimated from their guides (run tick-seen-plan-1).
+
+.. list-table:: New paths, slack in ns
+   :header-rows: 1
+
+   * - path
+     - before layout, estimated
+     - routed, extracted
+   * - ``drum_tick`` to the flop, hold at fast (minimum input delay 0)
+     - +0.204
+     - +0.189
+   * - flop to read_hold[3], hold at fast
+     - +0.548
+     - +0.512
+   * - ``held_we`` to the flop, against the 8 ns maximum delay
+     - +5.273
+     - +5.076
+   * - core reset to the flop, recovery and removal
+     - +3.166, +0.528
+     - +3.104, +0.523
+   * - read_hold[3]'s data, setup (release 1.4: +1.495)
+     - +1.741
+     - +1.495
+
+The clear's crossing from ``reg_clk`` is qualified by the synchronised request
+like every core access and held to the 8 ns maximum delay, and its hold is
+not timed (section Crossing).
+
+Layout
+------
+
+The change script runs on release 1.4's database through the route-only
+script (section Metal-only changes, ``make tick-seen``). It touched 46 nets and
+routed them on Metal1 to Metal5. The fill was cleared around their 335 guide
+boxes on every filled layer (23, 849, 837, 731, 768 and 49 shapes on Metal1 to
+TopMetal1), no new wire came close to the fill left outside them, and the
+cleared boxes were refilled on the metal layers (22, 794, 808, 571, 746 and 47
+shapes). Activ and GatPoly fill are copied from release 1.4's GDS, and the
+front-end comparison finds the twelve layers below the metal equal. The router
+moved the wires of two nets that the change did not touch
+(``u_register_port._0879_`` and ``u_register_port.read_hold[0]``); the script
+lists such nets but does not prevent them. Ten masks changed: Metal1 to Metal5
+and Via1 to Via4, and TopMetal1 for its fill alone, because the fill is
+cleared on every layer before the router has chosen its layers (``make
+tick-seen`` lists them from the two GDS files).
+
+The sign-off configuration of release 1.5 includes the same limits, is frozen
+against release 1.4's final DEF with base layers, ports, pins, pin order and
+outline kept, has the goals cells_added, cells_moved and cells_removed at 0,
+and compares the routed netlist with the resynthesised release 1.5 RTL. Two
+fault entries, one that leaves the bit out of the STATUS read and one in which
+the clear wins over a tick in the same cycle, must each fail the bench. The
+density configuration, the fill check, the front-end comparison, the
+fill-aware timing, the spare check with the used spares listed and both
+electromigration checks run on release 1.5 too. Using three clusters leaves 525
+functional cells, the used spares counted, without a complete cluster within
+200 um (worst 310.6 um), which the spare check lists and accepts, since that
+is what using a cluster means.
+
+The bench covers the bit in its existing runs: set by ticks with ENABLE low
+and by an accepted, an early and an ignored tick, not set by a tick during
+core reset, kept by a register reset, cleared by a write of one and by a core
+reset, and kept by a write of zero. The bench takes a STATUS clear as
+happening anywhere between the request's rise and ``reg_ack``, so the case of
+a write meeting a tick is shown against TICK_EARLY: an early tick with ENABLE
+high sets TICK_EARLY and TICK_SEEN in the same cycle, one write of 0xA clears
+both, and the tick is stepped one core cycle at a time across the write, the
+two bits agreeing at every step. Each of these runs fails on release 1.4's RTL
+(``make tick-seen-bench-before``).
 
 Verification
 ============
@@ -1721,6 +2009,13 @@ return a value that the bench's count held between the request's rise and
 too long for the sign-off runs, so the bench's run dark_saturation is run by
 ``make dark-columns-saturation`` (about five minutes), which must also fail on
 a copy of the RTL in which DARK wraps.
+
+In release 1.5 every STATUS read of every run checks TICK_SEEN too, and the
+runs early, enable, registers and dark_columns hold its cases (section Release
+1.5 tick-seen bit). Each of the four fails on release 1.4's RTL (``make
+tick-seen-bench-before``), and sign-off's faults ``tick_seen_reverted`` and
+``tick_seen_clear_wins`` must each fail the bench; the second is caught only by
+the registers run's sweep of an early tick across a write of 0xA.
 
 One parameterised sequence, ``pulse_after(trigger, pulse, cycles)``, serves the
 frame latency check on ``core_clk`` and the one-cycle acknowledge check on

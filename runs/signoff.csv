@@ -111,11 +111,11 @@ glv_datapath_tick_seen,core_area_um2,2.2934e+06
 glv_datapath_tick_seen,die_area_um2,2.34101e+06
 glv_datapath_tick_seen,excepted_endpoints,6112
 glv_datapath_tick_seen,exceptions,7
-glv_datapath_tick_seen,hold_slack_ns,0.132911
+glv_datapath_tick_seen,hold_slack_ns,0.132844
 glv_datapath_tick_seen,max_delays_ns,8
 glv_datapath_tick_seen,period_ns,8.68
-glv_datapath_tick_seen,power_mw,26.0935
+glv_datapath_tick_seen,power_mw,26.0936
 glv_datapath_tick_seen,setup_slack_ns,1.1403
 glv_datapath_tick_seen,synth_cells,29844
 glv_datapath_tick_seen,timed_endpoints,20522
-glv_datapath_tick_seen,wire_length_um,2.09838e+06
+glv_datapath_tick_seen,wire_length_um,2.09884e+06

@@ -209,3 +209,11 @@ tick-seen-spares:
 tick-seen-config:
 	signoff validate $(TICK_SIGNOFF_CONFIG)
 	signoff validate $(TICK_DENSITY_CONFIG)
+
+# picture of release 1.5's final layout, drawn by KLayout from the GDS with the kit's layer colours
+.PHONY: tick-seen-picture
+
+tick-seen-picture: tick-seen-final
+	$(PYTHON) flow/picture_gds.py $(TICK_FINAL).gds $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  $(TICK)/final/layout.png > $(TICK)/final/picture.log 2>&1
+	test -s $(TICK)/final/layout.png

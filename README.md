@@ -12,14 +12,42 @@ the gains) and about 30,000 standard cells, at 115.2 MHz at the slow corner.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of release 1.4 (run fill-1): the eight corner-turn banks in
-two halves on the west, the gain macros in the north-east, the lanes along the
-east edge beside their driver pins, and the empty keep-out at the south-east
-corner. Decap cells fill the gaps in the rows, and metal fill covers the block
-outside the banks on Metal1 to Metal4 and over them on Metal5 and TopMetal1.
-It is release 1.0's layout with the dark-column count of release 1.1, the
-three gates of release 1.2, the 68 spare-cell clusters of release 1.3 and the
-fill of release 1.4.
+The routed layout of release 1.5 (run tick-seen-2), drawn from its GDS: the
+eight corner-turn banks in two halves on the west, the gain macros in the
+north-east, the lanes along the east edge beside their driver pins, and the
+empty keep-out at the south-east corner. Decap cells fill the gaps in the
+rows, and metal fill covers the block outside the banks on Metal1 to Metal4
+and over them on Metal5 and TopMetal1. It is release 1.0's layout with the
+dark-column count of release 1.1, the three gates of release 1.2, the 68
+spare-cell clusters of release 1.3, the fill of release 1.4 and the rewired
+spares of release 1.5 at the register port, near the middle of the north
+half.
+
+## Release 1.5
+
+Release 1.5 adds TICK_SEEN at bit 3 of STATUS, a sticky bit set by every drum
+tick while the core is out of reset, so that software can see that the motion
+block's ticks arrive before an exposure (specification, section Release 1.5
+tick-seen bit; interface, section Status bits). It is the first change made by
+the metal and via masks alone on a released layout: release 1.4's routed and
+filled database, with every cell, well, Activ, GatPoly and contact shape of
+release 1.4 kept, its fill included, and no cell added, moved or removed.
+
+The change takes 20 spare cells of three clusters beside the register port
+(`make tick-seen`). Before any layout, a register-by-register comparison of
+release 1.4's netlist with the resynthesised release 1.5 RTL finds exactly the
+two registers whose next state changes (`make tick-seen-changes`), and the
+edit, made on a copy of release 1.4's database and stopped before routing, is
+proved equal to the RTL and timed (`make tick-seen-edit`, run
+tick-seen-plan-1). The route-only script then routes the 46 touched nets on
+Metal1 to Metal5 with every other wire held, clears the metal fill along their
+guides and refills it, and copies Activ and GatPoly fill from release 1.4's
+GDS; ten masks change (Metal1 to Metal5, Via1 to Via4, and TopMetal1 for its
+fill). Release 1.5 is signed off by signoff/glv_datapath_tick_seen.toml, frozen
+against release 1.4's final DEF with base layers kept and no cell added, and
+by a density configuration whose one open row is again TopMetal2's global
+minimum. The electromigration checks of releases 1.4 and 1.5 take the Process
+Specification's limits to 125 C (run em-125-1).
 
 ## Release 1.4
 
@@ -178,7 +206,7 @@ those of run earlier-strips-1.
 | tick to first code | at most 10 cycles, equal in every frame | 9 in every frame of every bench run | spare-cells-1 |
 | frame length | at most 128 cycles | 64 | spare-cells-1 |
 | cells | about 31,000 (ceiling 62,000) | 29,646 synthesized (29,609 in release 1.0); 264, 3 and 1,391 added by the ECOs of releases 1.1, 1.2 and 1.3 | spare-cells-1 |
-| spare cells | a complete cluster within 200 um of every functional cell | 68 clusters, 817 spare gates and flops; worst cell 173 um from a cluster; largest offset 29.8 um of 45 | spare-cells-1 (own check) |
+| spare cells | a complete cluster within 200 um of every functional cell | 68 clusters, 817 spare gates and flops; worst cell 173 um from a cluster; largest offset 29.8 um of 45; in release 1.5, 20 spares of three clusters used, 525 cells losing their cluster within 200 um to them (listed, worst 310.6 um) | spare-cells-1, tick-seen-2 (own check) |
 | ECO: release 1.2 cells moved or removed | 0 | 0 moved, 0 removed, 0 resized, 1,008 nets rerouted | spare-cells-1 (frozen) |
 | ECO: cells added | at most 1,572 | 1,391 | spare-cells-1 (goals) |
 | metal-only trial | base layers frozen, no cell added | SIGNOFF PASS: release 1.2's mask from one cluster on release 1.1's spares, 0 cells added, moved or removed, 14 nets rerouted on Metal1 to Metal5, base layers unchanged | spare-trial-1 |
@@ -188,13 +216,17 @@ those of run earlier-strips-1.
 | routing layers | Metal2 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS | spare-cells-1 (own check) |
 | static IR drop | 3% per rail | 0.043% (0.51 mV at 26.1 mW), fed at the chip's assumed straps | spare-cells-1 |
 | DRC and LVS | no violation | 0 and clean, with fill | fill-1 |
-| density | the kit's density rules, TopMetal2 the chip's | Metal2 to Metal5 35.6, 36.2, 37.6 and 38.0% against 35% global; every 800 um window of Metal1 to Metal5 26.6% or more against 25%; Activ 37.0, GatPoly 24.2, Metal1 39.7, TopMetal1 27.3%; TopMetal2 0% (pending, the chip's) | fill-density-1 |
+| density | the kit's density rules, TopMetal2 the chip's | Metal2 to Metal5 35.6, 36.2, 37.6 and 38.0% against 35% global; every 800 um window of Metal1 to Metal5 26.6% or more against 25%; Activ 37.0, GatPoly 24.2, Metal1 39.7, TopMetal1 27.3%; TopMetal2 0% (pending, the chip's); release 1.5: Metal2 35.57%, windows 26.56% or more, TopMetal2 alone open | fill-density-1, tick-seen-2 |
 | fill | Activ, GatPoly, Metal1 to TopMetal1; 0.42 um (3 um on TopMetal1, 1.1 um front end) from the outline and the keep-out; none on TopMetal2 | 225,540 metal fill shapes, 514 Activ and 411 GatPoly; own check passes, and fails on a shape 0.2 um from the edge | fill-1 (own check) |
-| fill-aware timing | no negative slack, clock pins 150 ps, with each net's fill bound | setup +0.035 ns (func) and +0.084 ns (shift) at slow, hold +0.076 ns at fast, worst clock pin 147.9 ps (own check) | fill-1 |
-| electromigration | the Process Specification's limits (stated for 105 C), at the highest-power corner and the peak rate | grid: worst 0.152 of its limit (a Metal1 rail); with each net's fill bound, clock nets 0.265 and signal nets 0.092 (average current); RMS and peak unchecked | fill-1 (own checks) |
+| fill-aware timing | no negative slack, clock pins 150 ps, with each net's fill bound | setup +0.035 ns (func) and +0.084 ns (shift) at slow, hold +0.076 ns at fast, worst clock pin 147.9 ps (own check); release 1.5: +0.035 and +0.074 ns, +0.076 ns, 147.9 ps | fill-1, tick-seen-2 |
+| electromigration | the Process Specification's limits taken to 125 C (0.2497 of the 105 C figures, assumed 0.9 eV and n = 1), at the highest-power corner and the peak rate, ungated clocks at their own rate | grid: worst 0.610 of its 125 C limit (0.152 of the 105 C one, a Metal1 rail); with each net's fill bound, ungated clock nets 0.865 (0.216) on one Via1 cut and signal nets 0.368 (0.092), average current; the same on release 1.5; RMS and peak unchecked | em-125-1, tick-seen-2 (own checks) |
 | dynamic drop | first-order estimate | 12.3 mV from the clock edge's charge on 2.43 nF of decap, 1.4 mV across the grid; 106 mV if the chip supplied nothing for half a period | fill-1 (estimate) |
 | feed points | current a chip TopVia2 array carries | at most 0.77 mA (VDD) and 0.58 mA (VSS) of 32.95 mA a rail; one 10 mA cut each | fill-1 |
 | metal-only trial on fill | base layers and front-end fill kept, no cell added | SIGNOFF PASS: the same 14 nets rerouted on the filled spare layout of release 1.1, 0 cells added, base layers and all twelve front-end layers unchanged; 1,900 fill shapes cleared, 1,663 refilled, DRC clean | fill-trial-2 |
+| release 1.5 metal-only change | base layers and front-end fill kept, no cell added, moved or removed, equal to the release 1.5 RTL | SIGNOFF PASS: 20 spares of three clusters, 46 nets rerouted on Metal1 to Metal5, 0 cells added, moved or removed, all twelve front-end layers equal to release 1.4's, ten masks changed (Metal1 to Metal5, Via1 to Via4, TopMetal1 by fill alone) | tick-seen-2 |
+| release 1.5 change set | only the registers that the bit needs | `spare_c08_flop` and `read_hold[3]`, register by register against release 1.4; the edited netlist equal to the RTL before layout | tick-seen-plan-1 |
+| TICK_SEEN paths | hold met at fast; the clear within the 8 ns maximum delay | `drum_tick` to the flop +0.189 ns, flop to read_hold[3] +0.512 ns hold at fast, clear from `held_we` +5.076 ns, read_hold[3] setup +1.495 ns as in release 1.4 (route-only script's session) | tick-seen-2 |
+| TICK_SEEN bench cases | every case of the specification, failing on release 1.4's RTL | four runs hold them, each fails on release 1.4's RTL; both fault entries (bit left out, clear winning) caught by the bench | tick-seen-2 (faults) |
 | withdrawn 1024x32 shape | synthesis fails on an instance | fails, naming all eight | signoff-4 (fault withdrawn_shape) |
 | latency across strip swaps | measured in every frame | 9 in every frame | bench |
 | full scan | eight chains, one clock domain each | 603, 599, 622, 597, 605, 597, 599 and 84 flops, shifted in simulation; shift length 622 as in release 1.2 | spare-cells-1 |
@@ -210,7 +242,8 @@ of 20 mutants caught), constraints for both modes with the clock transition
 limit, the layout to a merged GDS with decap cells and a post-route ECO stage,
 release 1.1's and release 1.2's functional ECOs, release 1.3's spare cells and
 release 1.4's fill with its density, fill-aware timing and electromigration
-checks, each on the layout before it with its own sign-off, erratum U1 from release 1.2
+checks, release 1.5's TICK_SEEN bit by the metal and via masks alone from
+spare cells, each on the layout before it with its own sign-off, erratum U1 from release 1.2
 on, the route-only script for metal-only changes with its trials on the spare
 and the filled layout, the hand-off views by
 mode and corner with the abstract checked against the layout (`make views`),
@@ -251,10 +284,21 @@ Open and known weak points:
   and 1.732 ns at the slow corner, against 1.419 to 1.633 ns at the functional
   registers; a change that uses a spare flop must time it with that arrival.
 - The route-only script reports, but does not prevent, wires of other nets
-  that the router moves to make way (none moved in run spare-trial-1). It takes
-  reconnections of existing pins only; choosing a free load for a new reset or
-  clock tap is left to the change script. The spares were tried by one change
-  only, and on release 1.1's spare layout rather than release 1.3's.
+  that the router moves to make way: two in release 1.5 (run tick-seen-2),
+  which cost `read_hold[0]` 10 ps of fill-aware setup slack. It takes
+  reconnections of existing pins only; choosing a free load for a new reset
+  or clock tap is left to the change script. It clears the fill on every
+  layer before routing, so TopMetal1's mask changed in release 1.5 for its
+  fill alone; putting back the removed shapes that no new wire needs would
+  keep such a mask.
+- Release 1.5 uses three clusters at the register port, so 525 functional
+  cells there, the used spares counted, no longer have a complete cluster
+  within 200 um (worst 310.6 um); a later change there must reach farther
+  clusters. Three tie cells of those clusters are left without loads.
+- The register-by-register comparisons of release 1.5 take the unused spare
+  flops out of the netlist copies and give the kept one its register's name
+  and, in release 1.4's copy, a core register's clear, since the comparison
+  pairs registers by name and a register with its data tied has no partner.
 - DARK saturates only after 5.3 million cycles, so its check is the bench's
   dark_saturation run outside sign-off (`make dark-columns-saturation`, which
   `make signoff` runs).
@@ -269,17 +313,19 @@ Open and known weak points:
   path and one clock trunk set the keep-aways. Metal1 fill near the cells' own
   pins keeps the kit's minimum whatever the net's class, since the pins carry
   no net name in the GDS, and the bound counts routed wire only.
-- The current limits are the Process Specification's, which it gives for 105 C
-  and not for 125 C; no derating was applied. The signal check adds each net's
-  fill bound to its extracted capacitance and scales the clock nets' rate by
-  157/128 like the data's, both on the safe side. RMS and peak currents have
-  no limit to check against.
-- Metal2's global density has 0.6 points to spare over 35%. A later change
+- The current limits are the Process Specification's 105 C figures taken to
+  125 C by Black's equation with an assumed 0.9 eV and n = 1 (0.2497 of each
+  limit); the document gives no derating of its own. Ungated clock nets are
+  taken at their own rate; the grid check still scales the whole current,
+  clock tree included, by 157/128, and the signal check adds each net's fill
+  bound, both on the safe side. The worst ungated clock net reads 0.865 of its
+  125 C limit on one Via1 cut. RMS and peak currents have no limit to check
+  against.
+- Metal2's global density has 0.57 points to spare over 35% (release 1.5). A later change
   that adds keep-away or removes fill on Metal2 must measure it again.
 - A metal-only change's refill lays a new pattern beside the new wires, so fill
-  thins a little near a change (1,900 shapes removed, 1,663 put back in run
-  fill-trial-2). The trial tried one change, on release 1.1's filled spare
-  layout rather than release 1.4's.
+  thins a little near a change (3,257 shapes removed, 2,988 put back in
+  release 1.5).
 - Open risk: the block is timed on the platform's nominal extraction rules,
   scaled by 1.12 and 0.88. The kit's own min, nom and max rules, which its set-up
   leaves out, give 2.7 times the wire capacitance and line-to-line coupling
@@ -303,18 +349,19 @@ and ABC for `make mutant-units` and, for `make model`, Rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench with coverage and mutants, the lock, design and bench of releases 1.1 and 1.2, the configurations of release 1.3 and its trial with release 1.3's lock and design, the configurations of release 1.4, its density and its filled trial, the reference model's own tests for every release, four-state reset check, flow through global placement, floorplan check, equivalence of the placed netlist, early sign-off |
+| `make ci` | the test command: bench with coverage and mutants, the lock, design and bench of releases 1.1 and 1.2, the configurations of release 1.3 and its trial with release 1.3's lock and design, the configurations of release 1.4, its density and its filled trial, the lock, design and bench of release 1.5 and its configurations, the reference model's own tests for every release (release 1.5's against a model that never sets TICK_SEEN), four-state reset check, flow through global placement, floorplan check, equivalence of the placed netlist, early sign-off |
 | `make layout` | synthesis to release 1.0's final GDS, through the post-route ECO |
 | `make dark-columns` | release 1.1: the patched copy, its synthesis, the ECO on release 1.0's layout and its final GDS |
 | `make earlier-strips` | release 1.2: the patched copy, its synthesis, the change set and the netlist edit checked before layout, the ECO on release 1.1's layout and its final GDS |
 | `make spare-cells` | release 1.3: the cluster points, the spare-cell ECO on release 1.2's layout and its final GDS |
 | `make fill` | release 1.4: the net classes, the metal fill into release 1.3's layout, its final GDS with Activ and GatPoly fill |
-| `make signoff` | every release: the layout, the project's own checks, the whole sign-off run, then the clock-tree check and the path report on its parasitics, for release 1.0, release 1.1 (with DARK's saturation run), release 1.2 (with its unit proofs), release 1.3 (with its spare-cluster check) and release 1.4 (with its density configuration, fill check, fill-aware timing and electromigration checks) |
+| `make tick-seen` | release 1.5: the patched copy, its synthesis, the change set and the edited netlist proved and timed before layout, the metal-only change on release 1.4's layout by the route-only script, the refill, the final GDS with release 1.4's front-end fill, the front-end comparison and the changed masks |
+| `make signoff` | every release's layout first, then for each release the project's own checks, the whole sign-off run, the clock-tree check and the path report on its parasitics: release 1.0, release 1.1 (with DARK's saturation run), release 1.2 (with its unit proofs), release 1.3 (with its spare-cluster check), release 1.4 (with its density configuration, fill check, fill-aware timing and electromigration checks) and release 1.5 (with its density configuration, fill check, fill-aware timing, electromigration checks, spare check with the used spares, densities and the bench's TICK_SEEN runs on release 1.4's RTL). Two releases' targets run side by side, and the whole sign-off runs take a lock, so that they run one at a time |
 | `make spare-trial` | the metal-only trial outside the release: spares on release 1.1's layout, release 1.2's mask from one cluster by the route-only script, scan shift, changed layers, a change that adds a cell (which must be refused), and its sign-off |
 | `make fill-trial`, `make signoff-fill-trial` | the metal-only trial on a filled layout, outside the release: fill cleared and refilled, front-end layers compared, a moved Activ fill shape that the comparison must fail, and its sign-off |
-| `make spare-cells-table` | the document Spare cells, from release 1.3's final DEF |
+| `make spare-cells-table` | the document Spare cells, from a final DEF (`SPARE_FINAL_DEF`), with the spares in use marked (`SPARE_USED`); the committed one is release 1.5's |
 | `make earlier-strips-bench-before`, `make earlier-strips-trial-cones` | the bench's enable run on release 1.1's RTL, which must fail; the fallback ECO by cone copies, outside the release |
-| `make views` | after `make signoff`: release 1.4's GDS, LEF (checked against the DEF), netlist, SDC and Liberty for modes func and shift at three corners, SPEF per corner, pin table check |
+| `make views` | after `make signoff`: release 1.5's GDS, LEF (checked against the DEF), netlist, SDC and Liberty for modes func and shift at three corners, SPEF per corner, pin table check |
 | `make extraction-basis`, `make extraction-corners` | the extraction rules against the process data, and the layout timed on the kit's own rules (outside CI) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make mutant-proofs` | the proof that a surviving mutant equals the RTL, and a real bug that it must reject (outside CI) |
