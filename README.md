@@ -49,6 +49,19 @@ by a density configuration whose one open row is again TopMetal2's global
 minimum. The electromigration checks of releases 1.4 and 1.5 take the Process
 Specification's limits to 125 C (run em-125-1).
 
+Release 1.5 is commit 952d417, signed off in run tick-seen-2 with every own
+check passing. A clean checkout of it ran `make signoff` (run release-1.5 in
+Runs, eight threads): it rebuilt the six releases' layouts, whose final DEFs
+equal the development runs' byte for byte, and the whole sign-off runs of
+releases 1.0 to 1.5 each gave SIGNOFF PASS with the record check, release
+1.5's with both fault entries caught. The own checks of releases 1.0 to 1.3
+passed, and of release 1.4 the density configuration (TopMetal2's minimum
+alone open), the clock-tree check, the path report and the fill-aware timing
+passed. The session ended before the rest of that run, release 1.4's
+electromigration checks, release 1.5's own checks and `make views`, had
+finished; they passed in the working tree (runs em-125-1 and tick-seen-2), and
+the release run's remainder is open.
+
 ## Release 1.4
 
 Release 1.4 fills the layers that the block owns, checks the kit's density
@@ -187,7 +200,10 @@ wires without it (Integration notes, section Fill):
 ## Targets and results
 
 Releases 1.0 to 1.4 are signed off from a clean checkout of release 1.4's
-commit (run release-1.4 in Runs). Release 1.4's own figures are those of run
+commit (run release-1.4 in Runs), and the whole sign-off runs of releases 1.0
+to 1.5 passed from a clean checkout of release 1.5's commit (run release-1.5;
+its own checks of release 1.5 and the views are open there). Release 1.5's
+own figures are those of run tick-seen-2. Release 1.4's own figures are those of run
 fill-1 (figures in runs/signoff.csv), whose final layout the release run
 rebuilt byte for byte, and its density configuration failed on TopMetal2's
 global minimum alone, which stands pending as the chip's (runs fill-density-1
@@ -223,7 +239,7 @@ those of run earlier-strips-1.
 | dynamic drop | first-order estimate | 12.3 mV from the clock edge's charge on 2.43 nF of decap, 1.4 mV across the grid; 106 mV if the chip supplied nothing for half a period | fill-1 (estimate) |
 | feed points | current a chip TopVia2 array carries | at most 0.77 mA (VDD) and 0.58 mA (VSS) of 32.95 mA a rail; one 10 mA cut each | fill-1 |
 | metal-only trial on fill | base layers and front-end fill kept, no cell added | SIGNOFF PASS: the same 14 nets rerouted on the filled spare layout of release 1.1, 0 cells added, base layers and all twelve front-end layers unchanged; 1,900 fill shapes cleared, 1,663 refilled, DRC clean | fill-trial-2 |
-| release 1.5 metal-only change | base layers and front-end fill kept, no cell added, moved or removed, equal to the release 1.5 RTL | SIGNOFF PASS: 20 spares of three clusters, 46 nets rerouted on Metal1 to Metal5, 0 cells added, moved or removed, all twelve front-end layers equal to release 1.4's, ten masks changed (Metal1 to Metal5, Via1 to Via4, TopMetal1 by fill alone) | tick-seen-2 |
+| release 1.5 metal-only change | base layers and front-end fill kept, no cell added, moved or removed, equal to the release 1.5 RTL | SIGNOFF PASS: 20 spares of three clusters, 46 nets touched and routed on Metal1 to Metal5 (49 rerouted as sign-off counts them), 0 cells added, moved or removed, all twelve front-end layers equal to release 1.4's, ten masks changed (Metal1 to Metal5, Via1 to Via4, TopMetal1 by fill alone) | tick-seen-2 |
 | release 1.5 change set | only the registers that the bit needs | `spare_c08_flop` and `read_hold[3]`, register by register against release 1.4; the edited netlist equal to the RTL before layout | tick-seen-plan-1 |
 | TICK_SEEN paths | hold met at fast; the clear within the 8 ns maximum delay | `drum_tick` to the flop +0.189 ns, flop to read_hold[3] +0.512 ns hold at fast, clear from `held_we` +5.076 ns, read_hold[3] setup +1.495 ns as in release 1.4 (route-only script's session) | tick-seen-2 |
 | TICK_SEEN bench cases | every case of the specification, failing on release 1.4's RTL | four runs hold them, each fails on release 1.4's RTL; both fault entries (bit left out, clear winning) caught by the bench | tick-seen-2 (faults) |
@@ -252,6 +268,13 @@ extracted parasitics at every corner and mode, worst paths by class within a
 few picoseconds of sign-off, scan shift through every chain).
 
 Open and known weak points:
+
+- The release run of release 1.5 (run release-1.5) ended with the session
+  after the six whole sign-off runs had passed; release 1.4's
+  electromigration checks, release 1.5's own checks and `make views` did not
+  finish there. They passed in the working tree (runs em-125-1 and
+  tick-seen-2). Whole sign-off runs go one at a time, about 30 minutes each,
+  so the release run takes about four hours.
 
 - The installed Verilator rejects `sequence` declarations, so the one
   parameterised sequence that serves the latency and handshake checks runs in
