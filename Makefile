@@ -283,12 +283,14 @@ equivalence-final: final
 	  $(FLOW_BUILD)/synth/files.f $(SC_SLOW_LIB) $(MACRO_SLOW_LIBS)
 
 # every release's layout, then each release's sign-off run with the project's own checks. Whole sign-off runs take a
-# lock and go one at a time, while the own checks of another release run beside them.
+# lock and go one at a time, while the own checks of another release run beside them. The newest releases go first:
+# their own checks after the whole run are the longest (about 45 minutes each), and they then run beside the older
+# releases' whole runs instead of after the last of them.
 SIGNOFF_LOCK = flock $(abspath $(BUILD))/signoff.lock
 SIGNOFF_JOBS := 2
 RELEASE_FINALS := final dark-columns-final earlier-strips-final spare-cells-final fill-final tick-seen-final
-RELEASE_SIGNOFFS := signoff-release-1-0 signoff-dark-columns signoff-earlier-strips signoff-spare-cells signoff-fill \
-  signoff-tick-seen
+RELEASE_SIGNOFFS := signoff-tick-seen signoff-fill signoff-spare-cells signoff-earlier-strips signoff-dark-columns \
+  signoff-release-1-0
 
 signoff:
 	$(MAKE) $(RELEASE_FINALS)
