@@ -50,17 +50,15 @@ minimum. The electromigration checks of releases 1.4 and 1.5 take the Process
 Specification's limits to 125 C (run em-125-1).
 
 Release 1.5 is commit 952d417, signed off in run tick-seen-2 with every own
-check passing. A clean checkout of it ran `make signoff` (run release-1.5 in
-Runs, eight threads): it rebuilt the six releases' layouts, whose final DEFs
-equal the development runs' byte for byte, and the whole sign-off runs of
-releases 1.0 to 1.5 each gave SIGNOFF PASS with the record check, release
-1.5's with both fault entries caught. The own checks of releases 1.0 to 1.3
-passed, and of release 1.4 the density configuration (TopMetal2's minimum
-alone open), the clock-tree check, the path report and the fill-aware timing
-passed. The session ended before the rest of that run, release 1.4's
-electromigration checks, release 1.5's own checks and `make views`, had
-finished; they passed in the working tree (runs em-125-1 and tick-seen-2), and
-the release run's remainder is open.
+check passing. A clean checkout of it ran `make signoff` and `make views` (run
+release-1.5 in Runs, eight threads): it rebuilt the six releases' layouts,
+whose final DEFs equal the development runs' byte for byte, the whole sign-off
+runs of releases 1.0 to 1.5 each gave SIGNOFF PASS with the record check,
+release 1.5's with both fault entries caught, and every own check and the
+views passed, the density configurations with TopMetal2's minimum alone open.
+A session's stop came after release 1.5's whole run; its own checks and the
+views were finished in the same checkout and build folder in a second part,
+with nothing rebuilt and the whole run not repeated.
 
 ## Release 1.4
 
@@ -183,8 +181,8 @@ still rebuilds and signs off release 1.0 before release 1.1.
 
 ## Hand-off views
 
-Built by `make views` after `make signoff` into build/views, from release 1.4's
-layout. The GDS holds the fill; the parasitics and timing models are of the
+Built by `make views` after `make signoff` into build/views, from release 1.5's
+layout (run release-1.5). The GDS holds the fill; the parasitics and timing models are of the
 wires without it (Integration notes, section Fill):
 
 | view | files |
@@ -199,11 +197,10 @@ wires without it (Integration notes, section Fill):
 
 ## Targets and results
 
-Releases 1.0 to 1.4 are signed off from a clean checkout of release 1.4's
-commit (run release-1.4 in Runs), and the whole sign-off runs of releases 1.0
-to 1.5 passed from a clean checkout of release 1.5's commit (run release-1.5;
-its own checks of release 1.5 and the views are open there). Release 1.5's
-own figures are those of run tick-seen-2. Release 1.4's own figures are those of run
+Releases 1.0 to 1.5 are signed off from a clean checkout of release 1.5's
+commit (run release-1.5 in Runs), whole sign-off runs, own checks and views.
+Release 1.5's own figures are those of run tick-seen-2, which the release run
+repeated. Release 1.4's own figures are those of run
 fill-1 (figures in runs/signoff.csv), whose final layout the release run
 rebuilt byte for byte, and its density configuration failed on TopMetal2's
 global minimum alone, which stands pending as the chip's (runs fill-density-1
@@ -269,12 +266,10 @@ few picoseconds of sign-off, scan shift through every chain).
 
 Open and known weak points:
 
-- The release run of release 1.5 (run release-1.5) ended with the session
-  after the six whole sign-off runs had passed; release 1.4's
-  electromigration checks, release 1.5's own checks and `make views` did not
-  finish there. They passed in the working tree (runs em-125-1 and
-  tick-seen-2). Whole sign-off runs go one at a time, about 30 minutes each,
-  so the release run takes about four hours.
+- Whole sign-off runs go one at a time, each about 35 minutes (its DRC
+  decks run about as long as the rest together), so `make signoff` takes
+  about four hours on this machine, half a session: run release-1.5 needed a
+  second part after a session's stop.
 
 - The installed Verilator rejects `sequence` declarations, so the one
   parameterised sequence that serves the latency and handshake checks runs in
