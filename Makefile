@@ -283,9 +283,9 @@ equivalence-final: final
 	  $(FLOW_BUILD)/synth/files.f $(SC_SLOW_LIB) $(MACRO_SLOW_LIBS)
 
 # every release's layout, then each release's sign-off run with the project's own checks. Whole sign-off runs take a
-# lock and go one at a time, while the own checks of another release run beside them. The newest releases go first:
-# their own checks after the whole run are the longest (about 45 minutes each), and they then run beside the older
-# releases' whole runs instead of after the last of them.
+# lock and go one at a time, while the own checks of another release run beside them. The list names the newest
+# releases first, but make starts first the targets whose prerequisite stamps are checked first, releases 1.1 and 1.0
+# (run release-1.5-2), so release 1.5's own checks, the longest, still run after the last whole run.
 SIGNOFF_LOCK = flock $(abspath $(BUILD))/signoff.lock
 SIGNOFF_JOBS := 2
 RELEASE_FINALS := final dark-columns-final earlier-strips-final spare-cells-final fill-final tick-seen-final

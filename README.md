@@ -374,7 +374,7 @@ and ABC for `make mutant-units` and, for `make model`, Rumur.
 | `make spare-cells` | release 1.3: the cluster points, the spare-cell ECO on release 1.2's layout and its final GDS |
 | `make fill` | release 1.4: the net classes, the metal fill into release 1.3's layout, its final GDS with Activ and GatPoly fill |
 | `make tick-seen` | release 1.5: the patched copy, its synthesis, the change set and the edited netlist proved and timed before layout, the metal-only change on release 1.4's layout by the route-only script, the refill, the final GDS with release 1.4's front-end fill, the front-end comparison and the changed masks |
-| `make signoff` | every release's layout first, then for each release the project's own checks, the whole sign-off run, the clock-tree check and the path report on its parasitics: release 1.0, release 1.1 (with DARK's saturation run), release 1.2 (with its unit proofs), release 1.3 (with its spare-cluster check), release 1.4 (with its density configuration, fill check, fill-aware timing and electromigration checks) and release 1.5 (with its density configuration, fill check, fill-aware timing, electromigration checks, spare check with the used spares, densities and the bench's TICK_SEEN runs on release 1.4's RTL). Two releases' targets run side by side, newest first, and the whole sign-off runs take a lock, so that they run one at a time |
+| `make signoff` | every release's layout first, then for each release the project's own checks, the whole sign-off run, the clock-tree check and the path report on its parasitics: release 1.0, release 1.1 (with DARK's saturation run), release 1.2 (with its unit proofs), release 1.3 (with its spare-cluster check), release 1.4 (with its density configuration, fill check, fill-aware timing and electromigration checks) and release 1.5 (with its density configuration, fill check, fill-aware timing, electromigration checks, spare check with the used spares, densities and the bench's TICK_SEEN runs on release 1.4's RTL). Two releases' targets run side by side, and the whole sign-off runs take a lock, so that they run one at a time |
 | `make spare-trial` | the metal-only trial outside the release: spares on release 1.1's layout, release 1.2's mask from one cluster by the route-only script, scan shift, changed layers, a change that adds a cell (which must be refused), and its sign-off |
 | `make fill-trial`, `make signoff-fill-trial` | the metal-only trial on a filled layout, outside the release: fill cleared and refilled, front-end layers compared, a moved Activ fill shape that the comparison must fail, and its sign-off |
 | `make spare-cells-table` | the document Spare cells, from a final DEF (`SPARE_FINAL_DEF`), with the spares in use marked (`SPARE_USED`); the committed one is release 1.5's |
