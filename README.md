@@ -58,7 +58,10 @@ release 1.5's with both fault entries caught, and every own check and the
 views passed, the density configurations with TopMetal2's minimum alone open.
 A session's stop came after release 1.5's whole run; its own checks and the
 views were finished in the same checkout and build folder in a second part,
-with nothing rebuilt and the whole run not repeated.
+with nothing rebuilt and the whole run not repeated. A clean checkout of
+commit e9453e9, whose design and layout scripts are release 1.5's, then ran
+`make signoff && make views` in one go in 276 minutes with the same result
+and the same final DEFs (run release-1.5-2).
 
 ## Release 1.4
 
@@ -198,7 +201,8 @@ wires without it (Integration notes, section Fill):
 ## Targets and results
 
 Releases 1.0 to 1.5 are signed off from a clean checkout of release 1.5's
-commit (run release-1.5 in Runs), whole sign-off runs, own checks and views.
+commit (run release-1.5 in Runs), whole sign-off runs, own checks and views,
+and again in one uninterrupted run of commit e9453e9 (run release-1.5-2).
 Release 1.5's own figures are those of run tick-seen-2, which the release run
 repeated. Release 1.4's own figures are those of run
 fill-1 (figures in runs/signoff.csv), whose final layout the release run
@@ -266,10 +270,12 @@ few picoseconds of sign-off, scan shift through every chain).
 
 Open and known weak points:
 
-- Whole sign-off runs go one at a time, each about 35 minutes (its DRC
-  decks run about as long as the rest together), so `make signoff` takes
-  about four hours on this machine, half a session: run release-1.5 needed a
-  second part after a session's stop.
+- Whole sign-off runs go one at a time, 31 to 36 minutes each, DRC the
+  longest of their checks, so `make signoff && make views` takes 276 minutes
+  on this machine (run release-1.5-2), more than half a session; run
+  release-1.5 needed a second part after a session's stop. Make starts
+  releases 1.1 and 1.0 first whatever the order of the list, so release 1.5's
+  own checks, the longest, run after the last whole run (38 minutes).
 
 - The installed Verilator rejects `sequence` declarations, so the one
   parameterised sequence that serves the latency and handshake checks runs in
