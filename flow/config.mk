@@ -9,8 +9,9 @@ include $(FLOW_BUILD)/outline.mk
 
 # design
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/glv_datapath.v
-export SDC_FILE = constraints/flow.sdc
-export FLOW_SDC_FILE = constraints/flow.sdc
+FLOW_SDC ?= constraints/flow.sdc
+export SDC_FILE = $(FLOW_SDC)
+export FLOW_SDC_FILE = $(FLOW_SDC)
 
 # libraries, the macros' views at every corner
 SC_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib

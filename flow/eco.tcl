@@ -95,7 +95,7 @@ global_route -start_incremental
 set pins_before [net_pins]
 set places_before [cell_places]
 
-repair_clock_slew 0.140
+repair_clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW_AIM)] ? $::env(ECO_CLOCK_SLEW_AIM) : 0.140}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 detailed_placement
 check_placement -verbose

@@ -5,7 +5,7 @@ write_def $::env(PLACE_DEF)
 write_verilog $::env(PLACE_NETLIST)
 
 # mission mode, setup at the slow corner and hold at the fast one
-read_sdc constraints/func.sdc
+read_sdc $::env(STAGE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

@@ -5,7 +5,7 @@ write_def $::env(STAGE_DEF)
 
 # mission mode with the built tree, setup at the slow corner and hold at the fast one
 set ::clock_tree_built 1
-source constraints/func.sdc
+source $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(STAGE_PARASITICS) eq "extracted"} {

@@ -1,3 +1,9 @@
+# a grade's constraints stand in a folder of their own
+set ::constraints_dir constraints
+if {[info exists ::env(CONSTRAINTS_DIR)] && $::env(CONSTRAINTS_DIR) ne ""} {
+  set ::constraints_dir $::env(CONSTRAINTS_DIR)
+}
+
 set step $::env(VIEW_STEP)
 set top $::env(VIEW_TOP)
 set directory $::env(VIEW_DIR)
@@ -28,7 +34,7 @@ if {$step eq "constraints"} {
     define_scene $corner -mode $mode -liberty $::env(VIEW_LIBS_$corner) -spef $corner
   }
   set ::clock_tree_built 1
-  source constraints/$mode.sdc
+  source $::constraints_dir/$mode.sdc
   write_sdc -mode $mode $::env(VIEW_SDC)
   exit
 }

@@ -1,3 +1,9 @@
+# a grade's constraints stand in a folder of their own
+set ::constraints_dir constraints
+if {[info exists ::env(CONSTRAINTS_DIR)] && $::env(CONSTRAINTS_DIR) ne ""} {
+  set ::constraints_dir $::env(CONSTRAINTS_DIR)
+}
+
 if {![info exists ::env(CLOCK_REPORT)] || $::env(CLOCK_REPORT) eq ""} {
   error "CLOCK_REPORT names no report file"
 }
@@ -138,7 +144,7 @@ set modes {func shift}
 set ::clock_tree_built 1
 foreach mode $modes {
   set_mode $mode
-  source [readable constraints/$mode.sdc]
+  source [readable $::constraints_dir/$mode.sdc]
   set_propagated_clock [all_clocks]
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0

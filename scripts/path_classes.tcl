@@ -1,3 +1,9 @@
+# a grade's constraints stand in a folder of their own
+set ::constraints_dir constraints
+if {[info exists ::env(CONSTRAINTS_DIR)] && $::env(CONSTRAINTS_DIR) ne ""} {
+  set ::constraints_dir $::env(CONSTRAINTS_DIR)
+}
+
 proc fail {message} {
   puts "path_classes: FAIL  $message"
   exit 1
@@ -104,7 +110,7 @@ proc set_output_delay {args} {
   lappend ::output_delays $args
 }
 set ::clock_tree_built 1
-source [need_file constraints/$mode.sdc]
+source [need_file $::constraints_dir/$mode.sdc]
 if {[info exists ::env(PATHS_SDC)] && $::env(PATHS_SDC) ne ""} {
   source [need_file $::env(PATHS_SDC)]
 }

@@ -1,3 +1,9 @@
+# a grade's constraints stand in a folder of their own
+set ::constraints_dir constraints
+if {[info exists ::env(CONSTRAINTS_DIR)] && $::env(CONSTRAINTS_DIR) ne ""} {
+  set ::constraints_dir $::env(CONSTRAINTS_DIR)
+}
+
 proc fail {message} {
   puts "$::session_name: FAIL  $message"
   exit 1
@@ -59,7 +65,7 @@ proc constrain {mode spef hook} {
     lappend ::output_delays $args
   }
   set ::clock_tree_built 1
-  source [need_file constraints/$mode.sdc]
+  source [need_file $::constraints_dir/$mode.sdc]
   rename set_output_delay {}
   rename set_output_delay_now set_output_delay
   set_propagated_clock [all_clocks]
