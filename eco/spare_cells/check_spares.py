@@ -267,6 +267,19 @@ def check(arguments):
         failures.append(text)
         lines.append(f"FAIL  {text}")
 
+    # clusters placed by the base flow before the clock tree have no leaf or scan buffers of their own, and a flop
+    # whose name a functional register holds is called scan_flop
+    base = arguments.base_flow
+    flop_parts = {"flop": FLOP} if base else FLOP_PARTS
+    reg_parts = {"reg_flop": FLOP} if base else REG_PARTS
+    cluster_parts = {**GATES, **TIES, **flop_parts}
+    aliases = {"scan_flop": "flop", "scan_reg_flop": "reg_flop"} if base else {}
+    named = [re.compile(re.escape(name) + r"(\W.*)?$") for name in arguments.functional or []]
+    functional = {inst for inst in design.components if any(pattern.match(show(inst)) for pattern in named)}
+    for name, pattern in zip(arguments.functional or [], named):
+        if not any(pattern.match(show(inst)) for inst in functional):
+            fail(f"functional register {name} is not in the DEF")
+
     # register port flops and the cluster of the reg_clk extras
     port_flops = [entry["centre"] for inst, entry in design.components.items() if inst.startswith("u_register_port.")
                   and {"CLK", "Q"} <= set(masters[entry["master"]]["pins"])]
@@ -291,19 +304,25 @@ def check(arguments):
     # instances by cluster
     found = {}
     for inst in filter(SPARE.match, design.components):
+        if inst in functional:
+            continue
         cluster, part = SPARE.match(inst).groups()
-        if cluster not in points or part not in {**CLUSTER_PARTS, **REG_PARTS}:
+        part = aliases.get(part, part)
+        if cluster not in points or part not in {**cluster_parts, **reg_parts}:
             fail(f"unexpected spare instance {inst}")
             continue
+        if part in found.get(cluster, {}):
+            fail(f"cluster spare_{cluster} holds {found[cluster][part]} and {inst}")
         found.setdefault(cluster, {})[part] = inst
     complete, exact = {}, 0
     for cluster, point in points.items():
         parts = found.get(cluster, {})
-        wanted = {**CLUSTER_PARTS, **(REG_PARTS if cluster == reg_cluster else {})}
+        wanted = {**cluster_parts, **(reg_parts if cluster == reg_cluster else {})}
         if not parts:
             fail(f"cluster spare_{cluster} missing: none of its {len(wanted)} instances is in the DEF")
             continue
         missing = [f"spare_{cluster}_{part}" for part in wanted if part not in parts]
+        missing = [name.replace("_flop", "_scan_flop", 1) if name in functional else name for name in missing]
         wrong = [part for part, inst in parts.items() if part in wanted and not re.fullmatch(wanted[part], design.master(inst))]
         extra = [inst for part, inst in parts.items() if part not in wanted]
         if missing:
@@ -386,18 +405,21 @@ def check(arguments):
             if flop not in used:
                 fail(f"{flop} {problem}")
         path, end = design.upstream(design.pins_of.get((flop, "CLK")), BUFFER)
-        if not path or path[0] not in leaves:
+        if base:
+            if end != f"port {clock}":
+                fail(f"{flop} pin CLK reaches {end} through buffers, not port {clock}")
+        elif not path or path[0] not in leaves:
             fail(f"{flop} pin CLK is not driven by a spare clock leaf (driver {show(path[0]) if path else end})")
         elif end != f"port {clock}":
             fail(f"{flop} clock leaf {path[0]} reaches {end} through buffers, not port {clock}")
         path, end = design.upstream(design.pins_of.get((flop, "SCE")), PASS)
         inverters = sum(design.master(inst).startswith("sg13g2_inv") for inst in path)
-        if not any(re.match(r"spare_c\d+_(reg_)?scan_enable$", inst) for inst in path) or end != "port scan_en" \
-                or inverters % 2:
+        if not (base or any(re.match(r"spare_c\d+_(reg_)?scan_enable$", inst) for inst in path)) \
+                or end != "port scan_en" or inverters % 2:
             fail(f"{flop} pin SCE reaches {end} through {' '.join(map(show, path)) or 'nothing'}, not a spare scan "
                  f"enable buffer from port scan_en")
         path, end = design.upstream(design.pins_of.get((flop, "SCD")), BUFFER)
-        if not any(re.match(r"spare_c\d+_(reg_)?scan_hop$", inst) for inst in path):
+        if not base and not any(re.match(r"spare_c\d+_(reg_)?scan_hop$", inst) for inst in path):
             fail(f"{flop} pin SCD is not driven by a spare scan hop (reaches {end})")
         net, reached, inverted = design.pins_of.get((flop, "Q")), None, False
         for _ in range(16):
@@ -420,11 +442,17 @@ def check(arguments):
             fail(f"{flop} is on no scan chain")
         elif CHAIN_CLOCKS[chain_of[flop]] != clock:
             fail(f"{flop} on {clock} is on chain {chain_of[flop]}, a {CHAIN_CLOCKS[chain_of[flop]]} chain")
+    for inst in sorted(functional):
+        sources = design.drivers(design.pins_of.get((inst, "D"))) if design.pins_of.get((inst, "D")) else []
+        ties = [source for source, _ in sources if source != "PIN" and SPARE.match(source)
+                and SPARE.match(source).group(2).startswith("tie")]
+        if ties:
+            fail(f"{show(inst)} has D on {show(ties[0])}: a spare flop holds the name of a functional register")
     for index, flops in enumerate(chains):
         spares = [flop for flop in flops if flop in spare_flops]
         lines.append(f"chain {index}: {len(flops)} flops, {len(spares)} spare, on {CHAIN_CLOCKS[index]}")
-        if len(flops) > CHAIN_FLOPS_MAX:
-            fail(f"chain {index} holds {len(flops)} flops, over {CHAIN_FLOPS_MAX}")
+        if len(flops) > arguments.chain_max:
+            fail(f"chain {index} holds {len(flops)} flops, over {arguments.chain_max}")
         if spares:
             strangers = [flop for flop in flops if design.upstream(design.pins_of.get((flop, "CLK")), CLOCK_PASS)[1]
                          != f"port {CHAIN_CLOCKS[index]}"]
@@ -432,10 +460,17 @@ def check(arguments):
                 fail(f"chain {index} holds {len(strangers)} flops not on {CHAIN_CLOCKS[index]}, such as "
                      f"{show(strangers[0])}")
 
+    if arguments.chain_spread is not None:
+        for clock in sorted(set(CHAIN_CLOCKS)):
+            lengths = [len(flops) for index, flops in enumerate(chains) if CHAIN_CLOCKS[index] == clock]
+            if max(lengths) - min(lengths) > arguments.chain_spread:
+                fail(f"the {clock} chains hold {min(lengths)} to {max(lengths)} flops, more than"
+                     f" {arguments.chain_spread} apart")
+
     # functional cells within reach of a complete cluster
     members = {cluster: [design.components[inst]["centre"] for part, inst in parts.items()
                          if part in GATES or part == "flop"] for cluster, parts in complete.items()}
-    count, worst, far = coverage(design, members, used)
+    count, worst, far = coverage(design, members, set(used) | functional)
     if far:
         fail(f"{len(far)} functional cells farther than {grid.RULE_UM:g} um from a cluster with every spare")
         for distance, inst, cluster in far[:20]:
@@ -463,7 +498,7 @@ def check(arguments):
             lines.append(f"  {inst} {design.master(inst)}: {', '.join(pins)}")
         lines.append(f"  {tied} of them still tied as spares")
         kept = {cluster: centres for cluster, centres in members.items() if cluster not in in_use}
-        _, left_worst, left_far = coverage(design, kept, used)
+        _, left_worst, left_far = coverage(design, kept, set(used) | functional)
         already = {inst for _, inst, _ in far}
         lost = [(distance, inst, cluster) for distance, inst, cluster in left_far if inst not in already]
         lines.append(f"{len(lost)} functional cells (used spares included) lose their complete cluster within"
@@ -490,6 +525,9 @@ def check(arguments):
         nearest = f"spare_{left_worst[2]}" if left_worst[2] else "no cluster"
         summary.append(f"coverage without the used clusters: worst {left_worst[0]:.2f} um,"
                        f" {show(left_worst[1] or 'none')} to {nearest}")
+    if functional:
+        summary.append(f"functional registers with spare-like names: {', '.join(sorted(map(show, functional)))},"
+                       " counted as functional cells")
     lines[:0] = summary
     if failures:
         lines.append(f"check_spares: FAIL  {len(failures)} problems")
@@ -511,6 +549,15 @@ def main():
     parser.add_argument("--halo", type=float, required=True, help="macro halo, um")
     parser.add_argument("--bank", required=True, help="master of the corner-turn bank macros")
     parser.add_argument("--used", help="spares taken into use, one instance a line")
+    parser.add_argument("--base-flow", action="store_true",
+                        help="clusters placed by the base flow before the clock tree: no leaf or scan buffers of their"
+                        " own, flops clocked through the tree from their port")
+    parser.add_argument("--functional", action="append",
+                        help="a functional register whose name starts like a spare's; its instance is that name,"
+                        " alone or with the synthesis suffix")
+    parser.add_argument("--chain-max", type=int, default=CHAIN_FLOPS_MAX, help="longest scan chain, flops")
+    parser.add_argument("--chain-spread", type=int,
+                        help="largest difference in length between the chains of one clock, flops")
     parser.add_argument("--report")
     arguments = parser.parse_args()
     try:
