@@ -120,6 +120,9 @@ def main():
     parser.add_argument("--margin", type=float, default=0.05, help="setup slack with the bound, ns")
     parser.add_argument("--clock-limit", type=float, default=0.148, help="clock pin transition, ns")
     parser.add_argument("--rounds", type=int, default=30)
+    parser.add_argument("--keep-stuck", action="store_true",
+                        help="write the classes when every net of the worst paths is wide already, and leave the "
+                             "paths that still fail to the fill-aware timing check")
     parser.add_argument("--pnr", required=True)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=600)
@@ -198,6 +201,13 @@ def main():
             return 0
         if not trunks and not added and not widened:
             slack, end = min((slack, end) for (_, end), (slack, _) in ends.items())
+            if arguments.keep_stuck and not over:
+                write_classes(arguments.out / "classes.txt", classes, order)
+                say(f"net_classes: OPEN  round {number}: every net of the worst paths has the wide keep-away already; "
+                    f"{len(ends)} endpoints stay under {arguments.margin:+.3f} ns, worst {slack:+.3f} ns at {end}, "
+                    "and the classes are written as they stand")
+                (arguments.out / "rounds.txt").write_text("\n".join(lines) + "\n")
+                return 0
             fail(f"round {number}: every net of the worst paths has the wide keep-away already, yet {len(ends)} "
                  f"endpoints stay under {arguments.margin:+.3f} ns, worst {slack:+.3f} ns at {end}")
         for net in trunks:

@@ -19,6 +19,7 @@ FILL_CLASSES_PARASITICS := $(BUILD)/eco/fill/start_parasitics
 FILL_CLASSES_SPEF ?= $(FILL_CLASSES_PARASITICS)/parasitics/slow_1p08V_125C.spef
 FILL_CRITICAL_MARGIN := 0.030
 FILL_CLASSES_CLOCK_LIMIT := 0.148
+FILL_CLASSES_OPTIONS :=
 
 .PHONY: fill-classes do-fill-classes fill-classes-parasitics do-fill-classes-parasitics fill-timing do-fill-timing \
   fill-timing-bad
@@ -43,9 +44,10 @@ do-fill-classes:
 	$(PYTHON) eco/fill/net_classes.py --def $(FILL_CLASSES_DEF) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  --db $(FILL_CLASSES_DB) --spef $(FILL_CLASSES_SPEF) --libs $(FILL_TIMING_SLOW_LIBS) --rules $(FILL_RULES) \
 	  --margin $(FILL_CRITICAL_MARGIN) --clock-limit $(FILL_CLASSES_CLOCK_LIMIT) --pnr $(PNR_EXE) --threads 2 \
-	  --timeout $(FILL_TIMING_TIMEOUT) --hook tools/paths_timer.tcl --out $(FILL_CLASSES_DIR) > $(FILL_CLASSES_DIR)/rounds.log \
+	  --timeout $(FILL_TIMING_TIMEOUT) --hook tools/paths_timer.tcl --out $(FILL_CLASSES_DIR) $(FILL_CLASSES_OPTIONS) \
+  > $(FILL_CLASSES_DIR)/rounds.log \
 	  || { tail -3 $(FILL_CLASSES_DIR)/rounds.log; exit 1; }
-	grep "^round [0-9]*: [0-9]* trunk\|PASS" $(FILL_CLASSES_DIR)/rounds.log
+	grep "^round [0-9]*: [0-9]* trunk\|PASS\|OPEN" $(FILL_CLASSES_DIR)/rounds.log
 	test -s $(FILL_CLASSES)
 
 # the fill-aware timing check, on release 1.4 and its sign-off run unless told otherwise
