@@ -10,6 +10,10 @@ KIT_BUILD := $(BUILD)/kit
 FLOW_BUILD := $(BUILD)/flow
 REPORTS := $(FLOW_BUILD)/reports
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+FUNC_SDC := constraints/func.sdc
+FLOW_SDC := constraints/flow.sdc
+PLACE_SDC = $(FLOW_SDC)
+FLOW_CONFIG := flow/config.mk
 PYTHON := python3
 STAMP := $(PYTHON) scripts/stamp.py
 
@@ -29,6 +33,8 @@ include eco/fill/em.mk
 include eco/fill/timing.mk
 include eco/tick_seen/tick_seen.mk
 include eco/tick_seen/bench.mk
+include grade_128mhz/grade.mk
+include grade_128mhz/proofs.mk
 include scripts/views.mk
 include scripts/paths.mk
 
@@ -42,8 +48,8 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 ORFS_HOME := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_HOME)/results/ihp-sg13g2/$(TOP)/base
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_HOME) \
-  FLOW_BUILD=$(FLOW_BUILD) KIT_BUILD=$(KIT_BUILD) NUM_CORES=$(THREADS) $(ORFS_TOOL)
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_HOME) \
+  FLOW_BUILD=$(FLOW_BUILD) KIT_BUILD=$(KIT_BUILD) NUM_CORES=$(THREADS) STAGE_SDC=$(FUNC_SDC) $(ORFS_TOOL)
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
 FLOORPLAN_HOOKS := flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/post_macros.tcl flow/pins.tcl flow/regions.tcl flow/pin_order.txt flow/tapcell.tcl flow/pdn.tcl flow/write_def.tcl
@@ -78,7 +84,7 @@ do-synth:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/outline.* && mkdir -p $(FLOW_BUILD)/synth $(REPORTS)
 	printf '%s\n' $(RTL_FILES) > $(FLOW_BUILD)/synth/files.f
 	DESIGN_NAME=$(TOP) NUM_CORES=$(THREADS) SYNTH_OUT=$(FLOW_BUILD)/synth RTL_FILE_LIST=$(FLOW_BUILD)/synth/files.f \
-	  SYNTH_SDC=constraints/func.sdc MEMORY_LIST=$(KIT_BUILD)/memories.txt WITHDRAWN_PORTS=$(KIT_BUILD)/withdrawn.sv \
+	  SYNTH_SDC=$(FUNC_SDC) MEMORY_LIST=$(KIT_BUILD)/memories.txt WITHDRAWN_PORTS=$(KIT_BUILD)/withdrawn.sv \
 	  SC_SLOW_LIB=$(SC_SLOW_LIB) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
 	  $(SYNTH_RUN) 2>&1 | tee $(FLOW_BUILD)/synth/synth.log
@@ -95,7 +101,7 @@ floorplan: synth
 do-floorplan:
 	rm -rf $(ORFS_HOME) $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/place && mkdir -p $(ORFS_RESULTS) $(FLOW_BUILD)/floorplan
 	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
-	cp constraints/flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(PLACE_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc floorplan
 	cp $(ORFS_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/floorplan/$(TOP).odb
 	$(ORFS) run RUN_SCRIPT=flow/write_def.tcl STAGE_ODB=2_floorplan.odb STAGE_DEF=$(CURDIR)/$(FLOW_BUILD)/floorplan/$(TOP).def
@@ -282,14 +288,16 @@ equivalence-final: final
 	$(EQUIV_RUN) $(TOP) $(FINAL).v $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/equivalence-final \
 	  $(FLOW_BUILD)/synth/files.f $(SC_SLOW_LIB) $(MACRO_SLOW_LIBS)
 
-# every release's layout, then each release's sign-off run with the project's own checks. Whole sign-off runs take a
-# lock and go one at a time, while the own checks of another release run beside them. The list names the newest
-# releases first, but make starts first the targets whose prerequisite stamps are checked first, releases 1.1 and 1.0
-# (run release-1.5-2), so release 1.5's own checks, the longest, still run after the last whole run.
-SIGNOFF_LOCK = flock $(abspath $(BUILD))/signoff.lock
-SIGNOFF_JOBS := 2
-RELEASE_FINALS := final dark-columns-final earlier-strips-final spare-cells-final fill-final tick-seen-final
-RELEASE_SIGNOFFS := signoff-tick-seen signoff-fill signoff-spare-cells signoff-earlier-strips signoff-dark-columns \
+# every release's layout, then each release's sign-off run with the project's own checks. The releases run side by
+# side, each whole sign-off run on its own pinned thread count, and each whole run's peak memory and length are
+# written beside its name in build/signoff-runs. A whole run on four threads peaked at 12.0 GB (release 1.0, run
+# signoff-memory-1), so three fit beside one another in the machine's 47 GB.
+SIGNOFF_THREADS := 4
+SIGNOFF_JOBS := 3
+SIGNOFF_WHOLE = $(PYTHON) scripts/peak_memory.py --out $(BUILD)/signoff-runs/$(basename $(notdir $(1))).txt -- \
+  signoff run $(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+RELEASE_FINALS := final dark-columns-final earlier-strips-final spare-cells-final fill-final tick-seen-final grade-fill
+RELEASE_SIGNOFFS := signoff-grade signoff-tick-seen signoff-fill signoff-spare-cells signoff-earlier-strips signoff-dark-columns \
   signoff-release-1-0
 
 signoff:
@@ -304,12 +312,12 @@ signoff-release-1-0: final
 	$(MAKE) do-check-scan SCAN_NETLIST=$(FINAL).v
 	$(CHECK_FLOORPLAN) --def $(FINAL).def --outline $(FLOW_BUILD)/outline.json --stitched --final
 	status=0; \
-	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(call SIGNOFF_WHOLE,$(SIGNOFF_CONFIG)) || status=$$?; \
 	$(MAKE) check-clock-tree CLOCK_DB=$(FINAL).odb CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)/parasitics || status=1; \
 	$(MAKE) paths PATHS_DB=$(FINAL).odb PATHS_SPEF_DIR=$(BUILD)/signoff/$(TOP)/parasitics || status=1; \
 	exit $$status
 
-CI_GOALS := bench dark-columns-bench earlier-strips-bench tick-seen-bench spare-cells-config fill-config tick-seen-config \
+CI_GOALS := bench dark-columns-bench earlier-strips-bench tick-seen-bench grade-config spare-cells-config fill-config tick-seen-config \
   model-selftest tick-seen-model-selftest xprop check-floorplan equivalence early
 
 ci:

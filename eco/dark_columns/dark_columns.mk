@@ -82,7 +82,7 @@ signoff-dark-columns: dark-columns-final
 	$(CHECK_FLOORPLAN) --def $(DARK_FINAL).def --outline $(FLOW_BUILD)/outline.json --stitched --final
 	$(PYTHON) scripts/check_tm2.py --gds $(DARK_FINAL).gds --none
 	status=0; \
-	$(SIGNOFF_LOCK) signoff run $(DARK_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(call SIGNOFF_WHOLE,$(DARK_SIGNOFF_CONFIG)) || status=$$?; \
 	$(MAKE) check-clock-tree CLOCK_DB=$(DARK_FINAL).odb CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_dark_columns/parasitics \
 	  CHECKS=$(DARK_CHECKS) || status=1; \
 	$(MAKE) paths PATHS_DB=$(DARK_FINAL).odb PATHS_SPEF_DIR=$(BUILD)/signoff/$(TOP)_dark_columns/parasitics \

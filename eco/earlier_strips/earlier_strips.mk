@@ -134,7 +134,7 @@ signoff-earlier-strips: earlier-strips-final earlier-strips-units
 	$(CHECK_FLOORPLAN) --def $(EARLIER_FINAL).def --outline $(FLOW_BUILD)/outline.json --stitched --final
 	$(PYTHON) scripts/check_tm2.py --gds $(EARLIER_FINAL).gds --none
 	status=0; \
-	$(SIGNOFF_LOCK) signoff run $(EARLIER_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(call SIGNOFF_WHOLE,$(EARLIER_SIGNOFF_CONFIG)) || status=$$?; \
 	$(MAKE) check-clock-tree CLOCK_DB=$(EARLIER_FINAL).odb CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_earlier_strips/parasitics \
 	  CHECKS=$(EARLIER_CHECKS) || status=1; \
 	$(MAKE) paths PATHS_DB=$(EARLIER_FINAL).odb PATHS_SPEF_DIR=$(BUILD)/signoff/$(TOP)_earlier_strips/parasitics \

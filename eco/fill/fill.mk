@@ -101,7 +101,7 @@ signoff-fill: fill-final
 	$(PYTHON) scripts/check_tm2.py --gds $(FILL_FINAL).gds --none
 	$(MAKE) fill-check fill-check-bad
 	status=0; \
-	$(SIGNOFF_LOCK) signoff run $(FILL_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(call SIGNOFF_WHOLE,$(FILL_SIGNOFF_CONFIG)) || status=$$?; \
 	$(MAKE) signoff-fill-density || status=1; \
 	$(MAKE) check-clock-tree CLOCK_DB=$(FILL_FINAL).odb CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_fill/parasitics \
 	  CHECKS=$(FILL_CHECKS) || status=1; \

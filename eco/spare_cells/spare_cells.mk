@@ -91,7 +91,7 @@ signoff-spare-cells: spare-cells-final
 	$(PYTHON) scripts/check_tm2.py --gds $(SPARE_FINAL).gds --none
 	$(MAKE) spare-cells-check
 	status=0; \
-	$(SIGNOFF_LOCK) signoff run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(call SIGNOFF_WHOLE,$(SPARE_SIGNOFF_CONFIG)) || status=$$?; \
 	$(MAKE) check-clock-tree CLOCK_DB=$(SPARE_FINAL).odb CLOCK_SPEF_DIR=$(BUILD)/signoff/$(TOP)_spare_cells/parasitics \
 	  CHECKS=$(SPARE_CHECKS) || status=1; \
 	$(MAKE) paths PATHS_DB=$(SPARE_FINAL).odb PATHS_SPEF_DIR=$(BUILD)/signoff/$(TOP)_spare_cells/parasitics \

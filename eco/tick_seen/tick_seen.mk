@@ -176,7 +176,7 @@ signoff-tick-seen: tick-seen-final
 	$(PYTHON) scripts/check_tm2.py --gds $(TICK_FINAL).gds --none
 	$(PYTHON) eco/fill/check_fill.py --gds $(TICK_FINAL).gds --outline $(FILL_OUTLINE) --rules eco/fill/rules.json
 	status=0; \
-	$(SIGNOFF_LOCK) signoff run $(TICK_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(call SIGNOFF_WHOLE,$(TICK_SIGNOFF_CONFIG)) || status=$$?; \
 	$(MAKE) signoff-tick-seen-density || status=1; \
 	$(MAKE) check-clock-tree CLOCK_DB=$(TICK_FINAL).odb CLOCK_SPEF_DIR=$(TICK_SIGNOFF)/parasitics \
 	  CHECKS=$(TICK_CHECKS) || status=1; \
