@@ -1,0 +1,23 @@
+# the 128 MHz grade: release 1.5's floorplan, grid and stages, with its own constraints and hooks
+FLOW_SDC ?= constraints/grade_128mhz/flow.sdc
+include flow/config.mk
+
+# spare-cell clusters after legalisation, before the clock tree
+export POST_DETAIL_PLACE_TCL = flow/spares.tcl
+
+# clock nets from Metal3 up
+export FASTROUTE_TCL = flow/fastroute_128mhz.tcl
+MIN_CLOCK_ROUTING_LAYER ?= Metal3
+export MIN_CLOCK_ROUTING_LAYER
+
+# clock tree: a tighter transition aim and repeaters on long clock wires, since the fill adds more to the clock nets'
+# load than the 115.2 MHz tree had room for, and the core_clk trunk on a non-default rule
+export CTS_ARGS += -max_slew 0.090 -distance_between_buffers 250
+export CLOCK_TRUNK_TCL = flow/clock_trunk.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/pre_global_route_128mhz.tcl
+export CLOCK_SLEW_AIM = 0.100
+export ECO_CLOCK_SLEW_AIM = 0.120
+
+# repair margin for setup after the tree and after global routing: the fill's bound on the critical nets takes up to
+# about half a nanosecond from the paths that the net classes cannot cover with a wider keep-away alone
+export SETUP_SLACK_MARGIN = 0.4
