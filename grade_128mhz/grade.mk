@@ -150,12 +150,13 @@ signoff-grade: grade-fill
 	$(MAKE) check-clock-tree $(GRADE_DIRECTORY) CLOCK_DB=$(GRADE_FILL_FINAL).odb CLOCK_SPEF_DIR=$(GRADE_SIGNOFF)/parasitics \
 	  CHECKS=$(GRADE_CHECKS) || status=1; \
 	$(MAKE) paths $(GRADE_DIRECTORY) PATHS_DB=$(GRADE_FILL_FINAL).odb PATHS_SPEF_DIR=$(GRADE_SIGNOFF)/parasitics \
-	  PATHS_DIR=$(GRADE_CHECKS)/paths || status=1; \
+	  PATHS_DIR=$(GRADE_CHECKS)/paths PATHS_CUT_NET='u_scheduler\.flush_pending' || status=1; \
 	$(MAKE) grade-timing || status=1; \
 	$(MAKE) grade-em || status=1; \
 	$(MAKE) grade-spares-check || status=1; \
 	$(MAKE) grade-table-proofs || status=1; \
 	$(MAKE) grade-changes || status=1; \
+	$(MAKE) grade-xprop || status=1; \
 	exit $$status
 
 signoff-grade-density: grade-fill
@@ -192,3 +193,17 @@ do-grade-changes:
 	$(CHANGED_RUN) $(TICK_SYNTH) $(GRADE_FLOW)/synth/$(TOP).v $(GRADE_CHANGES)/work $(GRADE_CHANGES)/points.txt $(TICK_LIBS)
 	test ! -s $(GRADE_CHANGES)/points.txt || { echo "FAIL  registers differ from release 1.5:"; cat $(GRADE_CHANGES)/points.txt; exit 1; }
 	echo "PASS  every register of the grade's netlist equals release 1.5's"
+
+# no control output unknown after reset, in a four-state simulation of the grade's RTL
+.PHONY: grade-xprop
+
+grade-xprop: grade-source
+	XPROP_OUT=$(GRADE)/xprop bash scripts/check_xprop.sh $$(cat $(GRADE_SOURCE)/files.f)
+
+# the grade's hand-off views beside release 1.5's, from its filled layout and its sign-off run's parasitics; its pin
+# table must equal release 1.5's
+.PHONY: grade-views
+
+grade-views: grade-fill
+	$(MAKE) release-views VIEWS=$(BUILD)/views_128mhz VIEW_LAYOUT=$(GRADE_FILL_FINAL) VIEW_OUTLINE=$(GRADE_OUTLINE) \
+	  VIEW_PARASITICS=$(GRADE_SIGNOFF)/parasitics VIEW_CONSTRAINTS=constraints/grade_128mhz

@@ -2,7 +2,7 @@
 # no control output is unknown after reset, in a four-state simulation
 # usage: check_xprop.sh [DESIGN_FILE ...]   (default: the RTL of rtl/files.f)
 set -u
-out=build/xprop
+out=${XPROP_OUT:-build/xprop}
 mkdir -p "$out"
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 {

@@ -7,6 +7,8 @@ PATHS_CLASSES ?=
 PATHS_SDC ?=
 PATHS_HOOK ?= tools/paths_timer.tcl
 PATHS_TIMEOUT := 240
+# a register's output net, cut from the parasitics in the bad case
+PATHS_CUT_NET ?= u_scheduler\.load_previous
 PATHS_SLOW_LIBS = $(SC_SLOW_LIB) $(foreach macro,$(FLOW_MACROS),$(MEMORY_SLOW_$(macro)))
 PATHS_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(FLOW_MACROS),$(MEMORY_FAST_$(macro)))
 
@@ -39,10 +41,10 @@ paths:
 	mkdir -p $(PATHS_DIR)/cut_net/parasitics
 	cp $(PATHS_SPEF_DIR)/*.spef $(PATHS_DIR)/cut_net/parasitics/
 	$(PYTHON) tests/cases/extraction_spef_cut.py --spef $(PATHS_SPEF_DIR)/slow_1p08V_125C.spef \
-	  --net 'u_scheduler\.load_previous' --out $(PATHS_DIR)/cut_net/parasitics/slow_1p08V_125C.spef
+	  --net '$(PATHS_CUT_NET)' --out $(PATHS_DIR)/cut_net/parasitics/slow_1p08V_125C.spef
 	if $(MAKE) do-paths PATHS_DIR=$(PATHS_DIR)/cut_net/report PATHS_SPEF_DIR=$(PATHS_DIR)/cut_net/parasitics \
 	  > $(PATHS_DIR)/cut_net.txt 2>&1; then \
-	  echo "FAIL  the path report passed parasitics without the net of load_previous"; exit 1; fi
+	  echo "FAIL  the path report passed parasitics without the net $(PATHS_CUT_NET)"; exit 1; fi
 	tail -1 $(PATHS_DIR)/cut_net/report/report.txt | grep "^paths: FAIL .*leaves 1 drivers unannotated"
 	echo "PASS  the path report fails a missing port, missing parasitics, an unclocked reference pin and a net without parasitics"
 	tail -1 $(PATHS_DIR)/report.txt

@@ -8,6 +8,7 @@ VIEW_GDS ?= $(VIEW_LAYOUT).gds
 VIEW_NETLIST ?= $(VIEW_LAYOUT).v
 VIEW_OUTLINE ?= $(FLOW_BUILD)/outline.json
 VIEW_THREADS := 2
+VIEW_CONSTRAINTS ?= constraints
 
 # the layout is only built here when the views are taken from one of the project's own final layouts, by default
 # release 1.5's
@@ -35,7 +36,7 @@ VIEW_SPEF_slow = $(VIEW_PARASITICS)/slow_1p08V_125C.spef
 VIEW_SPEF_typ = $(VIEW_PARASITICS)/typ_1p20V_25C.spef
 VIEW_SPEF_fast = $(VIEW_PARASITICS)/fast_1p32V_m40C.spef
 
-VIEW_RUN = VIEW_ODB=$(VIEW_ODB) VIEW_DIR=$(VIEWS) VIEW_TOP=$(TOP) \
+VIEW_RUN = VIEW_ODB=$(VIEW_ODB) VIEW_DIR=$(VIEWS) VIEW_TOP=$(TOP) CONSTRAINTS_DIR=$(VIEW_CONSTRAINTS) \
   $(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(VIEW_LIBS_$(corner))" VIEW_SPEF_$(corner)=$(VIEW_SPEF_$(corner))) \
   $(PNR_EXE) -exit -no_init -threads $(VIEW_THREADS) flow/views.tcl
 
@@ -75,9 +76,14 @@ VIEW_FILES = $(TOP).gds $(TOP).v $(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc \
 # Each mode's constraints keep their board driver, less the library that write_sdc names (the slow one), so that
 # the driver is taken from the corner being timed. The models are written from a copy without set_driving_cell,
 # because the driver's delay would otherwise be added to every arc from the clock ports.
-.PHONY: views pin-table pin-table-update
+.PHONY: views release-views pin-table pin-table-update
 
-views: $(VIEW_LAYOUT_GOAL)
+# release 1.5's views, and the 128 MHz grade's beside them
+views:
+	$(MAKE) release-views
+	$(MAKE) grade-views
+
+release-views: $(VIEW_LAYOUT_GOAL)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
 	for spef in $(foreach corner,$(VIEW_CORNERS),$(VIEW_SPEF_$(corner))); do \
 	  test -s $$spef || { echo "views: no sign-off parasitics $$spef"; exit 1; }; \
@@ -101,7 +107,7 @@ views: $(VIEW_LAYOUT_GOAL)
 
 	for mode in func shift; do \
 	  VIEW_STEP=constraints VIEW_MODE=$$mode VIEW_SDC=$(VIEWS)/logs/$$mode.written.sdc $(VIEW_RUN) > $(VIEWS)/logs/$$mode.log 2>&1; \
-	  { echo "# written from constraints/$$mode.sdc on the routed layout; the reasons for its exceptions are in constraints/common.sdc"; \
+	  { echo "# written from $(VIEW_CONSTRAINTS)/$$mode.sdc on the routed layout; the reasons for its exceptions are in constraints/common.sdc"; \
 	    sed -e '/^# libraries:/d' -e '/^set_driving_cell/s/ -library [^ ]*//' $(VIEWS)/logs/$$mode.written.sdc; } > $(VIEWS)/$(TOP)_$$mode.sdc; \
 	  sed '/^set_driving_cell/d' $(VIEWS)/$(TOP)_$$mode.sdc > $(VIEWS)/logs/$$mode.model.sdc; \
 	  for corner in $(VIEW_CORNERS); do \
