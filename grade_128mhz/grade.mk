@@ -157,6 +157,7 @@ signoff-grade: grade-fill
 	$(MAKE) grade-table-proofs || status=1; \
 	$(MAKE) grade-changes || status=1; \
 	$(MAKE) grade-xprop || status=1; \
+	$(MAKE) grade-density || status=1; \
 	exit $$status
 
 signoff-grade-density: grade-fill
@@ -207,3 +208,10 @@ grade-xprop: grade-source
 grade-views: grade-fill
 	$(MAKE) release-views VIEWS=$(BUILD)/views_128mhz VIEW_LAYOUT=$(GRADE_FILL_FINAL) VIEW_OUTLINE=$(GRADE_OUTLINE) \
 	  VIEW_PARASITICS=$(GRADE_SIGNOFF)/parasitics VIEW_CONSTRAINTS=constraints/grade_128mhz
+
+# densities per layer of the grade's filled layout
+.PHONY: grade-density
+
+grade-density: grade-fill
+	rm -rf $(GRADE)/density && mkdir -p $(GRADE)/density
+	$(PYTHON) eco/fill/density.py --gds $(GRADE_FILL_FINAL).gds --json $(GRADE)/density/after.json | tee $(GRADE)/density/after.txt
