@@ -164,8 +164,12 @@ signoff-grade-density: grade-fill
 	signoff run $(GRADE_DENSITY_CONFIG) --only drc --out $(BUILD)/signoff/$(TOP)_128mhz_density -j $(THREADS)
 
 # the fill-aware timing at 7.8125 ns and both electromigration checks at 128 MHz, on the grade and its sign-off run
+# The check's timing without the bound must agree with sign-off's to 8 ps here, since the worst func setup path at
+# the fast corner ends at a bank's A_MEN, where the two timers take the memories' slew thresholds apart by up to 7.8 ps
+# (run paths-1).
 grade-timing:
-	$(MAKE) fill-timing $(GRADE_DIRECTORY) FILL_CLASSES=$(GRADE_CLASSES) FILL_TIMING_DIR=$(GRADE)/timing \
+	$(MAKE) fill-timing fill-timing-bad $(GRADE_DIRECTORY) FILL_CLASSES=$(GRADE_CLASSES) FILL_TIMING_DIR=$(GRADE)/timing \
+	  FILL_TIMING_BAD=$(GRADE)/timing_bad FILL_TIMING_TOLERANCE=0.008 \
 	  FILL_TIMING_DB=$(GRADE_FILL_FINAL).odb FILL_TIMING_DEF=$(GRADE_FILL_FINAL).def \
 	  FILL_TIMING_SPEF_DIR=$(GRADE_SIGNOFF)/parasitics FILL_TIMING_SIGNOFF_REPORT=$(GRADE_SIGNOFF)/report.json
 

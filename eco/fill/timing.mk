@@ -6,6 +6,8 @@ FILL_TIMING_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(FLOW_MACROS),$(MEMORY_FAST_$(macro)))
 FILL_RULES ?= eco/fill/rules.json
 FILL_CLOCK_LIMIT := 0.150
+# agreement with sign-off's slack figures without the bound
+FILL_TIMING_TOLERANCE ?= 0.005
 
 # net classes, from the layout that the fill goes into: release 1.3 and its sign-off parasitics at the slow corner
 # Clock nets over the transition margin with the bound move to the trunk class, and the nets of every worst path under
@@ -70,7 +72,7 @@ FILL_TIMING_SESSION = status=0; \
 # the table of the sessions in a folder, timed with a rules file
 FILL_TIMING_TABLE = $(PYTHON) eco/fill/fill_timing.py --dir $(1) --bounded-dir $(1)/bounded --rules $(2) \
   --db $(FILL_TIMING_DB) --spef-dir $(FILL_TIMING_SPEF_DIR) --classes $(FILL_CLASSES) --limit $(FILL_CLOCK_LIMIT) \
-  --signoff-report $(FILL_TIMING_SIGNOFF_REPORT) --out $(1)/report.txt
+  --signoff-report $(FILL_TIMING_SIGNOFF_REPORT) --tolerance $(FILL_TIMING_TOLERANCE) --out $(1)/report.txt
 
 fill-timing:
 	$(MAKE) do-fill-timing
