@@ -173,9 +173,10 @@ grade-timing:
 	  FILL_TIMING_DB=$(GRADE_FILL_FINAL).odb FILL_TIMING_DEF=$(GRADE_FILL_FINAL).def \
 	  FILL_TIMING_SPEF_DIR=$(GRADE_SIGNOFF)/parasitics FILL_TIMING_SIGNOFF_REPORT=$(GRADE_SIGNOFF)/report.json
 
+# The grade's clock root draws about 0.15 of its 125 C limit, so its failing case raises the root's rate ten times.
 grade-em:
 	$(MAKE) em EM_SIGNOFF=$(GRADE_SIGNOFF) EM_DEF=$(GRADE_FILL_FINAL).def EM_DIR=$(GRADE)/em \
-	  EM_FILL_BOUND=$(GRADE)/timing/bound/bounds.tsv
+	  EM_FILL_BOUND=$(GRADE)/timing/bound/bounds.tsv EM_HOT_FACTOR=10
 
 # the grade's configurations, read by sign-off, and its lock, design and bench at 7.8125 ns, as in CI
 grade-config: grade-source

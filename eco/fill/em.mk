@@ -69,16 +69,18 @@ EM_SIGNAL = timeout 900 $(PYTHON) eco/fill/em_signal.py --def $(EM_DEF) --tech-l
   --limits $(EM_LIMITS) --fill-bound $(EM_FILL_BOUND)
 EM_HOT_NET = $(EM_DIR)/signal/hot_net
 
-# three times its rate puts clknet_0_core_clk between its 125 C and 105 C limits
+# three times its rate puts release 1.4's clknet_0_core_clk between its 125 C and 105 C limits; a layout whose root
+# net draws less sets a higher factor
+EM_HOT_FACTOR ?= 3
 em-signal: em-power
 	rm -rf $(EM_DIR)/signal && mkdir -p $(EM_HOT_NET)
 	$(PYTHON) tests/cases/em_signal_hot_net.py --activity $(EM_SIGNOFF)/activity/activity.tcl --pin clkbuf_0_core_clk/X \
-	  --factor 3 --out $(EM_HOT_NET)/activity.tcl | tee $(EM_HOT_NET)/copy.log
+	  --factor $(EM_HOT_FACTOR) --out $(EM_HOT_NET)/activity.tcl | tee $(EM_HOT_NET)/copy.log
 	if $(EM_SIGNAL) --activity $(EM_HOT_NET)/activity.tcl --report $(EM_HOT_NET)/report.txt > $(EM_HOT_NET)/run.log 2>&1; then \
 	  echo "FAIL  the signal check passed an activity with a raised clock rate"; exit 1; fi
 	grep "^FAIL  clock net clknet_0_core_clk: .* at 125 C (0\.[0-9]* of .* at 105 C)" $(EM_HOT_NET)/report.txt
 	grep "^em_signal: FAIL  1 nets over their limits at 125 C" $(EM_HOT_NET)/report.txt
-	echo "PASS  the signal check fails clknet_0_core_clk at three times its rate, over its 125 C limit and under its 105 C one"
+	echo "PASS  the signal check fails clknet_0_core_clk at $(EM_HOT_FACTOR) times its rate, over its 125 C limit and under its 105 C one"
 
 	$(EM_SIGNAL) --activity $(EM_SIGNOFF)/activity/activity.tcl --report $(EM_DIR)/signal/report.txt
 
