@@ -743,3 +743,122 @@ found to hold.
        copy before any layout.
      - fast-corner timing of the netlist copy (run tick-seen-plan-1); sign-off
        in tick-seen-2
+
+Release 2.0
+===========
+
+The plan for the 128 MHz grade (specification, section Release 2.0: 128 MHz
+grade; integration notes, section Release 2.0) was worked through before its
+layout against release 1.5's layout, fill-aware margins, constraints, limits,
+RTL and bench, and against the grade's draft limits (N1 to N9). Run grade-1 is
+the grade's development run, whose layout the release run release-2.0 rebuilt
+byte for byte from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - The draft limits scaled the port budgets outside the block with the
+       period, to 3.15 ns on the raster stream, 2.79 ns on ``drum_tick`` and
+       3.87 ns on the driver bus. The neighbours keep their timing in ns, so a
+       neighbour built for release 1.5's budgets would not meet them.
+     - serious
+     - The outside budgets stay at 3.5, 3.1 and 4.3 ns and the register port
+       at 8 ns. The grade's limits differ from release 1.5's in the
+       functional period of ``core_clk`` alone, and the whole of the shorter
+       period comes out of the share inside.
+     - lock and design check of the grade's configuration (``make
+       grade-config``); sign-off in grade-1
+   * - N2
+     - The list of paths to close left out the raster inputs and
+       ``drum_tick``. Release 1.5's fill-aware margins there (+0.240 and
+       +0.382 ns) become -0.63 and -0.49 ns at 7.8125 ns on its layout, and
+       neither path can take a register without moving L or the ``rs_ready``
+       cycle.
+     - serious
+     - Both are listed and closed by placement and by the fill classes. Their
+       nets enter the ``critical`` class in the first round of the class
+       derivation.
+     - class derivation (``make grade-classes``) and fill-aware timing at
+       7.8125 ns (``make grade-timing``) in grade-1 and grade-1
+   * - N3
+     - Copies of the table words beside the lanes, written with the master's
+       write enable, take that enable's ``drum_tick`` and crossing cones to the
+       lanes at the east edge, so the paths that the copies shorten are
+       replaced by longer ones from the tick pin and the register port.
+     - serious
+     - Copies written from core-side registers one cycle after the master
+       were planned instead. In the end no copy is made. The paths from the
+       table words to the lanes get a two-cycle setup multicycle, proved from
+       the RTL (no table write while a frame is in flight, and no lane clock
+       edge in the cycle after).
+     - table proofs with their bad inputs (``make grade-table-proofs``);
+       fill-aware timing in grade-1
+   * - N4
+     - A register-by-register proof cannot show a retimed table path, or one
+       through copies, equal to release 1.5's RTL, because the registers no
+       longer match.
+     - serious
+     - A retimed path would need a sequential equivalence proof. Since the
+       grade keeps release 1.5's RTL, its netlist is compared register by
+       register with release 1.5's resynthesised netlist with no compare point
+       allowed to differ, and the multicycle rests on the table proofs.
+     - ``make grade-changes`` and ``make grade-table-proofs``; sign-off's
+       equivalence in grade-1
+   * - N5
+     - Deriving the crossing bound again from the synchroniser's window at
+       128 MHz would loosen the 8 ns maximum delay that release 1.x met.
+     - serious
+     - The bound stays 8 ns. The core uses the held payload at least two core
+       cycles after its launch, 15.6 ns at 128 MHz, so 8 ns lies inside the
+       window at both clock rates.
+     - the constraints' maximum delay; sign-off and path report in
+       grade-1
+   * - N6
+     - The draft limits raised the cell ceiling, with no report calling for
+       more cells, since the RTL is release 1.5's.
+     - minor
+     - The ceiling stays at 62,000, twice the planned 31,000.
+     - lock and design check (``make grade-config``); sign-off in
+       grade-1
+   * - N7
+     - The plan's bank-read row named the gain macro, but the tight read is
+       the corner-turn bank's (512x32, about 0.30 ns left after its 6.764 ns
+       access), and the row did not say that this margin rests on the bank
+       clocks arriving before their capture registers.
+     - minor
+     - The row names the corner-turn bank read and its reliance on clock
+       skew, since no RTL change can widen it, and the plan asked the tree to
+       keep the bank clocks ahead of their capture registers. The grade's tree
+       does not: its bank clocks arrive 107 to 169 ps after them at the slow
+       corner, and the read keeps +0.460 ns without the offset. This is
+       listed.
+     - path report and clock-tree check on the sign-off parasitics in
+       grade-1
+   * - N8
+     - The plan gave electromigration as a reason for a new implementation.
+       Release 1.4's worst ``core_clk`` trunk net, 0.865 of its 125 C limit,
+       reads 0.961 at 128 MHz, under the limit.
+     - minor
+     - The reason given is the fill-aware timing, which release 1.5's layout
+       misses at 7.8125 ns by about 0.8 ns on the table paths and 0.6 ns on
+       the raster inputs. The trunk's rule is kept for its margin. The router
+       places one cut where its rule asks for two, and the worst clock net
+       ahead of the gates reads 0.601 of its 125 C limit on one Via1 cut.
+     - both electromigration checks at 128 MHz (``make grade-em``) in
+       grade-1
+   * - N9
+     - Budgets derived from the period change with it. The constraints give
+       the test ports a fifth of the period, 1.5625 ns at 7.8125 ns, while
+       release 1.x's block settings fix them at 1.7 ns, so sign-off would hold
+       the grade to a budget that its constraints do not set.
+     - minor
+     - The grade has block settings of its own with 1.5625 ns in mode func.
+       The limits keep their fixed figures.
+     - sign-off in grade-1

@@ -5,11 +5,141 @@ Integration notes
 ``glv_datapath`` is delivered as one hard block with its GDS, abstract (LEF),
 routed netlist, Liberty models and constraints for each mode, and parasitics
 for each corner. This note gives what the chip needs to place, supply, clock,
-time, reset, test and program it. The views are release 1.5's.
+time, reset, test and program it. The views are release 1.5's. Section
+Release 2.0 gives what differs in the 128 MHz grade.
 
 Figures measured on a layout name the run they come from (see Runs). Budgets,
 limits and sizes taken from the constraints, the specification or the floorplan
 hold for any layout of this outline.
+
+Release 2.0
+===========
+
+Release 2.0 is the 128 MHz grade of the block, for a faster model of the
+platesetter that turns the drum about 11% faster, a column every 1.0 us at
+2,400 dpi, with 128 core cycles between ticks as before. In mode func
+``core_clk`` runs at 7.8125 ns (128 MHz). The function, the register map and
+the cycle timing are release 1.5's. The first code leaves 9 cycles after its
+tick, a frame takes 64 beats of 16 codes, and STATUS holds TICK_SEEN. The
+grade was synthesised, placed and routed anew from release 1.5's RTL
+(specification, section Release 2.0: 128 MHz grade), so none of its cells or
+wires is release 1.5's. A chip takes either grade without a change to its
+floorplan or its software.
+
+For the chip the two grades share the outline, the keep-out, the pins and
+their positions (the document Pin positions holds for both, and sign-off holds
+the grade's ports, pins, pin order and outline to release 1.5's), the supply
+straps and the feed points, ``reg_clk`` at 20 ns, mode shift at 50 ns, the
+budgets outside the block in ns, the clock uncertainties, the clock transition
+limit of 150 ps, the drive and load of every port, and the register map and
+programming sequence. In step 3 of the programming sequence the column period
+is the faster drum's, 1.0 us. The minimum reset lengths stay in cycles. The 16
+``core_clk`` cycles of ``core_rst_n`` are 125.0 ns at 128 MHz and still cover
+four ``reg_clk`` cycles, and the four ``reg_clk`` cycles of ``reg_rst_n``
+(80 ns) cover ten ``core_clk`` cycles, where nine are needed.
+
+The chip must time and test the grade with the grade's own routed netlist,
+constraints, timing models and parasitics. Inside the block its func constraints also give
+the paths from the shared tables to the lanes two core cycles for setup
+(specification, section Shared tables), which concerns no port. The test ports
+on ``core_clk`` (chains 0 to 6, ``scan_en`` and ``test_mode``) get a fifth of
+the period outside in mode func, 1.5625 ns against 1.736 ns at 8.68 ns, which
+leaves 6.25 ns inside. Chain 7 keeps 4.0 ns, and mode shift keeps 10 ns on
+both clocks. The spare flops of the grade's 68 clusters are on the chains from
+the start, spread so that the chains of each clock differ by at most one flop,
+so the chain lengths and the shift length below are the grade's own, and the
+chip's scan patterns must be generated from release 2.0's netlist.
+
+The grade's fill follows the rules and distances of release 1.4 (section
+Fill), with net classes derived again from its own timing, so its fill shapes
+and densities differ from release 1.5's. The chip's fill blockage over the
+block, the open keep-out and the TopMetal2 density that the chip must give
+over the block are the same for both grades. Power, drop and electromigration
+are release 2.0's own, at 128 MHz and the same workload. The figures below are
+from run grade-1.
+
+.. list-table:: Release 2.0 against release 1.5
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 2.0
+   * - ``core_clk`` period, mode func
+     - 8.68 ns (115.2 MHz)
+     - 7.8125 ns (128 MHz)
+   * - test ports on ``core_clk``, outside maximum, mode func
+     - 1.736 ns
+     - 1.5625 ns
+   * - minimum low time of ``core_rst_n``
+     - 16 cycles, 138.9 ns
+     - 16 cycles, 125.0 ns
+   * - scan chains 0 to 7, full scan load or unload
+     - 603, 599, 622, 597, 605, 597, 599, 84 flops, 622 cycles
+     - 604, 604, 603, 603, 603, 603, 603, 84 flops, 604 cycles
+   * - ``core_clk`` insertion at functional registers, slow: mean, max, skew
+     - 1.524 ns, max 1.633 ns, 214 ps skew
+     - 2.289 ns, max 2.363 ns, 157 ps skew
+   * - power at the workload (typical corner)
+     - 26.09 mW
+     - 29.39 mW
+   * - static drop, VDD / VSS
+     - 0.043% / 0.035%
+     - 0.047% (sign-off's worst rail)
+   * - worst clock net against its 125 C electromigration limit
+     - 0.865
+     - 0.601, on one Via1 cut
+   * - Metal2 global density
+     - 35.57%
+     - 35.59%
+
+The port budgets outside the block are release 1.5's, so the whole of the
+shorter period comes out of the share inside. Timed at 7.8125 ns, release
+1.5's layout would have had -0.63 ns on the raster inputs and -0.49 ns on
+``drum_tick`` with the fill bound. The grade's layout closes them by placement
+and by the fill's net classes.
+
+.. list-table:: Port margins of release 2.0 with the fill bound, func (without the bound), ns, run grade-1
+   :header-rows: 1
+
+   * - port class
+     - outside maximum
+     - inside at 7.8125 ns
+     - setup, slow
+     - hold, fast
+   * - ``rs_data``, ``rs_valid``, ``rs_last``
+     - 3.5
+     - 4.3125
+     - +0.137 (+0.819)
+     - +0.077 (+0.153)
+   * - ``rs_ready``
+     - 3.5
+     - 4.3125
+     - +1.900 (+2.955)
+     - +0.291 (+0.291)
+   * - ``drum_tick``
+     - 3.1
+     - 4.7125
+     - +0.317 (+1.344)
+     - +0.113 (+0.206)
+   * - driver bus
+     - 4.3
+     - 3.5125
+     - +1.135 (+2.106)
+     - +0.149 (+0.149)
+   * - register port inputs
+     - 8.0
+     - 12.0
+     - +6.031 (+7.326)
+     - +0.130 (+0.141)
+   * - register port outputs
+     - 8.0
+     - 12.0
+     - +10.246 (+10.596)
+     - +0.162 (+0.162)
+
+As in section Fill, inputs take the reference clock pin's late, bounded
+arrival, and outputs the unbounded one. The inside share is the period less
+the outside maximum, before the uncertainty.
 
 Release 1.5
 ===========

@@ -7,7 +7,8 @@ GLV line modulator data path
 frame of 1,024 ten-bit codes, 16 codes per core clock cycle, a fixed number of
 cycles after the tick. The block is built flat as one level in IHP SG13G2 with
 ten SRAM macros and about 31,000 standard cells, and is closed at 115.2 MHz at
-the slow corner (1.08 V, 125 C).
+the slow corner (1.08 V, 125 C). Release 2.0 is the same block closed at
+128 MHz (section Release 2.0: 128 MHz grade).
 
 This document is the specification. Where it and the integration notes differ,
 this document applies.
@@ -1932,6 +1933,320 @@ high sets TICK_EARLY and TICK_SEEN in the same cycle, one write of 0xA clears
 both, and the tick is stepped one core cycle at a time across the write, the
 two bits agreeing at every step. Each of these runs fails on release 1.4's RTL
 (``make tick-seen-bench-before``).
+
+Release 2.0: 128 MHz grade
+==========================
+
+A faster model of the platesetter turns the drum about 11% faster, a column
+every 1.0 us at 2,400 dpi. It keeps the budget of 128 core cycles between
+ticks, so its core clock is 128 MHz (7.8125 ns). Release 2.0 is a second grade
+of the block for that model, the 128 MHz grade. The 1.x line stays as
+released, and a chip takes either grade without a change to its floorplan or
+its software.
+
+What stays
+----------
+
+The grade has release 1.5's function, register map and cycle timing. A tick in
+cycle n gives the first code in cycle n+9, a frame takes 64 cycles, and
+``LANES`` is 16. Its RTL, testbench and model are release 1.5's, unchanged. It
+keeps release 1.5's outline (1,935.36 x 1,209.60 um), keep-out, macros and
+their places, ports, pin positions and supply grid.
+
+The neighbours keep their timing in ns, so the budgets outside the block
+(raster 3.5 ns, ``drum_tick`` 3.1 ns, driver bus 4.3 ns, register port 8 ns)
+and the uncertainties (0.26 ns of setup on ``core_clk``, 0.6 ns on
+``reg_clk``, 50 ps of hold) are release 1.5's. ``reg_clk`` stays at 20 ns, and
+mode shift at 50 ns on both clocks. The grade's sign-off level is
+``glv_datapath_128mhz``. Its limits equal those of ``glv_datapath`` except for
+the functional period of ``core_clk``, so the cell ceiling of 62,000, the
+outline, and the frame and latency goals are unchanged.
+
+The grade is a new implementation from the RTL, synthesised, placed and routed
+at 7.8125 ns on release 1.5's floorplan. Release 1.5's layout cannot serve. Timed
+at 7.8125 ns with the fill bound (section Fill and timing), it misses setup by
+about 0.8 ns on the paths from the shared tables to the lanes and by about
+0.6 ns on the raster inputs.
+
+Timing budgets at 7.8125 ns
+---------------------------
+
+A core cycle less 5% for the derates and less the setup uncertainty leaves
+about 7.16 ns of logic at the slow corner (7.8125 x 0.95 - 0.26), against
+about 7.99 ns at 8.68 ns (8.68 x 0.95 - 0.26). On release 1.5's layout every
+slack inside the block falls by 0.868 ns, the difference between the two
+periods. A port path loses the whole of it from its share inside the block,
+because the share outside stays.
+
+.. list-table:: Port budgets, mode func (ns)
+   :header-rows: 1
+
+   * - path
+     - outside
+     - inside at 8.68 ns
+     - inside at 7.8125 ns
+   * - raster inputs and ``rs_ready``
+     - 3.5
+     - 5.18
+     - 4.3125
+   * - ``drum_tick``
+     - 3.1
+     - 5.58
+     - 4.7125
+   * - driver bus
+     - 4.3
+     - 4.38
+     - 3.5125
+   * - register port, on ``reg_clk``
+     - 8.0 each way
+     - 12.0
+     - 12.0
+   * - test ports on ``core_clk`` (chains 0 to 6)
+     - a fifth of the period, 1.736 at 8.68 ns, 1.5625 at 7.8125 ns
+     - 6.944
+     - 6.25
+   * - test ports on ``reg_clk`` (chain 7)
+     - 4.0
+     - 16.0
+     - 16.0
+
+The inside share is the period less the outside budget, before the
+uncertainty. The constraints give the test ports a fifth of their clock's
+period outside, which at 7.8125 ns is 7.8125 / 5 = 1.5625 ns. Release 1.x's
+block settings for sign-off fix that budget at 1.7 ns, a figure of the 8.68 ns
+period, so the grade has block settings of its own that hold the test ports to
+1.5625 ns in mode func and to 10 ns in mode shift. The limits, whose port
+budgets are fixed figures in ns, stay as they are.
+
+The corner-turn bank read (E1 to E2) was estimated to keep about 0.30 ns
+after the 512x32 macro's access of 6.764 ns at the slow corner, on release
+1.5's layout, where the bank clocks arrive 15 to 110 ps before their capture
+registers. Its capture register already stands beside the bank's pins with no
+logic before it, so no RTL change can widen the margin. The grade's tree does
+not keep that offset: in run grade-1 the bank clocks arrive 107 to 169 ps after
+the earliest capture register of their bank at the slow corner. The read still
+keeps +0.460 ns there, the worst of the 384 capture paths, so the margin that
+the plan asked the offset to protect stands without it. A later tree must keep
+the read's margin, which the path report shows by class.
+
+The crossings keep their maximum delay of 8 ns in both directions. The
+receiving side uses the held payload at least two cycles of its own clock
+after the launch, behind the two-flop synchroniser of the request or the
+acknowledge. Into the core that is 15.6 ns at 128 MHz (17.4 ns at
+115.2 MHz), so 8 ns lies inside the synchroniser's window at both clock rates.
+A bound derived again from that window would be looser than the figure that
+release 1.x met, so it is not used.
+
+Shared tables
+-------------
+
+The master registers of BLEND and of the stitch ramps (``control_registers``)
+reach all 16 lanes on long broadcast nets, BLEND to each lane's E5 product
+register ``weighted_e5`` and the ramps to its E4 ramp register ``ramp_e4``.
+These paths get a two-cycle setup multicycle in the grade's constraints, with
+hold at the launching edge as for a single-cycle path. The grade keeps
+release 1.5's RTL for them. The exception rests on three facts of the RTL.
+
+* A table write is never performed while ``frame_busy`` is high. The write
+  clock gate enables of every BLEND and ramp word are low in such a cycle
+  (section Table access).
+* ``frame_busy`` low in a cycle leaves ``lane_active`` low in the next cycle
+  (the frame scheduler).
+* A table word therefore changes only at the edge that ends a cycle with
+  ``frame_busy`` low. In the cycle after it ``lane_active`` is low, so the
+  lanes' clock gates pass no edge at its end and no lane register captures the
+  new word before the second edge after the change.
+
+The lanes use BLEND at E5 and the ramps at E4, at least four cycles after an
+accepted tick, inside a frame, where no table word changes. ``make
+grade-table-proofs`` proves the three facts on the grade's RTL as unit proofs.
+The first takes the control registers alone with every input free, the second
+the frame scheduler alone from a core reset, and the third both with the core
+reset synchroniser and a lane clock gate, connected as in the top with both
+clock phases modelled. Each is also run on a bad input that it must reject (a
+table written during a frame, lanes active after their frame, ``frame_busy``
+starting with the lanes). The document Unit proofs of the surviving mutants
+(section Table units of the 128 MHz grade) gives the units.
+
+The claim holds in mode func. In mode shift the last shift edge loads every
+table word from the chains and the capture edge after it may load a lane from
+them, so mode shift, at 50 ns, has no such exception. The flow's placement
+constraints leave the exception out as well, because the scan swap after the
+floorplan replaces the registers that it names. It applies from the clock tree
+on.
+
+Two other plans were worked out and not needed. One placed copies of the table
+words beside the lanes, written from core-side registers one cycle after the
+master. The other registered the weight at E4. Copies written with the
+master's own write enable would have carried that enable's ``drum_tick`` and
+crossing cones to the lanes at the east edge.
+
+Since the RTL is release 1.5's, ``make grade-changes`` compares the grade's
+synthesised netlist with release 1.5's RTL, resynthesised, register by
+register, and fails if any compare point differs. Sign-off's equivalence
+compares the grade's routed netlist with its own RTL. A copied or retimed
+table path would have needed a sequential equivalence proof, which a
+register-by-register comparison cannot give.
+
+Port paths
+----------
+
+Release 1.5's fill-aware margins were +0.240 ns on the raster inputs and
++0.382 ns on ``drum_tick`` (integration notes, section Fill). At 7.8125 ns
+they become -0.63 and -0.49 ns on the same layout. Neither path can take a
+register. L is frozen at 9 and ``drum_tick`` drives the E0 decision directly,
+and a register on the raster stream would move the cycle of ``rs_ready`` that
+the bench checks. Both are closed by placement and by the fill classes, since
+their nets enter the ``critical`` class in the first round of the class
+derivation (section Fill and electromigration). The driver bus keeps about
++0.9 ns on release 1.5's layout with its output register beside the pins, and
+the register port is on ``reg_clk``, whose period stays. The integration
+notes, section Release 2.0, give each port class's margin.
+
+Clock tree and trunk rule
+-------------------------
+
+The fill adds more to the clock nets' load than release 1.x's tree had room
+for (147.9 ps with the fill bound against the limit of 150 ps, section Fill and
+timing). The grade's tree is therefore built and repaired to tighter aims. The
+limit of 150 ps at every pin stays.
+
+.. list-table:: Clock transition aims (ps)
+   :header-rows: 1
+
+   * - step
+     - release 1.x
+     - release 2.0
+   * - tree builder, at the clock pins
+     - 150
+     - 90, with repeaters at most 250 um apart
+   * - transition repair after the tree
+     - 120
+     - 100
+   * - transition repair after routing (post-route ECO)
+     - 140
+     - 120
+
+Clock nets route on Metal3 and above. On Metal2 the cells' pins crowd the
+tracks, and a trunk net with double spacing made detours there.
+
+After the tree and its transition repair, ``flow/clock_trunk.tcl`` gives the
+``core_clk`` trunk a non-default rule with double width and spacing and a
+minimum of two cuts on every via from Via1 to TopVia1. The trunk is every net
+of the ungated ``core_clk`` tree that drives clock buffers or clock gates and
+no register. The rule keeps neighbours farther from the trunk and halves its
+wires' resistance. The router does not honour the rule's minimum of cuts,
+although the final DEF carries it: the electromigration check reads a single
+Via1 cut at the driver of every trunk net, and a run with the minimum at one
+cut gave a layout identical to that with two (run grade-trunk-1). The two-cut
+part of the rule is therefore not met, and the trunk's current rests on single
+cuts, within their limit (section Fill and electromigration). A first global route before the flow's own finds the
+trunk nets that the double spacing sends round the macros, those routed over
+1.5 times the net's span plus 50 um. They keep the default rule and are listed
+in the route log. In run grade-1, 157 of the 162 trunk nets keep the rule.
+The five others lie in the channels beside the gain and bank macros, whose
+Metal1 to Metal4 are blocked, and one of them had a first route of 965 um for a
+span of 123 um. Run grade-trunk-1 shows why: with the rule on every trunk net,
+such nets crawled along Metal5 up to five times their span, and their
+transition with the fill bound went over the limit.
+
+The flow also holds every data net to 0.6 ns of transition, against the
+library's limits, in its own constraints for placement and repair alone.
+Without it, long nets behind weak gates kept transitions up to 1.8 ns, and
+the fill's bound on them took up to 1.3 ns from the read path into
+``read_hold`` and from the raster inputs to the bank enables, more than any
+keep-away could give back (run grade-margin-1). With it the repairs buffer
+those nets, the cell area grows by about 3%, and the net classes converge.
+The repairs after the tree and after global routing keep 0.4 ns of setup
+margin (release 1.x: none), for the bound on the paths that no keep-away
+covers.
+
+Spare cells
+-----------
+
+The grade has release 1.3's 68 clusters with the same gates, flops and tie
+cells, the same rule of a complete cluster within 200 um of every functional
+cell, and the ``reg_clk`` flop in the cluster at the register port. The base
+flow places them after legalisation and before the clock tree
+(``flow/spares.tcl``, the hook after detailed placement), at points derived
+from the placed layout by ``eco/spare_cells/grid.py``. Their flops are sinks
+of the tree built after them, so their clock arrivals fall among the functional
+registers', and they need none of release 1.3's own clock leaves, scan-enable
+buffers or scan hops. Each spare flop joins a chain of its clock at the link
+nearest its place, the shortest chains first, and the chains of one clock may
+differ by at most one flop. A cluster holds 16 cells (eleven gates, the flop, three
+tie-low cells and a tie-high cell), 1,089 cells in all with the ``reg_clk``
+flop.
+
+Cluster c08's flop is named ``spare_c08_scan_flop``, because release 1.5's
+TICK_SEEN register is called ``spare_c08_flop`` and the comparisons pair
+registers by name. ``make grade-spares-check`` runs the spare check on the
+grade's final layout, which must also fail on a copy without one cluster and
+on a copy in which a spare flop takes the TICK_SEEN register's name.
+
+Fill and electromigration
+-------------------------
+
+Fill, density and electromigration follow release 1.4. The net classes are
+derived again from the grade's own timing at 7.8125 ns, round by round as in
+section Keep-away by net class (``make grade-classes``). ``make grade-fill``
+adds metal fill by class to the routed database, then Activ and GatPoly fill
+to the GDS. The density configuration equals the grade's sign-off
+configuration in all else and runs the kit's density rules, with TopMetal2's
+global minimum pending as the chip's. The fill-aware timing check runs at the
+grade's period with its constraints, the table exception included (``make
+grade-timing``). In run grade-1 the derivation converges after 12 rounds, with
+no trunk-class net, 1,550 clock nets, 201 nets at the wide keep-away and 2,799
+in the critical class, and the fill-aware check passes with +0.030 ns of setup
+in mode func and +0.103 ns in mode shift at the slow corner, +0.077 ns of hold
+at the fast corner, and 146.8 ps at the worst clock pin. The check's timing
+without the bound agrees with sign-off's to 8 ps, not the 5 ps of release 1.4,
+because the grade's worst fast-corner setup path ends at a bank's ``A_MEN``,
+where the two timers take the memories' slew thresholds up to 7.8 ps apart.
+
+Both electromigration checks run at 125 C with the clocks at 128 MHz and
+50 MHz, since the workload runs at the grade's period (``make grade-em``).
+Release 1.4's worst clock net, a ``core_clk`` trunk on one Via1 cut at 0.865
+of its 125 C limit, would read 0.865 x 128 / 115.2 = 0.961 at 128 MHz, still
+under the limit, so the clock rate alone called for no new layout. The
+grade's deeper tree splits the trunk into shorter nets. In run grade-1 the
+worst clock net ahead of the clock gates, ``clknet_12_12_0_core_clk``, one of
+the five trunk nets that kept the default rule, reads 0.601 of its 125 C limit
+on one Via1 cut at 128 MHz, and the root net ``clknet_0_core_clk`` 0.153.
+
+Sign-off
+--------
+
+The grade's sign-off configuration includes its limits, the supply's feed
+points and its own block settings. It is frozen against release 1.5's final
+DEF with the ports, pins, pin order and outline kept, while the placement is
+new. Its fault entry puts the withdrawn 1024x32 shape into the grade's RTL,
+and the grade's synthesis must stop on it. ``make signoff-grade`` runs the
+whole sign-off run with every own check. These are the scan shift through
+every chain, the floorplan check, nothing on TopMetal2, the fill's distances,
+the density configuration, the clock-tree check and the path report on the
+sign-off run's parasitics, the fill-aware timing, both electromigration
+checks, the spare check, the table proofs, the comparison with release 1.5,
+the four-state reset check and the densities.
+
+The bench is release 1.5's, run at the grade's period. Nine of its ten runs
+pass on the grade's RTL and on both netlists, with a latency of 9 in every
+frame. Run ``dark_columns`` fails, and it stays in as an open item with the
+checks that need every run to pass (coverage, mutants and the gate-level
+runs). Its sweep of a DARK_COLUMNS clear across the count steps the clear by
+whole ``reg_clk`` cycles, which are 2.56 core cycles at 7.8125 ns against 2.30
+at 8.68 ns, so at this ratio the clear lands 0, 3, 5 or 8 cycles before the
+count and never in the count's cycle, which the run requires; each of those
+outcomes is one that the bench accepts. The run then goes on and stops at a
+frame-latency assertion, nine cycles after a tick that the bench's model of
+ENABLE counts as accepted, in the case that aims ENABLE's fall with the bench's
+own estimate of a CONTROL write's delay (six cycles here). That stop was not
+traced further. The run passes on the same RTL at 8.68 ns. Because the RTL is unchanged, no mutant is drawn from a
+changed line, and release 1.5's mutant results stand for it.
+
+``make signoff`` runs the releases side by side. Each whole sign-off run takes
+a pinned count of four threads, and ``scripts/peak_memory.py`` records its peak
+memory and its length beside its name in build/signoff-runs.
 
 Verification
 ============

@@ -9,6 +9,9 @@ the tick. Sixteen calibration lanes apply per-pixel gain, a cross-pixel blend
 weight and the stitch ramps. The block is built flat in IHP SG13G2 with ten of
 the kit's SRAM macros (eight 512x32 for the rebanked corner turn, two 64x64 for
 the gains) and about 30,000 standard cells, at 115.2 MHz at the slow corner.
+Release 2.0 is a second grade of the same block at 128 MHz on the same outline
+and pins; it is implemented and checked but not signed off (section Release
+2.0).
 
 ![routed layout](doc/layout.png)
 
@@ -22,6 +25,51 @@ dark-column count of release 1.1, the three gates of release 1.2, the 68
 spare-cell clusters of release 1.3, the fill of release 1.4 and the rewired
 spares of release 1.5 at the register port, near the middle of the north
 half.
+
+## Release 2.0
+
+Release 2.0 is the 128 MHz grade (7.8125 ns, 128 cycles at a 1.0 MHz column
+rate) for a faster platesetter model: release 1.5's function, register map and
+cycle timing on release 1.5's outline, keep-out, macros, ports and pin
+positions, so that a chip takes either grade with no change to its floorplan
+or software (specification, section Release 2.0: 128 MHz grade; integration
+notes, section Release 2.0). It is a new implementation from the RTL
+(`make grade-final`, `make grade-fill`), judged by
+signoff/glv_datapath_128mhz.toml, which includes the grade's locked limits
+(release 1.x's with core_clk's functional period at 7.8125 ns) and is frozen
+against release 1.5's final DEF with ports, pins, pin order and outline kept.
+
+The RTL is release 1.5's, unchanged: its netlist is compared register by
+register with release 1.5's (`make grade-changes`). The paths from the shared
+tables to the lanes take a two-cycle setup multicycle, proved on the RTL by
+unit proofs with bad inputs (`make grade-table-proofs`). The clock tree aims at
+tighter transitions, with repeaters on long clock wires, and the core_clk trunk
+is routed on a non-default rule (double width and spacing, and two cuts a via,
+which the router does not honour), except the trunk nets that the rule would
+send round the macros, which the flow finds and lists. Release 1.3's spare clusters are placed by the base
+flow before the clock tree. Fill follows release 1.4, with the net classes
+derived from the grade's own timing.
+
+The flow holds every data net to 0.6 ns of transition and keeps 0.4 ns of
+setup margin in its repairs, so that the fill's bound, which took up to 1.3 ns
+from long nets behind weak gates, leaves the paths positive. In run grade-1
+(commit ef9c9a4, the same layout as release run release-2.0) the whole sign-off
+run gives SIGNOFF OPEN with 27 checks passed: setup +0.462 ns and hold
++0.141 ns, DRC and LVS clean, static drop 0.047%. What is open is the locked
+bench's dark_columns run, which fails at the grade's clock ratio (its sweep of
+a register write steps by whole reg_clk cycles, 2.56 core cycles at 7.8125 ns,
+and never lands in the cycle it needs), and with it coverage, mutants and the
+two gate-level runs of that test, which need every run to pass; these stand in
+signoff/pending with their reasons. Every own check passes on the grade: scan
+shift through every chain, the floorplan check, the fill's distances, the
+clock tree on extracted parasitics (109 ps worst at the slow corner), the path
+report by class, the fill-aware timing (setup +0.030 ns in mode func and
++0.103 ns in shift with the bound, hold +0.077 ns, clock pins 146.8 ps), the
+spare check, the table proofs, the register comparison with release 1.5, the
+four-state reset check, the densities (Metal2 35.59%), both electromigration
+checks at 125 C and 128 MHz (grid 0.626 of its limit, clock nets 0.601,
+signal nets 0.417), and its views, whose pin table equals release 1.5's.
+Release 2.0 is therefore implemented and checked, but not signed off.
 
 ## Release 1.5
 
@@ -270,12 +318,27 @@ few picoseconds of sign-off, scan shift through every chain).
 
 Open and known weak points:
 
-- Whole sign-off runs go one at a time, 31 to 36 minutes each, DRC the
-  longest of their checks, so `make signoff && make views` takes 276 minutes
-  on this machine (run release-1.5-2), more than half a session; run
-  release-1.5 needed a second part after a session's stop. Make starts
-  releases 1.1 and 1.0 first whatever the order of the list, so release 1.5's
-  own checks, the longest, run after the last whole run (38 minutes).
+- Release 2.0 is not signed off. The locked bench's dark_columns run fails at
+  the grade's clock ratio, and coverage, mutants and its gate-level runs, which
+  need every run to pass, are open with it (signoff/pending; specification,
+  section Release 2.0: 128 MHz grade, subsection Sign-off). Why the run then
+  stops at a frame-latency assertion was not traced further. The bench is
+  locked, so the case stays in.
+- The grade's trunk rule asks for two cuts a via, which the router does not
+  honour: every trunk net's driver sits on one Via1 cut (worst clock net 0.601
+  of its 125 C limit). Five of its 162 trunk nets keep the default rule, which
+  would have sent them round the macros.
+- The grade's tree does not keep the bank clocks ahead of their capture
+  registers, as the plan asked (107 to 169 ps after them at the slow corner);
+  the bank read keeps +0.460 ns without it.
+- The grade's fill-aware check agrees with sign-off's timing to 8 ps rather
+  than 5, since its worst fast-corner setup path ends at a bank enable, where
+  the two timers read the memories' slew thresholds apart.
+- No timing at placement with the fill bound by class was made for the grade,
+  since the bound is taken from routed wires; the class derivation on the
+  routed layout stands in for it.
+- Whole sign-off runs now go three at a time on four threads each; one peaks
+  at about 12 GB there (run signoff-memory-1), 19 GB on ten threads (grade-1).
 
 - The installed Verilator rejects `sequence` declarations, so the one
   parameterised sequence that serves the latency and handshake checks runs in
@@ -373,19 +436,22 @@ and ABC for `make mutant-units` and, for `make model`, Rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench with coverage and mutants, the lock, design and bench of releases 1.1 and 1.2, the configurations of release 1.3 and its trial with release 1.3's lock and design, the configurations of release 1.4, its density and its filled trial, the lock, design and bench of release 1.5 and its configurations, the reference model's own tests for every release (release 1.5's against a model that never sets TICK_SEEN), four-state reset check, flow through global placement, floorplan check, equivalence of the placed netlist, early sign-off |
+| `make ci` | the test command: bench with coverage and mutants, the lock, design and bench of releases 1.1 and 1.2, the configurations, lock, design and bench of release 2.0, the configurations of release 1.3 and its trial with release 1.3's lock and design, the configurations of release 1.4, its density and its filled trial, the lock, design and bench of release 1.5 and its configurations, the reference model's own tests for every release (release 1.5's against a model that never sets TICK_SEEN), four-state reset check, flow through global placement, floorplan check, equivalence of the placed netlist, early sign-off |
 | `make layout` | synthesis to release 1.0's final GDS, through the post-route ECO |
 | `make dark-columns` | release 1.1: the patched copy, its synthesis, the ECO on release 1.0's layout and its final GDS |
 | `make earlier-strips` | release 1.2: the patched copy, its synthesis, the change set and the netlist edit checked before layout, the ECO on release 1.1's layout and its final GDS |
 | `make spare-cells` | release 1.3: the cluster points, the spare-cell ECO on release 1.2's layout and its final GDS |
 | `make fill` | release 1.4: the net classes, the metal fill into release 1.3's layout, its final GDS with Activ and GatPoly fill |
 | `make tick-seen` | release 1.5: the patched copy, its synthesis, the change set and the edited netlist proved and timed before layout, the metal-only change on release 1.4's layout by the route-only script, the refill, the final GDS with release 1.4's front-end fill, the front-end comparison and the changed masks |
-| `make signoff` | every release's layout first, then for each release the project's own checks, the whole sign-off run, the clock-tree check and the path report on its parasitics: release 1.0, release 1.1 (with DARK's saturation run), release 1.2 (with its unit proofs), release 1.3 (with its spare-cluster check), release 1.4 (with its density configuration, fill check, fill-aware timing and electromigration checks) and release 1.5 (with its density configuration, fill check, fill-aware timing, electromigration checks, spare check with the used spares, densities and the bench's TICK_SEEN runs on release 1.4's RTL). Two releases' targets run side by side, and the whole sign-off runs take a lock, so that they run one at a time |
+| `make signoff` | every release's layout first, then for each release the project's own checks, the whole sign-off run, the clock-tree check and the path report on its parasitics: release 1.0, release 1.1 (with DARK's saturation run), release 1.2 (with its unit proofs), release 1.3 (with its spare-cluster check), release 1.4 (with its density configuration, fill check, fill-aware timing and electromigration checks) and release 1.5 (with its density configuration, fill check, fill-aware timing, electromigration checks, spare check with the used spares, densities and the bench's TICK_SEEN runs on release 1.4's RTL) and release 2.0 (with its density configuration, fill-aware timing, electromigration, spare check, table proofs, comparison with release 1.5, four-state reset check and densities). Three releases run side by side, each whole sign-off run on four pinned threads, its peak memory and length written to build/signoff-runs |
+| `make grade-final`, `make grade-fill` | release 2.0: release 1.5's RTL at 7.8125 ns, synthesis to the final GDS with spares, the trunk rule and the tree's aims, then the net classes from its own timing and the fill |
+| `make signoff-grade` | release 2.0's own checks and whole sign-off run (also part of `make signoff`) |
+| `make grade-table-proofs`, `make grade-changes` | the unit proofs behind the table multicycle with their bad inputs; release 1.5's netlist against the grade's, register by register |
 | `make spare-trial` | the metal-only trial outside the release: spares on release 1.1's layout, release 1.2's mask from one cluster by the route-only script, scan shift, changed layers, a change that adds a cell (which must be refused), and its sign-off |
 | `make fill-trial`, `make signoff-fill-trial` | the metal-only trial on a filled layout, outside the release: fill cleared and refilled, front-end layers compared, a moved Activ fill shape that the comparison must fail, and its sign-off |
 | `make spare-cells-table` | the document Spare cells, from a final DEF (`SPARE_FINAL_DEF`), with the spares in use marked (`SPARE_USED`); the committed one is release 1.5's |
 | `make earlier-strips-bench-before`, `make earlier-strips-trial-cones` | the bench's enable run on release 1.1's RTL, which must fail; the fallback ECO by cone copies, outside the release |
-| `make views` | after `make signoff`: release 1.5's GDS, LEF (checked against the DEF), netlist, SDC and Liberty for modes func and shift at three corners, SPEF per corner, pin table check |
+| `make views` | after `make signoff`: release 1.5's GDS, LEF (checked against the DEF), netlist, SDC and Liberty for modes func and shift at three corners, SPEF per corner, pin table check, into build/views, and the same of release 2.0 into build/views_128mhz, whose pin table must equal release 1.5's |
 | `make extraction-basis`, `make extraction-corners` | the extraction rules against the process data, and the layout timed on the kit's own rules (outside CI) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make mutant-proofs` | the proof that a surviving mutant equals the RTL, and a real bug that it must reject (outside CI) |
