@@ -1968,6 +1968,12 @@ at 7.8125 ns with the fill bound (section Fill and timing), it misses setup by
 about 0.8 ns on the paths from the shared tables to the lanes and by about
 0.6 ns on the raster inputs.
 
+Synthesised at 7.8125 ns with the grade's constraints, the RTL gives 30,043
+cells and 4,238 flops in 446,949 um2, against 29,844 cells for the same RTL at
+8.68 ns, near the planned 31,000 and far under the ceiling. The spares, the
+tree and the repairs take the placed cell area to 600,661 um2 and the
+utilisation of the core less the keep-out to 53.74%.
+
 Timing budgets at 7.8125 ns
 ---------------------------
 
