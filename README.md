@@ -233,8 +233,10 @@ still rebuilds and signs off release 1.0 before release 1.1.
 ## Hand-off views
 
 Built by `make views` after `make signoff` into build/views, from release 1.5's
-layout (run release-1.5). The GDS holds the fill; the parasitics and timing models are of the
-wires without it (Integration notes, section Fill):
+layout (run release-1.5), and with the same names into build/views_128mhz from
+release 2.0's (run grade-1), whose pin table equals release 1.5's. The GDS
+holds the fill; the parasitics and timing models are of the wires without it
+(Integration notes, section Fill):
 
 | view | files |
 |---|---|
