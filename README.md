@@ -71,6 +71,14 @@ checks at 125 C and 128 MHz (grid 0.626 of its limit, clock nets 0.601,
 signal nets 0.417), and its views, whose pin table equals release 1.5's.
 Release 2.0 is therefore implemented and checked, but not signed off.
 
+A clean checkout ran `make signoff && make views` in one go in 233 minutes
+(run release-2.0, commits 57fae13 to fe0e104, whose later commits add no
+layout input): it rebuilt releases 1.0 to 1.5 byte for byte and release 2.0 as
+in grade-1, the whole sign-off runs went three at a time on four threads
+(2,462 to 3,092 s each, peak 12.6 to 15.0 GB), releases 1.0 to 1.5 gave
+SIGNOFF PASS, release 2.0 SIGNOFF OPEN as above, and every own check and both
+sets of views passed.
+
 ## Release 1.5
 
 Release 1.5 adds TICK_SEEN at bit 3 of STATUS, a sticky bit set by every drum
@@ -339,8 +347,9 @@ Open and known weak points:
 - No timing at placement with the fill bound by class was made for the grade,
   since the bound is taken from routed wires; the class derivation on the
   routed layout stands in for it.
-- Whole sign-off runs now go three at a time on four threads each; one peaks
-  at about 12 GB there (run signoff-memory-1), 19 GB on ten threads (grade-1).
+- Whole sign-off runs now go three at a time on four threads each, 12.6 to
+  15.0 GB each (run release-2.0), 19 GB on ten threads (grade-1), so the release
+  run takes about four hours rather than three.
 
 - The installed Verilator rejects `sequence` declarations, so the one
   parameterised sequence that serves the latency and handshake checks runs in
