@@ -28,8 +28,14 @@ cycle. A word offered while ``rs_ready`` is low is not taken and must be held.
      - high
    * - LOAD high, end of a strip, last block being shifted out
      - low for at most 34 cycles
+   * - LOAD high, no strip filling, a half FREE
+     - high
    * - LOAD high, no strip filling and no half FREE
      - low
+
+``rs_ready`` takes its new value at most three cycles after its condition
+changes (a half returned, a write of LOAD, the core leaving reset), apart from
+the end of a strip.
 
 A strip whose last word is accepted in cycle n can be shown by a tick accepted in
 cycle n+40 or later. A tick accepted in cycles n+1 to n+39 may find the strip
@@ -96,10 +102,10 @@ and holds all four until ``reg_ack`` is high for one ``reg_clk`` cycle. A read's
 data is on ``reg_rdata`` in that cycle. ``reg_rdata`` is zero in every other
 cycle. The request can be withdrawn only by ``reg_rst_n``.
 
-An access to CONTROL, STATUS, DARK_COLUMNS or an unmapped address takes about three
-``reg_clk`` cycles plus four ``core_clk`` cycles to be performed, and the same
-again for the acknowledge to return. An access to a table also waits for the
-next gap between frames (at most 72 cycles).
+An access to CONTROL, STATUS, DARK_COLUMNS or an unmapped address is
+acknowledged at most eight ``reg_clk`` cycles plus eight ``core_clk`` cycles
+after ``reg_req`` rises, with both sides out of reset. An access to a table also
+waits for the next gap between frames (at most 72 cycles).
 
 Where requests meet
 -------------------
@@ -128,15 +134,19 @@ Where requests meet
      - the order is free: the tick is either ignored (old value) or is tick 0
        (new value)
    * - write of CONTROL clearing ENABLE while a frame is in flight
-     - the frame finishes unchanged. Ticks from the write on are ignored. Halves
-       holding strips return to the formatter after the frame.
+     - the frame finishes unchanged. Ticks after the cycle in which the core
+       performs the write are ignored. Halves holding strips return to the
+       formatter after the frame. A LOAD rise before the frame ends returns the
+       FULL halves at once. The SHOWN half returns after the frame.
    * - write of CONTROL setting LOAD while a raster word is offered
      - the order is free: words before the write takes effect are discarded,
        the first word after it is word 0 of strip 0
    * - write of CONTROL clearing LOAD in the middle of a strip
      - the filling strip is abandoned and its half returns to the formatter. No
        status is set. Full strips are kept until LOAD rises again, which
-       returns them unshown.
+       returns them unshown. A strip whose ending word was accepted in cycle n,
+       and whose LOAD falls in cycles n+1 to n+39, is either abandoned or kept
+       FULL. The FRAMING bit of a bad strip is set either way.
    * - write of CONTROL setting LOAD while ENABLE is high before and after it
      - LOAD is left unchanged
    * - one write of CONTROL raising ENABLE and LOAD together while halves of

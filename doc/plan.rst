@@ -208,6 +208,10 @@ bypassed and the reset pin drives the domain directly.
      - covers nine ``core_clk`` cycles, so the core sees the request fall and drops
        its acknowledge before the register side can raise a new request
 
+Slower clocks are allowed. Then ``core_rst_n`` lasts at least 16 ``core_clk`` and
+4 ``reg_clk`` cycles, and ``reg_rst_n`` lasts at least 4 ``reg_clk`` and 9
+``core_clk`` cycles.
+
 While ``core_rst_n`` or its synchroniser holds the core in reset, ``rs_ready``,
 ``drv_valid`` and ``drv_frame_start`` are low, ``drv_code`` is zero, ticks are
 ignored and no register request is acknowledged. A core reset clears CONTROL,
@@ -568,7 +572,8 @@ Release 1.5 tick-seen bit). A status bit that is set in the same cycle as a
 write of one to it stays set.
 A write of CONTROL that both sets LOAD and clears ENABLE leaves LOAD clear. A
 write that sets LOAD while ENABLE is high before and after it leaves LOAD
-unchanged.
+unchanged. A CONTROL write that the core performs in cycle w acts from cycle
+w+1, so a tick in cycle w sees ENABLE and LOAD as they were.
 
 Crossing
 --------
