@@ -27,7 +27,8 @@ def move_scan_input(statements):
         if before and earlier and earlier not in (name, before):
             index = places[name]
             new_net = scan_data[before]
-            statements[index] = re.sub(r"\.SCD\(\s*%s\s*\)" % re.escape(net), f".SCD({new_net} )", statements[index])
+            statements[index] = re.sub(r"\.SCD\(\s*%s\s*\)" % re.escape(net), lambda _: f".SCD({new_net} )",
+                                       statements[index])
             return f"{name} now shifts from {earlier} instead of {before}, which leaves its chain"
     sys.exit("no flop with two direct predecessors found")
 
@@ -43,7 +44,7 @@ def tie_gate_test(statements):
         match = INSTANCE.match(statement)
         if match and match.group(1) == "sg13g2_slgcp_1":
             net = pin(match.group(3), "SCE")
-            statements[index] = re.sub(r"\.SCE\(\s*%s\s*\)" % re.escape(net), f".SCE({low} )", statement)
+            statements[index] = re.sub(r"\.SCE\(\s*%s\s*\)" % re.escape(net), lambda _: f".SCE({low} )", statement)
             return f"test enable of clock gate {match.group(2)} tied low"
     sys.exit("no clock gate found")
 
