@@ -33,6 +33,8 @@ include eco/fill/em.mk
 include eco/fill/timing.mk
 include eco/tick_seen/tick_seen.mk
 include eco/tick_seen/bench.mk
+include scripts/implementation.mk
+include release_1_6/release.mk
 include grade_128mhz/grade.mk
 include grade_128mhz/proofs.mk
 include scripts/views.mk
@@ -177,16 +179,18 @@ do-route:
 # the hold margin stands a fifth over the 0.1 ns kept at the memories, for the scaled capacitance of the fast corner
 ECO_HOOKS := flow/eco.tcl flow/clock_slew.tcl flow/decap.tcl scripts/scale_spef.py
 ECO_HOLD_MARGIN := 0.12
+ECO_REPAIR_DESIGN :=
 
 eco: route
 	$(STAMP) $(FLOW_BUILD)/eco.stamp --inputs $(FLOW_BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(ECO_HOOKS) \
-	  --outputs $(FLOW_BUILD)/eco/$(TOP).odb $(REPORTS)/eco.txt -- $(MAKE) do-eco
+	  --outputs $(FLOW_BUILD)/eco/$(TOP).odb $(REPORTS)/eco.txt -- $(MAKE) do-eco ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN)
 
 do-eco:
 	rm -rf $(FLOW_BUILD)/eco && mkdir -p $(FLOW_BUILD)/eco $(REPORTS)
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl ECO_INPUT=$(CURDIR)/$(FLOW_BUILD)/route/$(TOP).odb \
 	  ECO_OUTPUT=$(CURDIR)/$(FLOW_BUILD)/eco/$(TOP).odb ECO_DIR=$(CURDIR)/$(FLOW_BUILD)/eco \
-	  ECO_REPORT=$(CURDIR)/$(REPORTS)/eco.txt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) 2>&1 | tee $(FLOW_BUILD)/eco/eco.log
+	  ECO_REPORT=$(CURDIR)/$(REPORTS)/eco.txt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) \
+	  2>&1 | tee $(FLOW_BUILD)/eco/eco.log
 	$(PYTHON) scripts/check_flow.py --logs $(FLOW_BUILD)/eco/eco.log --route-log $(FLOW_BUILD)/eco/eco.log
 	cat $(REPORTS)/eco.txt
 
@@ -288,17 +292,17 @@ equivalence-final: final
 	$(EQUIV_RUN) $(TOP) $(FINAL).v $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/equivalence-final \
 	  $(FLOW_BUILD)/synth/files.f $(SC_SLOW_LIB) $(MACRO_SLOW_LIBS)
 
-# every release's layout, then each release's sign-off run with the project's own checks. The releases run side by
+# both releases' layouts, then each release's sign-off run with the project's own checks. The releases run side by
 # side, each whole sign-off run on its own pinned thread count, and each whole run's peak memory and length are
-# written beside its name in build/signoff-runs. A whole run on four threads peaked at 12.0 GB (release 1.0, run
-# signoff-memory-1), so three fit beside one another in the machine's 47 GB.
+# written beside its name in build/signoff-runs. A whole run on four threads peaked at 15.0 GB (release 2.0, run
+# release-2.0), so three fit beside one another in the machine's 47 GB. Releases 1.0 to 1.5 keep their own goals
+# (final and the ECOs' -final goals, then signoff-release-1-0 and the ECOs' signoff- goals), outside this one.
 SIGNOFF_THREADS := 4
 SIGNOFF_JOBS := 3
 SIGNOFF_WHOLE = $(PYTHON) scripts/peak_memory.py --out $(BUILD)/signoff-runs/$(basename $(notdir $(1))).txt -- \
   signoff run $(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-RELEASE_FINALS := final dark-columns-final earlier-strips-final spare-cells-final fill-final tick-seen-final grade-fill
-RELEASE_SIGNOFFS := signoff-grade signoff-tick-seen signoff-fill signoff-spare-cells signoff-earlier-strips signoff-dark-columns \
-  signoff-release-1-0
+RELEASE_FINALS := release-fill grade-fill
+RELEASE_SIGNOFFS := signoff-release signoff-grade
 
 signoff:
 	$(MAKE) $(RELEASE_FINALS)
@@ -317,8 +321,8 @@ signoff-release-1-0: final
 	$(MAKE) paths PATHS_DB=$(FINAL).odb PATHS_SPEF_DIR=$(BUILD)/signoff/$(TOP)/parasitics || status=1; \
 	exit $$status
 
-CI_GOALS := bench dark-columns-bench earlier-strips-bench tick-seen-bench grade-config spare-cells-config fill-config tick-seen-config \
-  model-selftest tick-seen-model-selftest xprop check-floorplan equivalence early
+CI_GOALS := release-bench grade-config release-config release-model-selftest release-xprop release-check-floorplan \
+  release-equivalence release-early
 
 ci:
 	passed=0; failed=0; \

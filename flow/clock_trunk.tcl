@@ -26,7 +26,7 @@ proc trunk_nets {net} {
   return $found
 }
 
-# double width and spacing, and two cuts a via, so that the trunk's current at the grade's clock rests on no single cut
+# double width and spacing, and two cuts a via, so that the trunk's current rests on no single cut
 # and the fill stands farther from it
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]

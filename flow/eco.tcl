@@ -95,6 +95,12 @@ global_route -start_incremental
 set pins_before [net_pins]
 set places_before [cell_places]
 
+# load and transition on the scaled parasitics, where a release asks for it
+# The flow's repairs before routing see estimated, unscaled wires, and a macro output came out 4% over its 64 fF limit
+# at sign-off's slow corner (run release-1.6-1).
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) eq "1"} {
+  repair_design
+}
 repair_clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW_AIM)] ? $::env(ECO_CLOCK_SLEW_AIM) : 0.140}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 detailed_placement

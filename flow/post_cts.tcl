@@ -1,10 +1,10 @@
 # clock transition at the slow corner
-# The aim is 0.8 of the constraints' limit, for what extraction adds to the estimate; a grade may set its own.
+# The aim is 0.8 of the constraints' limit, for what extraction adds to the estimate; a configuration may set its own.
 source flow/clock_slew.tcl
 estimate_parasitics -placement
 repair_clock_slew [expr {[info exists ::env(CLOCK_SLEW_AIM)] ? $::env(CLOCK_SLEW_AIM) : 0.120}]
 
-# a grade's own rule for the clock trunk
+# a configuration's own rule for the clock trunk
 if {[info exists ::env(CLOCK_TRUNK_TCL)] && $::env(CLOCK_TRUNK_TCL) ne ""} {
   source $::env(CLOCK_TRUNK_TCL)
 }

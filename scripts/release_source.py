@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--base", required=True, help="release 1.5 patched tree")
+parser.add_argument("--base", required=True, help="the patched tree of the release below")
 parser.add_argument("--patches", nargs="*", default=[])
 parser.add_argument("--period", type=float, required=True, help="core_clk period in ns")
 parser.add_argument("--out", required=True)
@@ -17,20 +17,20 @@ base = Path(arguments.base)
 out = Path(arguments.out)
 source = out / "src"
 if not (base / "design.json").is_file():
-    sys.exit(f"source: no release 1.5 tree in {base}")
+    sys.exit(f"source: no patched tree in {base}")
 if out.exists():
     shutil.rmtree(out)
 shutil.copytree(base, source)
 
-# the release 1.5 tree with the timing changes applied
+# the tree below with this release's changes applied
 for patch in arguments.patches:
     result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(source), "-i",
                              str(Path(patch).resolve())], capture_output=True, text=True)
     print(result.stdout, end="")
     if result.returncode or "FAILED" in result.stdout or "fuzz" in result.stdout:
-        sys.exit(f"source: {patch} does not apply cleanly to the release 1.5 tree\n{result.stderr}")
+        sys.exit(f"source: {patch} does not apply cleanly to the tree below\n{result.stderr}")
 
-# design description at the grade's period, with paths from the project's root
+# design description at the release's period, with paths from the project's root
 design = json.loads((source / "design.json").read_text())
 core = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]
 if len(core) != 1 or design["clocks"][0] is not core[0]:

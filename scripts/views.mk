@@ -1,18 +1,19 @@
 # hand-off views: GDS, netlist, LEF, SDC and Liberty for each mode, and SPEF for each corner
 
 VIEWS := $(BUILD)/views
-VIEW_LAYOUT ?= $(TICK_FINAL)
+VIEW_LAYOUT ?= $(RELEASE_FILL_FINAL)
 VIEW_ODB ?= $(VIEW_LAYOUT).odb
 VIEW_DEF ?= $(VIEW_LAYOUT).def
 VIEW_GDS ?= $(VIEW_LAYOUT).gds
 VIEW_NETLIST ?= $(VIEW_LAYOUT).v
-VIEW_OUTLINE ?= $(FLOW_BUILD)/outline.json
+VIEW_OUTLINE ?= $(RELEASE)/flow/outline.json
 VIEW_THREADS := 2
 VIEW_CONSTRAINTS ?= constraints
 
 # the layout is only built here when the views are taken from one of the project's own final layouts, by default
-# release 1.5's
-VIEW_LAYOUT_GOAL := $(if $(filter $(FLOW_BUILD)/final/$(TOP).odb,$(VIEW_ODB)),final) \
+# release 1.6's
+VIEW_LAYOUT_GOAL := $(if $(filter $(RELEASE_FILL_FINAL).odb,$(VIEW_ODB)),release-fill) \
+  $(if $(filter $(FLOW_BUILD)/final/$(TOP).odb,$(VIEW_ODB)),final) \
   $(if $(filter $(DARK_FINAL).odb,$(VIEW_ODB)),dark-columns-final) \
   $(if $(filter $(EARLIER_FINAL).odb,$(VIEW_ODB)),earlier-strips-final) \
   $(if $(filter $(SPARE_FINAL).odb,$(VIEW_ODB)),spare-cells-final) \
@@ -31,7 +32,7 @@ VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreac
 # files, which are delivered as TOP_CORNER.spef. The kit also holds min, nom and max rules made with open tools,
 # left out of its own set-up; they give about 2.6 times the wire capacitance and are not used. Sign-off's
 # extraction leaves out the floating fill, so the parasitics and the Liberty models are of the wires without it.
-VIEW_PARASITICS ?= $(BUILD)/signoff/$(TOP)_tick_seen/parasitics
+VIEW_PARASITICS ?= $(RELEASE_SIGNOFF)/parasitics
 VIEW_SPEF_slow = $(VIEW_PARASITICS)/slow_1p08V_125C.spef
 VIEW_SPEF_typ = $(VIEW_PARASITICS)/typ_1p20V_25C.spef
 VIEW_SPEF_fast = $(VIEW_PARASITICS)/fast_1p32V_m40C.spef

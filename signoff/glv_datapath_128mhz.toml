@@ -11,12 +11,12 @@ synth = "build/grade_128mhz/flow/synth/glv_datapath.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# a new placement and routing on release 1.5's outline, pins and pin order
+# a new placement and routing on release 1.6's outline, pins and pin order
 [frozen]
-start = "build/eco/tick_seen/final/glv_datapath.def"
+start = "build/release_1_6/fill/final/glv_datapath.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 except = []
-reason = "the 128 MHz grade fits the chip's floorplan as release 1.5 does, so its ports, pin shapes, pin order and outline are release 1.5's, while its cells and wires are placed and routed anew"
+reason = "the 128 MHz grade fits the chip's floorplan as release 1.6 does, so its ports, pin shapes, pin order and outline are release 1.6's, while its cells and wires are placed and routed anew"
 
 # the withdrawn 1024x32 shape must stop the grade's synthesis too
 [[fault]]

@@ -16,7 +16,7 @@ gds = "$layout.gds"
 density = true
 
 [frozen]
-start = "build/eco/tick_seen/final/glv_datapath.def"
+start = "build/release_1_6/fill/final/glv_datapath.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 except = []
-reason = "the 128 MHz grade fits the chip's floorplan as release 1.5 does, so its ports, pin shapes, pin order and outline are release 1.5's, while its cells and wires are placed and routed anew"
+reason = "the 128 MHz grade fits the chip's floorplan as release 1.6 does, so its ports, pin shapes, pin order and outline are release 1.6's, while its cells and wires are placed and routed anew"

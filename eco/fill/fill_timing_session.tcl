@@ -1,4 +1,4 @@
-# a grade's constraints stand in a folder of their own
+# a release's constraints may stand in a folder of their own
 set ::constraints_dir constraints
 if {[info exists ::env(CONSTRAINTS_DIR)] && $::env(CONSTRAINTS_DIR) ne ""} {
   set ::constraints_dir $::env(CONSTRAINTS_DIR)

@@ -1,0 +1,63 @@
+# release 1.6: release 1.5's function with the strip count cleared as LOAD falls and the gain macros' enables cleared
+# at a clock edge, a new implementation on release 1.5's outline and pins
+
+RELEASE := $(BUILD)/release_1_6
+RELEASE_SOURCE := $(RELEASE)/source
+RELEASE_FINAL := $(RELEASE)/flow/final/$(TOP)
+RELEASE_FILL_FINAL := $(RELEASE)/fill/final/$(TOP)
+RELEASE_SYNTH := $(RELEASE)/flow/synth/$(TOP).v
+RELEASE_SIGNOFF := $(BUILD)/signoff/$(TOP)_1_6
+RELEASE_SETTINGS = IMPL=$(RELEASE) IMPL_PERIOD=8.68 IMPL_BASE_GOAL=tick-seen-source IMPL_BASE=$(TICK_SOURCE)/src \
+  IMPL_PATCHES="$(sort $(wildcard release_1_6/*.patch))" IMPL_CONSTRAINTS_DIR=constraints \
+  IMPL_FLOW_SDC=constraints/flow_filled.sdc IMPL_SIGNOFF_CONFIG=signoff/$(TOP)_1_6.toml \
+  IMPL_DENSITY_CONFIG=signoff/$(TOP)_1_6_density.toml IMPL_VIEWS=$(BUILD)/views \
+  IMPL_MORE_CHECKS=release-changes ECO_REPAIR_DESIGN=1
+
+RELEASE_GOALS := source synth place cts route final parasitics classes fill spares-check signoff-density timing em \
+  config xprop density macro-pins gain-pins check-floorplan equivalence early
+.PHONY: $(addprefix release-,$(RELEASE_GOALS)) signoff-release release-1-6-views
+
+$(addprefix release-,$(RELEASE_GOALS)):
+	$(MAKE) $(patsubst release-%,impl-%,$@) $(RELEASE_SETTINGS)
+
+signoff-release:
+	$(MAKE) impl-signoff $(RELEASE_SETTINGS)
+
+release-1-6-views:
+	$(MAKE) impl-views $(RELEASE_SETTINGS)
+
+# release 1.5's RTL against release 1.6's, both synthesised at 8.68 ns, register by register: exactly the registers
+# of the mended strip count and gain macro enables may differ
+RELEASE_CHANGES := $(RELEASE)/changes
+
+.PHONY: release-changes do-release-changes
+
+release-changes: release-synth tick-seen-synth
+	$(STAMP) $(RELEASE_CHANGES)/changes.stamp --inputs $(TICK_SYNTH) $(RELEASE_SYNTH) tools/changed_points.sh \
+	  release_1_6/changed_registers.txt eco/earlier_strips/check_changes.py \
+	  --outputs $(RELEASE_CHANGES)/points.txt -- $(MAKE) do-release-changes
+
+do-release-changes:
+	rm -rf $(RELEASE_CHANGES) && mkdir -p $(RELEASE_CHANGES)
+	$(CHANGED_RUN) $(TICK_SYNTH) $(RELEASE_SYNTH) $(RELEASE_CHANGES)/work $(RELEASE_CHANGES)/points.txt $(TICK_LIBS)
+	$(PYTHON) eco/earlier_strips/check_changes.py --points $(RELEASE_CHANGES)/points.txt \
+	  --registers release_1_6/changed_registers.txt
+
+# lock, design, bench, coverage and mutants of release 1.6, as in CI
+.PHONY: release-bench release-model-selftest
+
+release-bench: release-source
+	signoff run signoff/$(TOP)_1_6.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-release \
+	  -j $(THREADS)
+
+# the reference model's tests in release 1.6's tree, and on a copy whose ticks never set TICK_SEEN, which must fail
+RELEASE_MODEL_BAD := $(RELEASE)/model_bad
+
+release-model-selftest: release-source
+	cd $(RELEASE_SOURCE)/src && $(PYTHON) -m unittest model.selftest
+	rm -rf $(RELEASE_MODEL_BAD) && mkdir -p $(RELEASE_MODEL_BAD) && cp -r $(RELEASE_SOURCE)/src/model $(RELEASE_MODEL_BAD)/
+	patch -p1 --no-backup-if-mismatch -d $(RELEASE_MODEL_BAD) -i $(CURDIR)/tests/cases/model_tick_seen_never_set.patch
+	if (cd $(RELEASE_MODEL_BAD) && $(PYTHON) -m unittest model.selftest > selftest.txt 2>&1); then \
+	  echo "FAIL  the model's tests pass a model whose ticks never set TICK_SEEN"; exit 1; fi
+	grep "^FAIL: test_every_kind_of_tick_sets_it" $(RELEASE_MODEL_BAD)/selftest.txt
+	echo "PASS  the model's tests on release 1.6, and they fail a model whose ticks never set TICK_SEEN"
