@@ -18,3 +18,6 @@ EQUIV_RUN = bash tools/equivalence.sh
 
 # register-by-register comparison of two netlists, listing the compare points that differ
 CHANGED_RUN = THREADS=$(THREADS) bash tools/changed_points.sh
+
+# the bench of a source tree in the simulator with a checker bound into the design, one run a plusargs entry
+BOUND_BENCH_RUN = bash tools/bound_bench.sh
