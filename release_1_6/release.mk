@@ -11,7 +11,7 @@ RELEASE_SETTINGS = IMPL=$(RELEASE) IMPL_PERIOD=8.68 IMPL_BASE_GOAL=tick-seen-sou
   IMPL_PATCHES="$(sort $(wildcard release_1_6/*.patch))" IMPL_CONSTRAINTS_DIR=constraints \
   IMPL_FLOW_SDC=constraints/flow_filled.sdc IMPL_SIGNOFF_CONFIG=signoff/$(TOP)_1_6.toml \
   IMPL_DENSITY_CONFIG=signoff/$(TOP)_1_6_density.toml IMPL_VIEWS=$(BUILD)/views \
-  IMPL_MORE_CHECKS=release-changes ECO_REPAIR_DESIGN=1
+  IMPL_MORE_CHECKS="release-changes release-dark-saturation" ECO_REPAIR_DESIGN=1
 
 RELEASE_GOALS := source synth place cts route final parasitics classes fill spares-check signoff-density timing em \
   config xprop density macro-pins gain-pins check-floorplan equivalence early
@@ -61,3 +61,30 @@ release-model-selftest: release-source
 	  echo "FAIL  the model's tests pass a model whose ticks never set TICK_SEEN"; exit 1; fi
 	grep "^FAIL: test_every_kind_of_tick_sets_it" $(RELEASE_MODEL_BAD)/selftest.txt
 	echo "PASS  the model's tests on release 1.6, and they fail a model whose ticks never set TICK_SEEN"
+
+# picture of release 1.6's final layout, drawn by KLayout from the GDS with the kit's layer colours
+.PHONY: release-picture
+
+release-picture: release-fill
+	$(PYTHON) flow/picture_gds.py $(RELEASE_FILL_FINAL).gds $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  $(RELEASE)/fill/final/layout.png > $(RELEASE)/fill/final/picture.log 2>&1
+	test -s $(RELEASE)/fill/final/layout.png
+
+# DARK saturates after 65,535 dark frames, 5.3 million cycles and about five minutes, which is too long for the
+# sign-off runs: the bench's dark_saturation run covers it on release 1.6's tree, and must fail on a copy where DARK
+# wraps
+RELEASE_SATURATION := $(abspath $(RELEASE))/saturation
+RELEASE_SATURATION_RUN = BENCH_BUILD=$(RELEASE_SATURATION)/$(1) BENCH_TIMEOUT=1800 BENCH_THREADS=$(THREADS) \
+  scripts/run_bench.sh --run "+test=dark_saturation +seed=13"
+
+.PHONY: release-dark-saturation
+
+release-dark-saturation: release-source
+	rm -rf $(RELEASE_SATURATION) && mkdir -p $(RELEASE_SATURATION)
+	BENCH_SOURCE=$(RELEASE_SOURCE)/src $(call RELEASE_SATURATION_RUN,release)
+	cp -r $(RELEASE_SOURCE)/src $(RELEASE_SATURATION)/wrap
+	patch -p1 --no-backup-if-mismatch -d $(RELEASE_SATURATION)/wrap -i $(CURDIR)/tests/cases/dark_frames_wrap.patch
+	if BENCH_SOURCE=$(RELEASE_SATURATION)/wrap $(call RELEASE_SATURATION_RUN,wrap) > $(RELEASE_SATURATION)/wrap.txt 2>&1; then \
+	  echo "FAIL  the saturation run passed the copy of tests/cases/dark_frames_wrap.patch"; exit 1; fi
+	grep "^FAIL  test=dark_saturation" $(RELEASE_SATURATION)/wrap.txt
+	echo "PASS  the saturation run fails the copy where DARK wraps"

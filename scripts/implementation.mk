@@ -222,20 +222,34 @@ impl-density: impl-fill
 	rm -rf $(IMPL)/density && mkdir -p $(IMPL)/density
 	$(PYTHON) eco/fill/density.py --gds $(IMPL_FILL_FINAL).gds --json $(IMPL)/density/after.json | tee $(IMPL)/density/after.txt
 
-# no register with an asynchronous clear reaches a pin of a gain macro through logic alone, on the synthesized and the
-# final netlist; release 1.5's netlist, whose enables clear asynchronously, must fail
+# no register with an asynchronous clear reaches a pin of a gain macro through logic alone, the clock pins reach
+# core_clk through buffers and every pin is connected, on the synthesized and the final netlist; release 1.5's
+# netlist, whose enables clear asynchronously, must fail, with latches behind those registers too, and so must the
+# final netlist with a gain macro's clock behind logic or its enable left open
 CHECK_MACRO_PINS = $(PYTHON) scripts/check_macro_pins.py --liberty $(SC_SLOW_LIB) \
   $(foreach macro,$(FLOW_MACROS),--liberty $(MEMORY_SLOW_$(macro))) --macro RM_IHPSG13_1P_64x64_c2_bm_bist \
-  --reset-port core_rst_n --reset-port reg_rst_n
+  --reset-port core_rst_n --reset-port reg_rst_n --clock-port core_clk
+IMPL_MACRO_PINS = $(IMPL_CHECKS)/macro_pins
+
+define macro_pins_bad
+$(CHECK_MACRO_PINS) --netlist $(IMPL_MACRO_PINS)/$(1).v > $(IMPL_MACRO_PINS)/$(1).txt || true
+grep -q "^check_macro_pins: FAIL" $(IMPL_MACRO_PINS)/$(1).txt || { echo "FAIL  the check passed $(2)"; exit 1; }
+grep -q "$(3)" $(IMPL_MACRO_PINS)/$(1).txt
+echo "PASS  the check fails $(2)"
+endef
 
 impl-macro-pins: impl-fill tick-seen-synth
-	mkdir -p $(IMPL_CHECKS)/macro_pins
-	$(CHECK_MACRO_PINS) --netlist $(IMPL_FLOW)/synth/$(TOP).v | tee $(IMPL_CHECKS)/macro_pins/synth.txt
-	$(CHECK_MACRO_PINS) --netlist $(IMPL_FILL_FINAL).v | tee $(IMPL_CHECKS)/macro_pins/final.txt
-	if $(CHECK_MACRO_PINS) --netlist $(TICK_SYNTH) > $(IMPL_CHECKS)/macro_pins/release_1_5.txt; then \
-	  echo "FAIL  the check passed release 1.5's netlist"; exit 1; fi
-	grep -q "^FAIL .*u_macro/A_MEN.*macro_enable.* has RESET_B" $(IMPL_CHECKS)/macro_pins/release_1_5.txt
-	echo "PASS  the check fails release 1.5's netlist on the gain macros' enables"
+	rm -rf $(IMPL_MACRO_PINS) && mkdir -p $(IMPL_MACRO_PINS)
+	$(CHECK_MACRO_PINS) --netlist $(IMPL_FLOW)/synth/$(TOP).v | tee $(IMPL_MACRO_PINS)/synth.txt
+	$(CHECK_MACRO_PINS) --netlist $(IMPL_FILL_FINAL).v | tee $(IMPL_MACRO_PINS)/final.txt
+	cp $(TICK_SYNTH) $(IMPL_MACRO_PINS)/release_1_5.v
+	$(call macro_pins_bad,release_1_5,release 1.5's netlist,^FAIL .*u_macro/A_MEN.*macro_enable.* has RESET_B)
+	$(PYTHON) tests/cases/macro_pins_bad.py --netlist $(TICK_SYNTH) --fault latch --out $(IMPL_MACRO_PINS)/latch.v
+	$(call macro_pins_bad,latch,release 1.5's netlist with latches behind the enables,^FAIL .*u_macro/A_MEN.*macro_enable.* has RESET_B)
+	$(PYTHON) tests/cases/macro_pins_bad.py --netlist $(IMPL_FILL_FINAL).v --fault clock --out $(IMPL_MACRO_PINS)/clock.v
+	$(call macro_pins_bad,clock,the final netlist with a gated macro clock,^FAIL .*u_macro/A_CLK.* which is no buffer)
+	$(PYTHON) tests/cases/macro_pins_bad.py --netlist $(IMPL_FILL_FINAL).v --fault open --out $(IMPL_MACRO_PINS)/open.v
+	$(call macro_pins_bad,open,the final netlist with an open enable,^FAIL .*u_macro/A_MEN: 0 of 1 bits connected)
 
 # the gain macros' enable and write pins, watched by a checker bound to the macro in the simulator, in the bench's two
 # reset runs at the release's period; the same runs with the enables' asynchronous clear put back must fail on it
