@@ -7,10 +7,14 @@ RELEASE_FINAL := $(RELEASE)/flow/final/$(TOP)
 RELEASE_FILL_FINAL := $(RELEASE)/fill/final/$(TOP)
 RELEASE_SYNTH := $(RELEASE)/flow/synth/$(TOP).v
 RELEASE_SIGNOFF := $(BUILD)/signoff/$(TOP)_1_6
+# The fill-aware check's timing without the bound must agree with sign-off's to 15 ps here, since its worst setup path
+# starts at a bank's A_DOUT, where the two timers take the memories' slew thresholds apart by 14.5 ps (run
+# release-1.6-1). Its clock root, built as the grade's, draws too little for three times its rate to break the 125 C
+# limit, so the electromigration check's failing case raises the rate ten times, as the grade's does.
 RELEASE_SETTINGS = IMPL=$(RELEASE) IMPL_PERIOD=8.68 IMPL_BASE_GOAL=tick-seen-source IMPL_BASE=$(TICK_SOURCE)/src \
   IMPL_PATCHES="$(sort $(wildcard release_1_6/*.patch))" IMPL_CONSTRAINTS_DIR=constraints \
   IMPL_FLOW_SDC=constraints/flow_filled.sdc IMPL_SIGNOFF_CONFIG=signoff/$(TOP)_1_6.toml \
-  IMPL_DENSITY_CONFIG=signoff/$(TOP)_1_6_density.toml IMPL_VIEWS=$(BUILD)/views \
+  IMPL_DENSITY_CONFIG=signoff/$(TOP)_1_6_density.toml IMPL_VIEWS=$(BUILD)/views IMPL_FILL_TOLERANCE=0.015 IMPL_EM_HOT_FACTOR=10 \
   IMPL_MORE_CHECKS="release-changes release-dark-saturation" ECO_REPAIR_DESIGN=1
 
 RELEASE_GOALS := source synth place cts route final parasitics classes fill spares-check signoff-density timing em \
@@ -37,11 +41,17 @@ release-changes: release-synth tick-seen-synth
 	  release_1_6/changed_registers.txt eco/earlier_strips/check_changes.py \
 	  --outputs $(RELEASE_CHANGES)/points.txt -- $(MAKE) do-release-changes
 
+# The gain enable and write registers lose their clear, so synthesis names their cells anew; release 1.5's copy takes
+# release 1.6's names for them, since the comparison pairs registers by name.
 do-release-changes:
 	rm -rf $(RELEASE_CHANGES) && mkdir -p $(RELEASE_CHANGES)
-	$(CHANGED_RUN) $(TICK_SYNTH) $(RELEASE_SYNTH) $(RELEASE_CHANGES)/work $(RELEASE_CHANGES)/points.txt $(TICK_LIBS)
+	sed -e 's/\(u_gain_memory\.macro_enable\[[01]\]\)\$$_DFF_PP0_/\1$$_DFF_P_/g' \
+	  -e 's/\(u_gain_memory\.macro_write\)\$$_DFF_PP0_/\1$$_DFF_P_/g' $(TICK_SYNTH) > $(RELEASE_CHANGES)/release_1_5.v
+	test $$(grep -c 'u_gain_memory\.macro_\(enable\[[01]\]\|write\)\$$_DFF_P_ ' $(RELEASE_CHANGES)/release_1_5.v) -eq 3
+	MAX_DIFFERENCES=100 $(CHANGED_RUN) $(RELEASE_CHANGES)/release_1_5.v $(RELEASE_SYNTH) $(RELEASE_CHANGES)/work \
+	  $(RELEASE_CHANGES)/points.txt $(TICK_LIBS)
 	$(PYTHON) eco/earlier_strips/check_changes.py --points $(RELEASE_CHANGES)/points.txt \
-	  --registers release_1_6/changed_registers.txt
+	  --registers release_1_6/changed_registers.txt --clear
 
 # lock, design, bench, coverage and mutants of release 1.6, as in CI
 .PHONY: release-bench release-model-selftest

@@ -5,6 +5,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--points", required=True, help="compare points that differ, one a line")
 parser.add_argument("--registers", required=True, help="the expected change set")
+parser.add_argument("--clear", action="store_true", help="registers of the set may also change their clear")
 arguments = parser.parse_args()
 
 expected = {line.split("#")[0].strip() for line in open(arguments.registers)} - {""}
@@ -13,8 +14,11 @@ for line in open(arguments.points):
     point = line.strip()
     if not point:
         continue
-    if not point.endswith(":data") or "$" not in point:
+    ending = point.rsplit(":", 1)[-1]
+    if ending not in (("data", "clear") if arguments.clear else ("data",)) or "$" not in point:
         sys.exit(f"FAIL  change set: {point} is no register's data input")
+    if ending == "clear" and point.split("$")[0] not in expected:
+        sys.exit(f"FAIL  change set: {point} changes its clear, which the plan does not expect")
     found.add(point.split("$")[0])
 
 for name in sorted(found - expected):
