@@ -40,8 +40,27 @@ for library in "${libraries[@]}"; do
 done
 cd "$work"
 status=0
-eqcheck in/golden.v in/candidate.v --top glv_datapath --paired "${lib_words[@]}" --clock core_clk --clock reg_clk \
-  --const scan_en=0 --report report.json --log eqcheck.log --threads "${THREADS:-8}" --wall 1200 > run.txt 2>&1 || status=$?
+# the command line reports at most 16 differing points; a job file with MAX_DIFFERENCES set reports more
+if [[ -n ${MAX_DIFFERENCES:-} ]]; then
+  {
+    echo "input_paths: [in/golden.v, in/candidate.v]"
+    echo "verilog_design1_top: glv_datapath"
+    echo "verilog_design2_top: glv_datapath"
+    echo "liberty_files: [$(IFS=,; echo "${libraries[*]}" | sed 's/,/, /g')]"
+    echo "registers: paired"
+    echo "clock: [core_clk, reg_clk]"
+    echo "constants: {scan_en: 0}"
+    echo "report_json: report.json"
+    echo "log_file: eqcheck.log"
+    echo "threads: ${THREADS:-8}"
+    echo "budget_wall_s: 1200"
+    echo "max_reported_differences: $MAX_DIFFERENCES"
+  } > job.yaml
+  eqcheck --config job.yaml > run.txt 2>&1 || status=$?
+else
+  eqcheck in/golden.v in/candidate.v --top glv_datapath --paired "${lib_words[@]}" --clock core_clk --clock reg_clk \
+    --const scan_en=0 --report report.json --log eqcheck.log --threads "${THREADS:-8}" --wall 1200 > run.txt 2>&1 || status=$?
+fi
 cat run.txt
 case $status in
   0) : > "$points" ;;
