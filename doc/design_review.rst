@@ -744,6 +744,103 @@ found to hold.
      - fast-corner timing of the netlist copy (run tick-seen-plan-1); sign-off
        in tick-seen-2
 
+Release 1.6
+===========
+
+Two faults of release 1.5's RTL were found after its release, each with a case
+at the ports or at a macro's pins, and release 1.6 mends both (specification,
+section Release 1.6: strip count and gain memory enables). The change was then
+reviewed against the patched RTL, the bench cases and the own checks by a
+reviewer who had no part in it; its findings are the rows after U3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U2
+     - CONTROL 0x2, strip 0 bad at 300 words, strips 1 and 2 full, CONTROL 0x3
+       and one tick (dark, its half returned, strip 2 loaded there, strip 3
+       held), STATUS written with 0xF, then CONTROL 0x1 performed in cycle w
+       and a tick in cycle w+1 with P = 0. LOAD is low in w+1 but the strip
+       count still reads 3, so the scheduler takes strip 0 for gone (rule 4)
+       and STATUS reads 0x8 where the rule for LOAD low gives 0x9.
+     - minor
+     - The formatter clears the count from ``load_next``, at the edge at which
+       LOAD falls. Open in releases 1.0 to 1.5 (erratum U2).
+     - bench run underrun (STATUS 0x9, and fails on release 1.5's RTL); fault
+       strip_count_late
+   * - U3
+     - A core reset asserted inside a cycle, during a frame's gain reads or in
+       the cycle of a GAIN write, clears ``macro_enable`` and ``macro_write``
+       at once, and they drive A_MEN and A_WEN of both gain macros through an
+       AND gate alone. The pins can fall inside the macro's window of 0.46 ns
+       before to 0.38 ns after its clock edge at the slow corner, for which the
+       kit gives no outcome, against "the gain memories keep their contents".
+     - serious
+     - Both registers have no asynchronous clear and the reset clears them at
+       the next edge. The corner-turn contents are undefined after a core reset
+       (specification, section Clocks, modes and resets). Open in releases 1.0
+       to 1.5 (erratum U3).
+     - ``make release-gain-pins`` (a checker bound to the gain macros in the
+       reset runs; fails with the clear put back), ``make release-macro-pins``
+       (fails release 1.5's netlist); fault gain_enable_async_clear
+   * - P1
+     - A GAIN write to 0x003 issued just after a CONTROL write, while a frame
+       reads the gain macros: A_DIN of ``gen_macro[0]`` changes 5.38 ns after
+       a rising ``core_clk`` edge with A_MEN high, because the data and mask
+       come from the register port's held request on ``reg_clk``. The
+       specification said that no pin of a gain macro changes between edges.
+     - minor
+     - The specification now says so of the enable, write and address pins,
+       and that the data and mask follow the held request, which stays still
+       while a GAIN write is pending. The kit's model checks them on writes
+       alone.
+     - specification, section Clocks, modes and resets
+   * - P2
+     - Strips 0 and 1 good and FULL, CONTROL 0x3, then CONTROL 0x1 performed
+       in cycle w and a tick in w+1 with P = 0: strip 0 is shown, STATUS 0x8.
+       The release 1.6 section said that such a tick finds no FULL half and is
+       sent dark.
+     - minor
+     - The sentence now says only that no strip is above P, so a tick whose
+       period no half holds takes rule 5.
+     - specification, section Release 1.6
+   * - P3
+     - No bench case puts the tick in the write's own cycle w, where LOAD is
+       still high and STATUS must read 0x8. A mutant whose strip count reads 0
+       already in cycle w passed all twelve runs.
+     - minor
+     - The underrun case steps the tick across the write, one cycle at a
+       time, with the boundary between 0x8 and 0x9 at ``rs_ready``'s rise.
+     - bench run underrun
+   * - P4
+     - The macro-pin check stopped at a latch and at a clock gate, skipped the
+       clock pins and did not count the connected bits: release 1.5's netlist
+       with a latch behind each enable register, a gain macro's A_CLK through
+       an AND gate with a register, and an open A_MEN all passed it.
+     - minor
+     - The check traces through latches and clock gates, follows the clock
+       pins to ``core_clk`` through buffers alone, and requires every input
+       bit to be connected. The three netlists are its failing inputs.
+     - ``make release-macro-pins``
+   * - P5
+     - ``make release-changes`` read a list of changed registers that was not
+       in the tree, so the goal could not run.
+     - minor
+     - The list is release_1_6/changed_registers.txt.
+     - ``make release-changes``
+   * - P6
+     - The release 1.6 section said that A_WEN passes the AND gate with
+       ``scan_en``; only A_MEN does.
+     - minor
+     - Corrected.
+     - specification, section Release 1.6
+
 Release 2.0
 ===========
 

@@ -219,7 +219,8 @@ Resets
        request acknowledged
      - CONTROL, STATUS, DARK_COLUMNS, T, strip count, half states, tile, BLEND,
        ramps
-     - corner-turn and gain memories, the register side's request
+     - gain memories, the register side's request (the corner-turn contents
+       are undefined)
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - ``reg_ack`` low, ``reg_rdata`` zero

@@ -216,8 +216,16 @@ While ``core_rst_n`` or its synchroniser holds the core in reset, ``rs_ready``,
 ``drv_valid`` and ``drv_frame_start`` are low, ``drv_code`` is zero, ticks are
 ignored and no register request is acknowledged. A core reset clears CONTROL,
 STATUS, the tick count, the strip count, both halves (returned to the
-formatter), the tile and the BLEND and ramp tables. The corner-turn and gain
-memories keep their contents.
+formatter), the tile and the BLEND and ramp tables.
+
+The gain memories keep their contents through a core reset. The registers that
+drive their enable, write and address pins have no asynchronous clear, and a
+core reset clears the enables at the next ``core_clk`` edge, so that none of
+these pins changes between edges. The data and mask pins follow the register
+port's held request, which does not change while a GAIN write is pending. A
+core reset leaves the corner-turn contents
+undefined, because the banks' enables and address select are cleared at once.
+Every half is FREE after the reset and is refilled before it is shown.
 
 While ``reg_rst_n`` or its synchroniser holds the register side in reset,
 ``reg_ack`` is low and ``reg_rdata`` is zero, and no request is taken. A register
@@ -336,7 +344,8 @@ both are free. With no FREE half, ``rs_ready`` stays low.
 Loading is controlled by the LOAD bit of CONTROL. While LOAD is low the
 formatter accepts raster words (``rs_ready`` high) and discards them, so that an
 old DMA transfer can drain. It also holds the tile empty and the strip count at
-0, and a FILLING half returns to FREE. LOAD is cleared by a core reset, by a
+0 from the first cycle in which LOAD is low, and a FILLING half returns to
+FREE. LOAD is cleared by a core reset, by a
 falling ENABLE and by a write of 0. When LOAD rises, every FULL half returns to
 FREE, so strips of an earlier load are never shown under the new numbering. In
 release 1.2 this holds for a tick in the LOAD-rise cycle too (section Frame
@@ -1939,6 +1948,89 @@ both, and the tick is stepped one core cycle at a time across the write, the
 two bits agreeing at every step. Each of these runs fails on release 1.4's RTL
 (``make tick-seen-bench-before``).
 
+Release 1.6: strip count and gain memory enables
+================================================
+
+Release 1.6 has release 1.5's function, register map and cycle timing, with
+two changes that show at the ports or in the memories. It is a new
+implementation from the RTL on release 1.5's outline, keep-out, macros and
+their places, ports, pin positions and supply grid, and a chip takes it in
+place of release 1.5 with no change to its floorplan or software.
+
+Strip count at a falling LOAD
+-----------------------------
+
+The strip count is 0 from the first cycle in which LOAD is low (section Halves
+and strip numbers). The formatter clears it from ``load_next``, at the same
+edge at which ``rs_ready`` takes its LOAD-low value. A tick in that cycle
+therefore finds no strip above P, so a tick whose period no half holds takes
+rule 5, a dark frame with UNDERRUN, and not rule 4. In releases 1.0 to 1.5 (erratum U2) the count
+was cleared from the registered LOAD and kept its old value in that one cycle,
+so such a tick could take rule 4 and send the dark frame without UNDERRUN. The
+next accepted tick set the bit. No other user of LOAD acts later than the
+cycle after the write at the ports: ENABLE, the halves and the tile all change
+with the registered bit, and a FILLING half that returns to FREE one cycle
+later is not seen, since with LOAD low no word is taken.
+
+Gain memory enables at a core reset
+-----------------------------------
+
+The gain macros keep their contents through a core reset (section Clocks,
+modes and resets). ``gain_memory`` drives A_MEN of both RM_IHPSG13_1P_64x64
+macros from ``macro_enable`` through an AND gate with ``scan_en``, A_WEN and
+A_REN from ``macro_write``, and A_ADDR from a register without a reset. A_DIN
+and A_BM come from the register port's held data and address, which are
+clocked by ``reg_clk`` and stay still from before a GAIN write is performed
+until after it. ``macro_enable`` and ``macro_write`` have no asynchronous clear: a core
+reset clears them at the next ``core_clk`` edge, on a path that is timed for
+setup and hold into the macros like every other. A GAIN write in flight at the reset is either
+completed at that edge or never started, and no other word changes. In
+releases 1.0 to 1.5 (erratum U3) both registers were cleared asynchronously, so
+a core reset could change A_MEN or A_WEN at any point of a cycle, inside the
+window from 0.46 ns before to 0.38 ns after the macro's clock edge, for which
+the kit gives no outcome.
+
+The corner-turn banks keep the asynchronous clear on their enables, write
+enable and address select, because ``rs_ready`` must fall with the reset and
+the banks' write enable follows the accepted word. Their contents are undefined
+after a core reset. Every half is FREE after it and is refilled before a frame
+reads it, so no frame shows the difference.
+
+Implementation and sign-off
+---------------------------
+
+Release 1.6 is synthesised, placed and routed anew at 8.68 ns with the flow of
+release 2.0 and release 1.x's constraints for sign-off: release 1.3's spare
+clusters placed before the clock tree, the tree's transition aims and
+repeaters, the ``core_clk`` trunk rule, every data net held to 0.6 ns of
+transition and 0.4 ns of setup margin in the repairs (section Release 2.0:
+128 MHz grade), and the net classes and fill of release 1.4 derived from its
+own timing. The post-route ECO also repairs load and transition on the
+parasitics scaled to sign-off's slow corner. Synthesis gives 29,811 cells and
+4,238 flops.
+
+The sign-off configuration ``glv_datapath_1_6`` includes release 1.x's limits
+and is frozen against the release's own floorplan DEF, with the ports, pins,
+pin order and outline kept through routing and fill. Its fault entries put
+back each fault and must fail: the strip count cleared from the registered
+LOAD fails the bench's underrun run, and the asynchronous clear of the gain
+enables fails a checker bound to the gain macros (``make release-gain-pins``),
+which stops where A_MEN or A_WEN changes away from a rising ``core_clk`` edge.
+The bench may not reach inside the design, so the checker runs in the
+project's own simulation of the bench's two reset runs, at the release's
+period. ``make release-macro-pins`` traces every input pin of the gain macros
+back through the logic of the synthesised and the final netlist, and fails
+where a register with an asynchronous clear or a reset port reaches one;
+release 1.5's netlist must fail it. ``make release-changes`` compares release
+1.5's netlist with release 1.6's, both synthesised at 8.68 ns, register by
+register, and exactly the strip count and the two enable registers may
+differ. Release 1.5's fault entries for TICK_SEEN stand in release 1.6's
+configuration too.
+
+The ECO scripts and patches of releases 1.1 to 1.5 stay in eco/ with their
+configurations, outside ``make signoff`` and CI. Release 1.6 takes their RTL,
+bench and model patches as its base.
+
 Release 2.0: 128 MHz grade
 ==========================
 
@@ -1952,10 +2044,10 @@ its software.
 What stays
 ----------
 
-The grade has release 1.5's function, register map and cycle timing. A tick in
+The grade has release 1.6's function, register map and cycle timing. A tick in
 cycle n gives the first code in cycle n+9, a frame takes 64 cycles, and
-``LANES`` is 16. Its RTL, testbench and model are release 1.5's, unchanged. It
-keeps release 1.5's outline (1,935.36 x 1,209.60 um), keep-out, macros and
+``LANES`` is 16. Its RTL, testbench and model are release 1.6's, unchanged. It
+keeps release 1.6's outline (1,935.36 x 1,209.60 um), keep-out, macros and
 their places, ports, pin positions and supply grid.
 
 The neighbours keep their timing in ns, so the budgets outside the block
@@ -2056,7 +2148,7 @@ reach all 16 lanes on long broadcast nets, BLEND to each lane's E5 product
 register ``weighted_e5`` and the ramps to its E4 ramp register ``ramp_e4``.
 These paths get a two-cycle setup multicycle in the grade's constraints, with
 hold at the launching edge as for a single-cycle path. The grade keeps
-release 1.5's RTL for them. The exception rests on three facts of the RTL.
+release 1.6's RTL for them. The exception rests on three facts of the RTL.
 
 * A table write is never performed while ``frame_busy`` is high. The write
   clock gate enables of every BLEND and ramp word are low in such a cycle
@@ -2092,8 +2184,8 @@ master. The other registered the weight at E4. Copies written with the
 master's own write enable would have carried that enable's ``drum_tick`` and
 crossing cones to the lanes at the east edge.
 
-Since the RTL is release 1.5's, ``make grade-changes`` compares the grade's
-synthesised netlist with release 1.5's RTL, resynthesised, register by
+Since the RTL is release 1.6's, ``make grade-changes`` compares the grade's
+synthesised netlist with release 1.6's, synthesised at 8.68 ns, register by
 register, and fails if any compare point differs. Sign-off's equivalence
 compares the grade's routed netlist with its own RTL. A copied or retimed
 table path would have needed a sequential equivalence proof, which a
@@ -2229,7 +2321,7 @@ Sign-off
 --------
 
 The grade's sign-off configuration includes its limits, the supply's feed
-points and its own block settings. It is frozen against release 1.5's final
+points and its own block settings. It is frozen against release 1.6's final
 DEF with the ports, pins, pin order and outline kept, while the placement is
 new. Its fault entry puts the withdrawn 1024x32 shape into the grade's RTL,
 and the grade's synthesis must stop on it. ``make signoff-grade`` runs the
@@ -2237,11 +2329,12 @@ whole sign-off run with every own check. These are the scan shift through
 every chain, the floorplan check, nothing on TopMetal2, the fill's distances,
 the density configuration, the clock-tree check and the path report on the
 sign-off run's parasitics, the fill-aware timing, both electromigration
-checks, the spare check, the table proofs, the comparison with release 1.5,
-the four-state reset check and the densities.
+checks, the spare check, the table proofs, the comparison with release 1.6,
+the four-state reset check, the densities, and release 1.6's macro-pin and
+gain-pin checks.
 
-The bench is release 1.5's, run at the grade's period. Nine of its ten runs
-pass on the grade's RTL and on both netlists, with a latency of 9 in every
+The bench is release 1.6's, run at the grade's period. Eleven of its twelve
+runs pass on the grade's RTL and on both netlists, with a latency of 9 in every
 frame. Run ``dark_columns`` fails, and it stays in as an open item with the
 checks that need every run to pass (coverage, mutants and the gate-level
 runs). Its sweep of a DARK_COLUMNS clear across the count steps the clear by
@@ -2252,8 +2345,8 @@ outcomes is one that the bench accepts. The run then goes on and stops at a
 frame-latency assertion, nine cycles after a tick that the bench's model of
 ENABLE counts as accepted, in the case that aims ENABLE's fall with the bench's
 own estimate of a CONTROL write's delay (six cycles here). That stop was not
-traced further. The run passes on the same RTL at 8.68 ns. Because the RTL is unchanged, no mutant is drawn from a
-changed line, and release 1.5's mutant results stand for it.
+traced further. The run passes on the same RTL at 8.68 ns. The grade's RTL is release 1.6's,
+whose mutant and coverage results stand for it.
 
 ``make signoff`` runs the releases side by side. Each whole sign-off run takes
 a pinned count of four threads, and ``scripts/peak_memory.py`` records its peak
@@ -2287,7 +2380,11 @@ tables as a whole.
        ``FIGURE latency_cycles``
    * - underrun
      - a late strip, a strip stalled after 700 words (UNDERRUN in its period and
-       the next), later strips in their own periods
+       the next), later strips in their own periods, and (release 1.6) a tick
+       stepped from three cycles before to three after the core's CONTROL
+       write that clears LOAD, a fresh scenario each step, with FULL halves of
+       strips 1 and 2 in period 0: STATUS 0x8 up to the write's cycle, 0x9
+       from the next, and DARK 2
    * - early
      - ticks with ENABLE low, a two-cycle tick, early ticks at 40 and 79 cycles
        and at column 0
@@ -2306,7 +2403,9 @@ tables as a whole.
    * - core_reset, reg_reset, both_resets
      - each reset alone and both, in mid-traffic and in every cycle of a
        register transfer at the minimum length, and a request in the first
-       cycle after each reset
+       cycle after each reset; (release 1.6, core_reset and both_resets) a
+       core reset a quarter cycle into a frame's gain reads and into a GAIN
+       write, then every GAIN word read back
    * - registers
      - unmapped addresses, reserved bits, write-one-to-clear against a set in
        the same cycle, every table word, the test-mode reset bypass
@@ -2328,6 +2427,16 @@ frame latency check and DARK reading 1 show that the tick was accepted there.
 On release 1.1's RTL the run fails (``make earlier-strips-bench-before``), and
 sign-off's fault ``load_rise_unmasked`` reverts the mask in a copy and must
 fail the bench.
+
+The release 1.6 case finds the first cycle with LOAD low at the ports: with
+both halves FULL and strip 3 offered, ``rs_ready`` is low, and it rises in that
+cycle as LOAD's fall takes effect. The bench's reference applies the CONTROL
+write there, and a first repeat of the scenario measures the write's delay, so
+that later repeats can place the tick in each cycle from three before to three
+after the write's cycle w. Every one of those cycles must be hit, and the last
+0x8 must be read at w and the first 0x9 at w+1. The strips are 40-word bad
+strips, so each repeat is short. On release 1.5's RTL the ticks in w+1 read
+0x8, and sign-off's fault ``strip_count_late`` must fail the run.
 
 In release 1.1 every run ends with a read of DARK_COLUMNS, and each read must
 return a value that the bench's count held between the request's rise and
