@@ -41,6 +41,8 @@ include scripts/views.mk
 include scripts/paths.mk
 
 -include $(KIT_BUILD)/memories.mk $(FLOW_BUILD)/outline.mk
+# the design's macros, which synthesis lists in the outline; a make that starts before synthesis takes them from here
+FLOW_MACROS ?= RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 MACRO_SLOW_LIBS = $(foreach macro,$(FLOW_MACROS),$(MEMORY_SLOW_$(macro)))
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2

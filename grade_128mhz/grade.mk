@@ -4,7 +4,7 @@ GRADE := $(BUILD)/grade_128mhz
 GRADE_SOURCE := $(GRADE)/source
 GRADE_SYNTH := $(GRADE)/flow/synth/$(TOP).v
 GRADE_FILL_FINAL := $(GRADE)/fill/final/$(TOP)
-GRADE_SETTINGS = IMPL=$(GRADE) IMPL_PERIOD=7.8125 IMPL_BASE_GOAL=release-source IMPL_BASE=$(RELEASE_SOURCE)/src \
+GRADE_SETTINGS = IMPL=$(GRADE) FLOW_BUILD=$(GRADE)/flow IMPL_PERIOD=7.8125 IMPL_BASE_GOAL=release-source IMPL_BASE=$(RELEASE_SOURCE)/src \
   IMPL_PATCHES="$(sort $(wildcard grade_128mhz/*.patch))" IMPL_CONSTRAINTS_DIR=constraints/grade_128mhz \
   IMPL_FLOW_SDC=constraints/grade_128mhz/flow.sdc IMPL_PLACE_SDC=constraints/grade_128mhz/place.sdc \
   IMPL_SIGNOFF_CONFIG=signoff/$(TOP)_128mhz.toml IMPL_DENSITY_CONFIG=signoff/$(TOP)_128mhz_density.toml \

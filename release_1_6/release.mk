@@ -11,7 +11,7 @@ RELEASE_SIGNOFF := $(BUILD)/signoff/$(TOP)_1_6
 # starts at a bank's A_DOUT, where the two timers take the memories' slew thresholds apart by 14.5 ps (run
 # release-1.6-1). Its clock root, built as the grade's, draws too little for three times its rate to break the 125 C
 # limit, so the electromigration check's failing case raises the rate ten times, as the grade's does.
-RELEASE_SETTINGS = IMPL=$(RELEASE) IMPL_PERIOD=8.68 IMPL_BASE_GOAL=tick-seen-source IMPL_BASE=$(TICK_SOURCE)/src \
+RELEASE_SETTINGS = IMPL=$(RELEASE) FLOW_BUILD=$(RELEASE)/flow IMPL_PERIOD=8.68 IMPL_BASE_GOAL=tick-seen-source IMPL_BASE=$(TICK_SOURCE)/src \
   IMPL_PATCHES="$(sort $(wildcard release_1_6/*.patch))" IMPL_CONSTRAINTS_DIR=constraints \
   IMPL_FLOW_SDC=constraints/flow_filled.sdc IMPL_SIGNOFF_CONFIG=signoff/$(TOP)_1_6.toml \
   IMPL_DENSITY_CONFIG=signoff/$(TOP)_1_6_density.toml IMPL_VIEWS=$(BUILD)/views IMPL_FILL_TOLERANCE=0.015 IMPL_EM_HOT_FACTOR=10 \
