@@ -36,7 +36,7 @@ fails = "bench"
 name = "gain_enable_async_clear"
 patch = "tests/faults/gain_enable_async_clear.patch"
 command = "make release-gain-pins"
-says = "A_MEN and A_WEN went from"
+says = "FAIL  test=core_reset,seed=7"
 
 # release 1.5's bit must still show at the ports: reverted, or with the clear winning over a tick, the bench fails
 [[fault]]
