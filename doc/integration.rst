@@ -5,12 +5,75 @@ Integration notes
 ``glv_datapath`` is delivered as one hard block with its GDS, abstract (LEF),
 routed netlist, Liberty models and constraints for each mode, and parasitics
 for each corner. This note gives what the chip needs to place, supply, clock,
-time, reset, test and program it. The views are release 1.5's. Section
-Release 2.0 gives what differs in the 128 MHz grade.
+time, reset, test and program it. The views are release 1.6's. Section
+Release 1.6 gives what changed from release 1.5 with release 1.6's own figures,
+and section Release 2.0 what differs in the 128 MHz grade.
 
 Figures measured on a layout name the run they come from (see Runs). Budgets,
 limits and sizes taken from the constraints, the specification or the floorplan
 hold for any layout of this outline.
+
+Release 1.6
+===========
+
+Release 1.6 has release 1.5's function, register map and cycle timing with two
+errata of releases 1.0 to 1.5 closed (specification, section Release 1.6:
+strip count and gain memory enables). A tick in the first cycle in which LOAD
+is low now sets UNDERRUN whenever it sends a dark frame for want of a strip
+(erratum U2), and a core reset at any moment keeps every GAIN word (erratum
+U3). Software that follows the programming sequence needs no change. After a
+core reset the corner-turn contents are undefined, which no frame shows.
+
+Release 1.6 is a new implementation on release 1.5's outline, keep-out, macro
+places, pins and pin order, supply straps and feed points, so a chip takes it
+in release 1.5's place with no change to its floorplan. Its cells and wires
+are new: the chip must time and test it with release 1.6's own views, and its
+scan patterns must be generated from release 1.6's netlist, whose chains the
+table gives. The figures of the table come from run release-1.6; the sections
+that follow give release 1.5's figures with their runs.
+
+.. list-table:: Release 1.6 against release 1.5
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - ``core_clk`` period, mode func
+     - 8.68 ns (115.2 MHz)
+     - 8.68 ns (115.2 MHz)
+   * - setup and hold slack, sign-off
+     - +1.140, +0.133 ns
+     - +1.047, +0.136 ns
+   * - register crossing into the core (8 ns maximum)
+     - +1.209 ns
+     - +1.973 ns
+   * - raster inputs, ``drum_tick``, driver bus: setup at slow, sign-off's parasitics
+     - run signoff-4 (section Boundary timing)
+     - +1.233, +1.620, +2.749 ns
+   * - fill-aware setup, func and shift
+     - +0.035, +0.074 ns
+     - +0.041, +0.201 ns
+   * - fill-aware hold, worst clock pin
+     - +0.076 ns, 147.9 ps
+     - +0.086 ns, 125.3 ps
+   * - scan chains 0 to 7, full scan load or unload
+     - 603, 599, 622, 597, 605, 597, 599, 84 flops, 622 cycles
+     - 604, 604, 603, 603, 603, 603, 603, 84 flops, 604 cycles
+   * - ``core_clk`` insertion at functional registers, slow: mean, max, skew
+     - 1.524 ns, max 1.633 ns, 214 ps skew
+     - 2.213 ns, max 2.320 ns, 267 ps skew
+   * - power at the workload (typical corner)
+     - 26.09 mW
+     - 27.18 mW
+   * - static drop, worst rail
+     - 0.043%
+     - 0.066%
+   * - worst clock net against its 125 C electromigration limit
+     - 0.865
+     - 0.422, on one Via1 cut
+   * - Metal2 global density
+     - 35.57%
+     - 35.55%
 
 Release 2.0
 ===========
@@ -19,16 +82,16 @@ Release 2.0 is the 128 MHz grade of the block, for a faster model of the
 platesetter that turns the drum about 11% faster, a column every 1.0 us at
 2,400 dpi, with 128 core cycles between ticks as before. In mode func
 ``core_clk`` runs at 7.8125 ns (128 MHz). The function, the register map and
-the cycle timing are release 1.5's. The first code leaves 9 cycles after its
+the cycle timing are release 1.6's. The first code leaves 9 cycles after its
 tick, a frame takes 64 beats of 16 codes, and STATUS holds TICK_SEEN. The
-grade was synthesised, placed and routed anew from release 1.5's RTL
+grade was synthesised, placed and routed anew from release 1.6's RTL
 (specification, section Release 2.0: 128 MHz grade), so none of its cells or
-wires is release 1.5's. A chip takes either grade without a change to its
+wires is release 1.6's. A chip takes either grade without a change to its
 floorplan or its software.
 
 For the chip the two grades share the outline, the keep-out, the pins and
 their positions (the document Pin positions holds for both, and sign-off holds
-the grade's ports, pins, pin order and outline to release 1.5's), the supply
+the grade's ports, pins, pin order and outline to release 1.6's), the supply
 straps and the feed points, ``reg_clk`` at 20 ns, mode shift at 50 ns, the
 budgets outside the block in ns, the clock uncertainties, the clock transition
 limit of 150 ps, the drive and load of every port, and the register map and
@@ -52,17 +115,17 @@ chip's scan patterns must be generated from release 2.0's netlist.
 
 The grade's fill follows the rules and distances of release 1.4 (section
 Fill), with net classes derived again from its own timing, so its fill shapes
-and densities differ from release 1.5's. The chip's fill blockage over the
+and densities differ from release 1.6's. The chip's fill blockage over the
 block, the open keep-out and the TopMetal2 density that the chip must give
 over the block are the same for both grades. Power, drop and electromigration
 are release 2.0's own, at 128 MHz and the same workload. The figures below are
-from run grade-1.
+from run release-1.6.
 
-.. list-table:: Release 2.0 against release 1.5
+.. list-table:: Release 2.0 against release 1.6
    :header-rows: 1
 
    * - figure
-     - release 1.5
+     - release 1.6
      - release 2.0
    * - ``core_clk`` period, mode func
      - 8.68 ns (115.2 MHz)
@@ -74,23 +137,23 @@ from run grade-1.
      - 16 cycles, 138.9 ns
      - 16 cycles, 125.0 ns
    * - scan chains 0 to 7, full scan load or unload
-     - 603, 599, 622, 597, 605, 597, 599, 84 flops, 622 cycles
+     - 604, 604, 603, 603, 603, 603, 603, 84 flops, 604 cycles
      - 604, 604, 603, 603, 603, 603, 603, 84 flops, 604 cycles
    * - ``core_clk`` insertion at functional registers, slow: mean, max, skew
-     - 1.524 ns, max 1.633 ns, 214 ps skew
-     - 2.289 ns, max 2.363 ns, 157 ps skew
+     - 2.213 ns, max 2.320 ns, 267 ps skew
+     - 2.162 ns, max 2.283 ns, 318 ps skew
    * - power at the workload (typical corner)
-     - 26.09 mW
-     - 29.39 mW
-   * - static drop, VDD / VSS
-     - 0.043% / 0.035%
-     - 0.047% (sign-off's worst rail)
+     - 27.18 mW
+     - 29.47 mW
+   * - static drop, worst rail
+     - 0.066%
+     - 0.073%
    * - worst clock net against its 125 C electromigration limit
-     - 0.865
-     - 0.601, on one Via1 cut
+     - 0.422
+     - 0.638, on one Via1 cut
    * - Metal2 global density
-     - 35.57%
-     - 35.59%
+     - 35.55%
+     - 35.14%
 
 The port budgets outside the block are release 1.5's, so the whole of the
 shorter period comes out of the share inside. Timed at 7.8125 ns, release
@@ -98,7 +161,7 @@ shorter period comes out of the share inside. Timed at 7.8125 ns, release
 ``drum_tick`` with the fill bound. The grade's layout closes them by placement
 and by the fill's net classes.
 
-.. list-table:: Port margins of release 2.0 with the fill bound, func (without the bound), ns, run grade-1
+.. list-table:: Port margins of release 2.0 with the fill bound, func (without the bound), ns, run grade-1 (the grade's layout from release 1.5's RTL, not measured again)
    :header-rows: 1
 
    * - port class

@@ -16,20 +16,35 @@ glv_datapath,timed_endpoints,20182
 glv_datapath,wire_length_um,2.0502e+06
 glv_datapath_128mhz,bench_frame_cycles,64
 glv_datapath_128mhz,bench_latency_cycles,9
-glv_datapath_128mhz,cell_area_um2,600661
+glv_datapath_128mhz,cell_area_um2,601256
 glv_datapath_128mhz,core_area_um2,2.2934e+06
 glv_datapath_128mhz,die_area_um2,2.34101e+06
-glv_datapath_128mhz,excepted_endpoints,6976
+glv_datapath_128mhz,excepted_endpoints,7080
 glv_datapath_128mhz,exceptions,9
-glv_datapath_128mhz,hold_slack_ns,0.141192
+glv_datapath_128mhz,hold_slack_ns,0.131928
 glv_datapath_128mhz,max_delays_ns,8
 glv_datapath_128mhz,multicycles,3
 glv_datapath_128mhz,period_ns,7.8125
-glv_datapath_128mhz,power_mw,29.3933
-glv_datapath_128mhz,setup_slack_ns,0.462226
-glv_datapath_128mhz,synth_cells,30043
-glv_datapath_128mhz,timed_endpoints,20524
-glv_datapath_128mhz,wire_length_um,2.04002e+06
+glv_datapath_128mhz,power_mw,29.4715
+glv_datapath_128mhz,setup_slack_ns,0.423624
+glv_datapath_128mhz,synth_cells,30076
+glv_datapath_128mhz,timed_endpoints,20518
+glv_datapath_128mhz,wire_length_um,2.01525e+06
+glv_datapath_1_6,bench_frame_cycles,64
+glv_datapath_1_6,bench_latency_cycles,9
+glv_datapath_1_6,cell_area_um2,608308
+glv_datapath_1_6,core_area_um2,2.2934e+06
+glv_datapath_1_6,die_area_um2,2.34101e+06
+glv_datapath_1_6,excepted_endpoints,6216
+glv_datapath_1_6,exceptions,7
+glv_datapath_1_6,hold_slack_ns,0.136017
+glv_datapath_1_6,max_delays_ns,8
+glv_datapath_1_6,period_ns,8.68
+glv_datapath_1_6,power_mw,27.1817
+glv_datapath_1_6,setup_slack_ns,1.04686
+glv_datapath_1_6,synth_cells,29801
+glv_datapath_1_6,timed_endpoints,20518
+glv_datapath_1_6,wire_length_um,2.17721e+06
 glv_datapath_dark_columns,bench_frame_cycles,64
 glv_datapath_dark_columns,bench_latency_cycles,9
 glv_datapath_dark_columns,cell_area_um2,562834

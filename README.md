@@ -8,243 +8,193 @@ them into columns in a two-half corner-turn memory, and sends one frame of
 the tick. Sixteen calibration lanes apply per-pixel gain, a cross-pixel blend
 weight and the stitch ramps. The block is built flat in IHP SG13G2 with ten of
 the kit's SRAM macros (eight 512x32 for the rebanked corner turn, two 64x64 for
-the gains) and about 30,000 standard cells, at 115.2 MHz at the slow corner.
-Release 2.0 is a second grade of the same block at 128 MHz on the same outline
-and pins; it is implemented and checked but not signed off (section Release
-2.0).
+the gains) and about 30,000 standard cells. Release 1.6 runs at 115.2 MHz at
+the slow corner; release 2.0 is a 128 MHz grade of the same block on the same
+outline and pins, implemented and checked but not signed off.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of release 1.5 (run tick-seen-2), drawn from its GDS: the
+The routed layout of release 1.6 (run release-1.6), drawn from its GDS: the
 eight corner-turn banks in two halves on the west, the gain macros in the
 north-east, the lanes along the east edge beside their driver pins, and the
 empty keep-out at the south-east corner. Decap cells fill the gaps in the
-rows, and metal fill covers the block outside the banks on Metal1 to Metal4
-and over them on Metal5 and TopMetal1. It is release 1.0's layout with the
-dark-column count of release 1.1, the three gates of release 1.2, the 68
-spare-cell clusters of release 1.3, the fill of release 1.4 and the rewired
-spares of release 1.5 at the register port, near the middle of the north
-half.
+rows, the 68 spare-cell clusters stand among the logic, and metal fill covers
+the block outside the banks on Metal1 to Metal4 and over them on Metal5 and
+TopMetal1.
+
+## Status
+
+Release 1.6 is signed off. A clean checkout ran `make signoff` and `make
+views` (run release-1.6), fast-forwarded twice on the way, for the release
+goals' macro list and for one fault entry, neither an input of a layout stage.
+Release 1.6's whole sign-off run at commit ac071a9 gave SIGNOFF PASS with 31
+checks passed, and every own check passed. Release 2.0, the
+128 MHz grade, gives SIGNOFF OPEN on the locked bench's dark_columns run and the
+checks that need it, with every own check passing, so it is implemented and
+checked but not signed off. Releases 1.0 to 1.5 were signed off at their own
+commits and are not rebuilt by `make signoff`.
+
+The sign-off command `signoff` is the project's sign-off, and only its SIGNOFF
+PASS counts as signed off. The synthesis, layout, simulation and equivalence
+programs, with their versions and the steps that each runs, are listed in
+tools/.
+
+## Releases
+
+| release | change | made by | signed off |
+|---|---|---|---|
+| 1.0 | the block, RTL to GDS | implementation | commit 46f3cb7, run signoff-6 |
+| 1.1 | DARK_COLUMNS, the dark-column count | functional ECO on release 1.0 | commit f576ea5, run release-1.1 |
+| 1.2 | erratum U1 closed: a tick in the LOAD-rise cycle shows no earlier strip | functional ECO on release 1.1 | commit cb44a47, run release-1.2 |
+| 1.3 | 68 spare-cell clusters | ECO on release 1.2 | commit fc052a1, run release-1.3 |
+| 1.4 | metal, Activ and GatPoly fill, density and electromigration checks | ECO on release 1.3 | commit 4f075c9, run release-1.4 |
+| 1.5 | TICK_SEEN, STATUS bit 3 | metal and via masks alone on release 1.4 | commit 952d417, run tick-seen-2 |
+| 1.6 | errata U2 and U3 closed: the strip count at a falling LOAD, the gain macros' enables at a core reset | new implementation from release 1.5's RTL with the mends | commit ac071a9, run release-1.6 |
+| 2.0 | the 128 MHz grade | new implementation from release 1.6's RTL | not signed off (section Release 2.0) |
+
+Releases 1.0 to 1.5 were last rebuilt together from a clean checkout of
+commit 57fae13, fast-forwarded to fe0e104 (run release-2.0): their final DEFs
+equal their development runs' byte for byte, and each gave SIGNOFF PASS. Their
+ECO scripts, patches and sign-off configurations stay in eco/ and signoff/,
+with their own make goals (`make final`, `make dark-columns`, `make
+earlier-strips`, `make spare-cells`, `make fill`, `make tick-seen`, then
+`make signoff-release-1-0` and the ECOs' `signoff-` goals), and run as
+released at commit 63b28a6. They are outside `make signoff` and CI, since
+release 1.6's layout needs none of them. Release 1.6's source is release
+1.5's patched copy, so the RTL, bench and model patches of releases 1.1, 1.2
+and 1.5 are its base.
+
+## Release 1.6
+
+Release 1.6 has release 1.5's function, register map and cycle timing with two
+RTL faults mended (specification, section Release 1.6: strip count and gain
+memory enables):
+
+- The strip count is 0 from the first cycle in which LOAD is low. Release 1.5
+  cleared it from the registered LOAD one cycle later, so a tick in that cycle
+  could send a dark frame without setting UNDERRUN (erratum U2).
+- The gain macros' enable and write registers have no asynchronous clear, and
+  a core reset clears them at the next `core_clk` edge. In release 1.5 a core
+  reset could drop A_MEN or A_WEN inside the macros' setup and hold window and
+  corrupt a GAIN word (erratum U3). A core reset leaves the corner-turn
+  contents undefined, since no frame shows a half before it is refilled.
+
+The changes are release_1_6/rtl.patch on release 1.5's patched copy. The bench
+cases (release_1_6/bench.patch) step a tick across the CONTROL write that
+clears LOAD, expecting STATUS 0x8 up to the write's cycle and 0x9 after it, and
+reset the core a quarter cycle into a frame's gain reads and into a GAIN write,
+then read every GAIN word back. The bench may not reach inside the design, so
+a checker bound to the gain macros (tests/bench/gain_enable_check.sv) watches
+their enable and write pins in the bench's reset runs in the project's own
+simulation (`make release-gain-pins`), and a structural check traces every
+input pin of the gain macros back through the netlist (`make
+release-macro-pins`). Each fails on release 1.5's RTL or netlist, and the
+sign-off configuration's fault entries put each fault back and must fail. The
+register comparison with release 1.5 finds exactly the 26 strip-count bits and
+the three gain registers changed (`make release-changes`).
+
+Release 1.6 is a new implementation (`make release-fill`): synthesised at
+8.68 ns, placed and routed with the flow of release 2.0 (flow/config_filled.mk:
+spares placed before the clock tree, the tree's transition aims and trunk
+rule, 0.6 ns of transition on every data net and 0.4 ns of setup margin in the
+repairs), with release 1.x's constraints for sign-off, the net classes and
+fill of release 1.4 derived from its own timing, and a post-route ECO that also
+repairs load and transition on the parasitics scaled to sign-off's slow corner.
+It keeps release 1.5's outline, keep-out, macros and their places, ports, pin
+positions and grid, so a chip takes it in release 1.5's place. It is judged by
+signoff/glv_datapath_1_6.toml, which includes the locked limits of
+`glv_datapath` and is frozen against the release's own floorplan DEF with
+ports, pins, pin order and outline kept, and by a density configuration whose
+one open row is TopMetal2's global minimum, which belongs to the chip.
+
+In run release-1.6 the whole sign-off run at commit ac071a9 gives SIGNOFF
+PASS with 31 checks passed: setup +1.047 ns and hold +0.136 ns, no capacitance
+or slew over its limit, DRC and LVS clean, static drop 0.066%, 27.18 mW at the
+workload, 100% of lines and branches covered, 28 of 30 and 18 of 20 mutants
+caught, and all five fault entries caught. The first whole run of the same
+layout, at commit 1debcf7, passed every other check but found the
+gain_enable_async_clear entry's message on the clean copy too, since the
+check's own failing case prints it; the entry now asks for the failing run's
+line. Every own check passes, with the figures of the table below.
 
 ## Release 2.0
 
 Release 2.0 is the 128 MHz grade (7.8125 ns, 128 cycles at a 1.0 MHz column
-rate) for a faster platesetter model: release 1.5's function, register map and
-cycle timing on release 1.5's outline, keep-out, macros, ports and pin
-positions, so that a chip takes either grade with no change to its floorplan
-or software (specification, section Release 2.0: 128 MHz grade; integration
-notes, section Release 2.0). It is a new implementation from the RTL
-(`make grade-final`, `make grade-fill`), judged by
+rate) for a faster platesetter model: release 1.6's function, register map and
+cycle timing on its outline, keep-out, macros, ports and pin positions
+(specification, section Release 2.0: 128 MHz grade; integration notes, section
+Release 2.0). It is built from release 1.6's copy by the same stages with the
+grade's constraints (`make grade-fill`), judged by
 signoff/glv_datapath_128mhz.toml, which includes the grade's locked limits
 (release 1.x's with core_clk's functional period at 7.8125 ns) and is frozen
-against release 1.5's final DEF with ports, pins, pin order and outline kept.
+against release 1.6's final DEF with ports, pins, pin order and outline kept.
+Its netlist equals release 1.6's register by register (`make grade-changes`),
+and the paths from the shared tables to the lanes take a two-cycle setup
+multicycle, proved on the RTL by unit proofs with bad inputs (`make
+grade-table-proofs`).
 
-The RTL is release 1.5's, unchanged: its netlist is compared register by
-register with release 1.5's (`make grade-changes`). The paths from the shared
-tables to the lanes take a two-cycle setup multicycle, proved on the RTL by
-unit proofs with bad inputs (`make grade-table-proofs`). The clock tree aims at
-tighter transitions, with repeaters on long clock wires, and the core_clk trunk
-is routed on a non-default rule (double width and spacing, and two cuts a via,
-which the router does not honour), except the trunk nets that the rule would
-send round the macros, which the flow finds and lists. Release 1.3's spare clusters are placed by the base
-flow before the clock tree. Fill follows release 1.4, with the net classes
-derived from the grade's own timing.
+In run release-1.6 (commit ac071a9) the grade's whole sign-off run gives
+SIGNOFF OPEN with 26 checks passed: setup +0.424 ns and hold +0.132 ns, DRC and
+LVS clean, static drop 0.073%, 29.47 mW at the workload, frozen against release
+1.6's final DEF. What is open is the locked bench's dark_columns run, which
+fails at the grade's clock ratio (its sweep of a register write steps by whole
+reg_clk cycles, 2.56 core cycles at 7.8125 ns, and never lands in the cycle it
+needs), and with it coverage, mutants and the two gate-level runs of that
+test, which need every run to pass; these stand in signoff/pending with their
+reasons. The new cases of release 1.6's bench pass at the grade's period.
+Every own check passes on the grade: scan shift through every chain (604,
+604, 603 x 5 and 84 flops), the floorplan, no TopMetal2, the fill's distances,
+the clock tree on extracted parasitics (121 ps worst at the slow corner), the
+path report by class, the fill-aware timing (setup +0.033 ns in mode func and
++0.205 ns in shift with the bound, hold +0.110 ns, clock pins 139.0 ps), both
+electromigration checks at 125 C and 128 MHz (grid 0.649 of its limit, clock
+nets 0.638, signal nets 0.487), the spare check, the table proofs, the
+register comparison with release 1.6, the four-state reset check, the
+macro-pin and gain-pin checks, the densities (Metal2 35.14%) and its views,
+whose pin table equals release 1.6's. Release 2.0 is therefore implemented and checked, but not signed off.
 
-The flow holds every data net to 0.6 ns of transition and keeps 0.4 ns of
-setup margin in its repairs, so that the fill's bound, which took up to 1.3 ns
-from long nets behind weak gates, leaves the paths positive. In run grade-1
-(commit ef9c9a4, the same layout as release run release-2.0) the whole sign-off
-run gives SIGNOFF OPEN with 27 checks passed: setup +0.462 ns and hold
-+0.141 ns, DRC and LVS clean, static drop 0.047%. What is open is the locked
-bench's dark_columns run, which fails at the grade's clock ratio (its sweep of
-a register write steps by whole reg_clk cycles, 2.56 core cycles at 7.8125 ns,
-and never lands in the cycle it needs), and with it coverage, mutants and the
-two gate-level runs of that test, which need every run to pass; these stand in
-signoff/pending with their reasons. Every own check passes on the grade: scan
-shift through every chain, the floorplan check, the fill's distances, the
-clock tree on extracted parasitics (109 ps worst at the slow corner), the path
-report by class, the fill-aware timing (setup +0.030 ns in mode func and
-+0.103 ns in shift with the bound, hold +0.077 ns, clock pins 146.8 ps), the
-spare check, the table proofs, the register comparison with release 1.5, the
-four-state reset check, the densities (Metal2 35.59%), both electromigration
-checks at 125 C and 128 MHz (grid 0.626 of its limit, clock nets 0.601,
-signal nets 0.417), and its views, whose pin table equals release 1.5's.
-Release 2.0 is therefore implemented and checked, but not signed off.
+## Targets and results
 
-A clean checkout ran `make signoff && make views` in one go in 233 minutes
-(run release-2.0, commits 57fae13 to fe0e104, whose later commits add no
-layout input): it rebuilt releases 1.0 to 1.5 byte for byte and release 2.0 as
-in grade-1, the whole sign-off runs went three at a time on four threads
-(2,462 to 3,092 s each, peak 12.6 to 15.0 GB), releases 1.0 to 1.5 gave
-SIGNOFF PASS, release 2.0 SIGNOFF OPEN as above, and every own check and both
-sets of views passed.
+Release 1.6's figures, from the whole sign-off run and the own checks of run
+release-1.6 (commit ac071a9). Slack is sign-off's, on extracted parasitics
+with 5% derates and the specified uncertainties.
 
-## Release 1.5
-
-Release 1.5 adds TICK_SEEN at bit 3 of STATUS, a sticky bit set by every drum
-tick while the core is out of reset, so that software can see that the motion
-block's ticks arrive before an exposure (specification, section Release 1.5
-tick-seen bit; interface, section Status bits). It is the first change made by
-the metal and via masks alone on a released layout: release 1.4's routed and
-filled database, with every cell, well, Activ, GatPoly and contact shape of
-release 1.4 kept, its fill included, and no cell added, moved or removed.
-
-The change takes 20 spare cells of three clusters beside the register port
-(`make tick-seen`). Before any layout, a register-by-register comparison of
-release 1.4's netlist with the resynthesised release 1.5 RTL finds exactly the
-two registers whose next state changes (`make tick-seen-changes`), and the
-edit, made on a copy of release 1.4's database and stopped before routing, is
-proved equal to the RTL and timed (`make tick-seen-edit`, run
-tick-seen-plan-1). The route-only script then routes the 46 touched nets on
-Metal1 to Metal5 with every other wire held, clears the metal fill along their
-guides and refills it, and copies Activ and GatPoly fill from release 1.4's
-GDS; ten masks change (Metal1 to Metal5, Via1 to Via4, and TopMetal1 for its
-fill). Release 1.5 is signed off by signoff/glv_datapath_tick_seen.toml, frozen
-against release 1.4's final DEF with base layers kept and no cell added, and
-by a density configuration whose one open row is again TopMetal2's global
-minimum. The electromigration checks of releases 1.4 and 1.5 take the Process
-Specification's limits to 125 C (run em-125-1).
-
-Release 1.5 is commit 952d417, signed off in run tick-seen-2 with every own
-check passing. A clean checkout of it ran `make signoff` and `make views` (run
-release-1.5 in Runs, eight threads): it rebuilt the six releases' layouts,
-whose final DEFs equal the development runs' byte for byte, the whole sign-off
-runs of releases 1.0 to 1.5 each gave SIGNOFF PASS with the record check,
-release 1.5's with both fault entries caught, and every own check and the
-views passed, the density configurations with TopMetal2's minimum alone open.
-A session's stop came after release 1.5's whole run; its own checks and the
-views were finished in the same checkout and build folder in a second part,
-with nothing rebuilt and the whole run not repeated. A clean checkout of
-commit e9453e9, whose design and layout scripts are release 1.5's, then ran
-`make signoff && make views` in one go in 276 minutes with the same result
-and the same final DEFs (run release-1.5-2).
-
-## Release 1.4
-
-Release 1.4 fills the layers that the block owns, checks the kit's density
-rules and checks electromigration (specification, sections Release 1.4 fill and
-density and Electromigration). It is an ECO on release 1.3's routed database
-that adds fill alone: no cell is added, moved or removed, no wire changes, and
-the function, netlist and spares are release 1.3's. Metal1 to Metal5 and
-TopMetal1 get floating fill in the database, and Activ and GatPoly get fill in
-the GDS alone, outside every cell and macro. Nothing is drawn on TopMetal2, in
-the keep-out, or over the banks on Metal1 to Metal4, and the fill keeps the
-kit's fill spacing from the outline and the keep-out's edges (`make
-fill-check`). Each net's keep-away from fill is set by its class, derived from
-the timing budget: 11 clock trunks, the other clock nets, and the 3,662 nets of
-the paths that a fill bound would break (`make fill-classes`).
-
-Sign-off's extraction leaves out the floating fill, so sign-off's timing, the
-power and the views' parasitics and models are of the wires without it (run
-fill-extraction-1). The project's own fill-aware timing check (`make
-fill-timing`) times the layout with a bound on what fill can add to each net,
-and `make em` holds the grid and the signal nets to the process's current
-limits. Release 1.4 is signed off by its own configuration,
-signoff/glv_datapath_fill.toml, frozen against release 1.3 with no cell added,
-and by a density configuration, signoff/glv_datapath_fill_density.toml, whose
-one open row is TopMetal2's global minimum, which belongs to the chip.
-
-A metal-only change on a filled layout clears the metal fill along its new
-routes and refills it, and keeps the Activ and GatPoly fill as released; an own
-check compares the front-end layers. The trial was repeated on a filled layout
-(`make fill-trial`, runs fill-trial-1 and fill-trial-2 in Runs).
-
-Release 1.4 is commit 4f075c9. A clean checkout of it ran `make signoff` and
-then `make views` (run release-1.4 in Runs, 220 minutes on eight threads):
-releases 1.0 to 1.4 each gave SIGNOFF PASS with the record check, every own
-check passed, among them the fill check, the fill-aware timing (setup +0.035
-ns, hold +0.076 ns, clock pins at most 147.9 ps) and both electromigration
-checks, the density configuration found only TopMetal2's global minimum open,
-listed pending as the chip's, and release 1.4's views were written and checked.
-Its final layout is identical to that of run fill-1 (commit abb99fd), from
-which the figures below come, with the density figures of run fill-density-1.
-The commits after 4f075c9 change documents, records and the time-out of a
-unit proof that `make signoff` does not run.
-
-## Release 1.3
-
-Release 1.3 adds 68 clusters of spare cells, so that a later fix of about
-release 1.2's size can be made on the metal and via masks alone (specification,
-sections Release 1.3 spare cells and Metal-only changes). Each cluster holds
-two inverters, two NOR2, two NAND2, an AOI21, an OAI21, a 2:1 multiplexer, an
-XOR2, a buffer and a scan flop with their tie cells, and every functional cell
-has a complete cluster within 200 um. The spare flops are clocked, on the scan
-chains (the shift length stays 622) and reset-inactive; the cluster nearest the
-register port also holds a flop on `reg_clk`. The function is release 1.2's:
-the ECO adds the clusters to release 1.2's routed database with no release 1.2
-cell moved or removed, and the layout's netlist is proved equal to release
-1.2's. It is signed off by its own configuration,
-signoff/glv_datapath_spare_cells.toml, with the same limits, a frozen
-comparison against release 1.2 and targets of its own, and `make
-spare-cells-check` holds the clusters to their rules. The document Spare cells
-lists every spare with its place.
-
-A metal-only change uses the route-only script eco/spare_cells/metal_only.tcl.
-It was tried before release on a known change: release 1.2's load-rise mask
-made from one cluster of the spares added to release 1.1's layout, with no
-cell added (`make spare-trial`, run spare-trial-1 in Runs).
-
-Release 1.3 is commit fc052a1. A clean checkout of it ran `make signoff` and
-then `make views` (run release-1.3 in Runs): releases 1.0, 1.1, 1.2 and 1.3
-each gave SIGNOFF PASS with the record check, every own check passed, and
-release 1.3's views were written and checked. Its final layout is identical to
-that of run spare-cells-1 (commit c990b9c), from which the figures below come.
-The commits after fc052a1 change documents and records only.
-
-## Release 1.2
-
-Release 1.2 removes erratum U1: a tick in the cycle in which LOAD rises no
-longer shows a strip of an earlier load, so one CONTROL write may set LOAD and
-ENABLE together (specification, sections Frame scheduling and Release 1.2
-ECO). It is a functional ECO on the routed database of release 1.1: the RTL,
-bench and model changes are patches in eco/earlier_strips/ that make applies on
-top of release 1.1's patched copy, the 14 registers whose next state changes
-are confirmed before any layout, and a script adds three gates at the nets of
-the full-match terms with no release 1.1 cell moved or removed. It is signed
-off by its own configuration, signoff/glv_datapath_earlier_strips.toml, with
-the same limits, a frozen comparison against release 1.1 and targets of its
-own.
-
-Release 1.2 is commit cb44a47. A clean checkout of it ran `make signoff` and
-then `make views` (run release-1.2 in Runs): releases 1.0, 1.1 and 1.2 each
-gave SIGNOFF PASS with the record check, every own check passed, and release
-1.2's views were written and checked. Its final layout is identical to that of
-run earlier-strips-1 (commit 93e99b3). `make signoff` still rebuilds and signs
-off release 1.2 before release 1.3.
-
-## Release 1.1
-
-Release 1.1 adds DARK_COLUMNS at 0x002, a count of the columns of a plate that
-were sent dark or lost to an early tick (specification, section Dark-column
-count). It is a functional ECO on the routed database of release 1.0: the RTL,
-bench and model changes are patches in eco/dark_columns/ that make applies to a
-copy, and a script adds 264 cells in the gaps of the rows with no release 1.0
-cell moved. It is signed off by its own configuration,
-signoff/glv_datapath_dark_columns.toml, with the same limits, a frozen
-comparison against release 1.0 and targets of its own.
-
-Release 1.1 is commit f576ea5. A clean checkout of it ran `make signoff` and
-then `make views` (run release-1.1 in Runs): release 1.0 and release 1.1 each
-gave SIGNOFF PASS with the record check, every own check passed, and release
-1.1's views were written and checked. Its final layout is identical to that of
-run dark-columns-1 (commit ad3d395). `make signoff` still rebuilds and signs
-off release 1.1 after release 1.0.
-
-## Release 1.0
-
-Release 1.0 is commit 46f3cb7. A clean checkout of it ran `make signoff` and
-then `make views`: SIGNOFF PASS with the record check, every own check passed,
-and the views were written and checked (run signoff-6 in Runs). Its final
-layout is identical to that of run signoff-4 (commit 5548bb1). `make signoff`
-still rebuilds and signs off release 1.0 before release 1.1.
+| target | limit | measured |
+|---|---|---|
+| core clock setup, func | 8.68 ns at slow, 1.08 V, 125 C | +1.047 ns worst slack (BLEND register to a lane), TNS 0 |
+| hold, every mode and corner | 50 ps uncertainty | +0.136 ns worst (func, fast) |
+| hold at the memory inputs | 0.1 ns kept by the flow at the fast corner | enables +0.139 ns, address +0.165, data +0.209 (own path report) |
+| register clock and scan shift | 20 ns; 50 ns in shift | met in both modes at every corner; register crossing +1.973 ns under its 8 ns maximum |
+| tick to first code | at most 10 cycles, equal in every frame | 9 in every frame of every bench run |
+| frame length | at most 128 cycles | 64 |
+| cells | about 31,000 (ceiling 62,000) | 29,811 synthesized, 39,738 placed with spares, tree, repairs and fill cells |
+| spare cells | a complete cluster within 200 um of every functional cell | 68 clusters; worst cell 174.4 um from a cluster; largest offset 30.4 um of 45 (own check) |
+| outline | 1935.36 x 1209.60 um, fixed at RTL freeze | 1935.36 x 1209.60 um, 1.6000, ports, pins and pin order frozen from the floorplan |
+| keep-out | square, a quarter of the height, south-east | 302.40 um, empty on every layer |
+| pin edges | raster west, driver east, tick and registers north | as required; the pin table equals the document Pin positions |
+| routing layers | Metal2 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS (own check) |
+| static IR drop | 3% per rail | 0.066% (0.79 mV at 27.18 mW), fed at the chip's assumed straps |
+| DRC and LVS | no violation | 0 and clean, with fill |
+| density | the kit's density rules, TopMetal2 the chip's | Metal2 to Metal5 35.55, 36.41, 39.95 and 41.27% against 35% global; every window of Metal1 to Metal5 26.58% or more against 25%; TopMetal2 0% (pending, the chip's) |
+| fill | Activ, GatPoly, Metal1 to TopMetal1, clear of the outline, the keep-out and TopMetal2 | 245,940 metal fill shapes, 514 Activ and 411 GatPoly; own check passes |
+| fill-aware timing | no negative slack, clock pins 150 ps, with each net's fill bound | setup +0.041 ns (func) and +0.201 ns (shift) at slow, hold +0.086 ns at fast, worst clock pin 125.3 ps (own check) |
+| electromigration | the Process Specification's limits taken to 125 C, at the highest-power corner and the peak rate | grid 0.659 of its 125 C limit (a Metal1 rail); with each net's fill bound, clock nets 0.422 on one Via1 cut and signal nets 0.467 (own checks) |
+| dynamic drop | first-order estimate | 14.4 mV from the clock edge, 2.2 mV across the VDD grid |
+| withdrawn 1024x32 shape | synthesis fails on an instance | fails (fault withdrawn_shape) |
+| latency across strip swaps | measured in every frame | 9 in every frame |
+| full scan | eight chains, one clock domain each | 604, 604, 603, 603, 603, 603, 603 and 84 flops, shifted in simulation; shift length 604 |
+| clock transition | 150 ps at every clock pin, every corner and mode | 111 ps worst (slow), on extracted parasitics (own check) |
+| clock skew | bounded on port paths | core_clk 267 / 172 / 118 ps at slow / typical / fast at the registers; port skew 125 ps |
+| errata U2 and U3 | closed, each with a test that fails before the mend | the underrun run, the gain-pin checker and the macro-pin check fail on release 1.5's RTL or netlist and pass on release 1.6's; faults strip_count_late and gain_enable_async_clear caught |
+| change set against release 1.5 | the mended registers alone | the 26 strip-count bits and the three gain enable and write registers (own check) |
 
 ## Hand-off views
 
-Built by `make views` after `make signoff` into build/views, from release 1.5's
-layout (run release-1.5), and with the same names into build/views_128mhz from
-release 2.0's (run grade-1), whose pin table equals release 1.5's. The GDS
-holds the fill; the parasitics and timing models are of the wires without it
-(Integration notes, section Fill):
+Built by `make views` after `make signoff` into build/views from release 1.6's
+layout, and with the same names into build/views_128mhz from release 2.0's,
+whose pin table equals release 1.6's. The GDS holds the fill; the parasitics
+and timing models are of the wires without it (integration notes, section
+Fill):
 
 | view | files |
 |---|---|
@@ -256,75 +206,21 @@ holds the fill; the parasitics and timing models are of the wires without it
 | parasitics | `glv_datapath_{slow,typ,fast}.spef`, as signed off |
 | pin table | `pins.rst`, equal to the document Pin positions |
 
-## Targets and results
-
-Releases 1.0 to 1.5 are signed off from a clean checkout of release 1.5's
-commit (run release-1.5 in Runs), whole sign-off runs, own checks and views,
-and again in one uninterrupted run of commit e9453e9 (run release-1.5-2).
-Release 1.5's own figures are those of run tick-seen-2, which the release run
-repeated. Release 1.4's own figures are those of run
-fill-1 (figures in runs/signoff.csv), whose final layout the release run
-rebuilt byte for byte, and its density configuration failed on TopMetal2's
-global minimum alone, which stands pending as the chip's (runs fill-density-1
-and release-1.4). Release 1.4's sign-off figures equal release 1.3's (run
-spare-cells-1), because sign-off's extraction leaves out the fill. Slack is the sign-off run's, on extracted parasitics with 5%
-derates and the specified uncertainties. Release 1.0's own figures are those
-of run signoff-4, release 1.1's those of run dark-columns-1, release 1.2's
-those of run earlier-strips-1.
-
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock setup, func | 8.68 ns at slow, 1.08 V, 125 C | +1.140 ns worst slack (blend register to a lane), TNS 0 | spare-cells-1 |
-| hold, every mode and corner | 50 ps uncertainty | +0.133 ns worst (func, fast) | spare-cells-1 |
-| hold at the memory inputs | 0.1 ns kept at the fast corner | +0.156 ns (enables), address +0.192, data +0.183 | spare-cells-1 (paths) |
-| register clock and scan shift | 20 ns; 50 ns in shift | met in both modes at every corner, worst +1.217 ns (register crossing) | spare-cells-1 |
-| tick to first code | at most 10 cycles, equal in every frame | 9 in every frame of every bench run | spare-cells-1 |
-| frame length | at most 128 cycles | 64 | spare-cells-1 |
-| cells | about 31,000 (ceiling 62,000) | 29,646 synthesized (29,609 in release 1.0); 264, 3 and 1,391 added by the ECOs of releases 1.1, 1.2 and 1.3 | spare-cells-1 |
-| spare cells | a complete cluster within 200 um of every functional cell | 68 clusters, 817 spare gates and flops; worst cell 173 um from a cluster; largest offset 29.8 um of 45; in release 1.5, 20 spares of three clusters used, 525 cells losing their cluster within 200 um to them (listed, worst 310.6 um) | spare-cells-1, tick-seen-2 (own check) |
-| ECO: release 1.2 cells moved or removed | 0 | 0 moved, 0 removed, 0 resized, 1,008 nets rerouted | spare-cells-1 (frozen) |
-| ECO: cells added | at most 1,572 | 1,391 | spare-cells-1 (goals) |
-| metal-only trial | base layers frozen, no cell added | SIGNOFF PASS: release 1.2's mask from one cluster on release 1.1's spares, 0 cells added, moved or removed, 14 nets rerouted on Metal1 to Metal5, base layers unchanged | spare-trial-1 |
-| outline | 1935.36 x 1209.60 um, fixed at RTL freeze | 2,341,011 um2, 1.6000, unchanged by the ECOs | spare-cells-1 |
-| keep-out | square, a quarter of the height, south-east | 302.40 um, empty on every layer | spare-cells-1 |
-| pin edges | raster west, driver east, tick and registers north | as required, unchanged by the ECOs | spare-cells-1 |
-| routing layers | Metal2 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS | spare-cells-1 (own check) |
-| static IR drop | 3% per rail | 0.043% (0.51 mV at 26.1 mW), fed at the chip's assumed straps | spare-cells-1 |
-| DRC and LVS | no violation | 0 and clean, with fill | fill-1 |
-| density | the kit's density rules, TopMetal2 the chip's | Metal2 to Metal5 35.6, 36.2, 37.6 and 38.0% against 35% global; every 800 um window of Metal1 to Metal5 26.6% or more against 25%; Activ 37.0, GatPoly 24.2, Metal1 39.7, TopMetal1 27.3%; TopMetal2 0% (pending, the chip's); release 1.5: Metal2 35.57%, windows 26.56% or more, TopMetal2 alone open | fill-density-1, tick-seen-2 |
-| fill | Activ, GatPoly, Metal1 to TopMetal1; 0.42 um (3 um on TopMetal1, 1.1 um front end) from the outline and the keep-out; none on TopMetal2 | 225,540 metal fill shapes, 514 Activ and 411 GatPoly; own check passes, and fails on a shape 0.2 um from the edge | fill-1 (own check) |
-| fill-aware timing | no negative slack, clock pins 150 ps, with each net's fill bound | setup +0.035 ns (func) and +0.084 ns (shift) at slow, hold +0.076 ns at fast, worst clock pin 147.9 ps (own check); release 1.5: +0.035 and +0.074 ns, +0.076 ns, 147.9 ps | fill-1, tick-seen-2 |
-| electromigration | the Process Specification's limits taken to 125 C (0.2497 of the 105 C figures, assumed 0.9 eV and n = 1), at the highest-power corner and the peak rate, ungated clocks at their own rate | grid: worst 0.610 of its 125 C limit (0.152 of the 105 C one, a Metal1 rail); with each net's fill bound, ungated clock nets 0.865 (0.216) on one Via1 cut and signal nets 0.368 (0.092), average current; the same on release 1.5; RMS and peak unchecked | em-125-1, tick-seen-2 (own checks) |
-| dynamic drop | first-order estimate | 12.3 mV from the clock edge's charge on 2.43 nF of decap, 1.4 mV across the grid; 106 mV if the chip supplied nothing for half a period | fill-1 (estimate) |
-| feed points | current a chip TopVia2 array carries | at most 0.77 mA (VDD) and 0.58 mA (VSS) of 32.95 mA a rail; one 10 mA cut each | fill-1 |
-| metal-only trial on fill | base layers and front-end fill kept, no cell added | SIGNOFF PASS: the same 14 nets rerouted on the filled spare layout of release 1.1, 0 cells added, base layers and all twelve front-end layers unchanged; 1,900 fill shapes cleared, 1,663 refilled, DRC clean | fill-trial-2 |
-| release 1.5 metal-only change | base layers and front-end fill kept, no cell added, moved or removed, equal to the release 1.5 RTL | SIGNOFF PASS: 20 spares of three clusters, 46 nets touched and routed on Metal1 to Metal5 (49 rerouted as sign-off counts them), 0 cells added, moved or removed, all twelve front-end layers equal to release 1.4's, ten masks changed (Metal1 to Metal5, Via1 to Via4, TopMetal1 by fill alone) | tick-seen-2 |
-| release 1.5 change set | only the registers that the bit needs | `spare_c08_flop` and `read_hold[3]`, register by register against release 1.4; the edited netlist equal to the RTL before layout | tick-seen-plan-1 |
-| TICK_SEEN paths | hold met at fast; the clear within the 8 ns maximum delay | `drum_tick` to the flop +0.189 ns, flop to read_hold[3] +0.512 ns hold at fast, clear from `held_we` +5.076 ns, read_hold[3] setup +1.495 ns as in release 1.4 (route-only script's session) | tick-seen-2 |
-| TICK_SEEN bench cases | every case of the specification, failing on release 1.4's RTL | four runs hold them, each fails on release 1.4's RTL; both fault entries (bit left out, clear winning) caught by the bench | tick-seen-2 (faults) |
-| withdrawn 1024x32 shape | synthesis fails on an instance | fails, naming all eight | signoff-4 (fault withdrawn_shape) |
-| latency across strip swaps | measured in every frame | 9 in every frame | bench |
-| full scan | eight chains, one clock domain each | 603, 599, 622, 597, 605, 597, 599 and 84 flops, shifted in simulation; shift length 622 as in release 1.2 | spare-cells-1 |
-| clock transition | 150 ps at every clock pin, every corner and mode | 133 ps worst (slow), on extracted parasitics (own check) | spare-cells-1 |
-| clock skew | bounded on port paths | core_clk 214 / 133 / 93 ps at slow / typical / fast at the functional registers; spare flops 1.124 to 1.732 ns against 1.419 to 1.633 (own check) | spare-cells-1 |
-
 ## What is closed and what is open
 
 Closed: the specification with the reviews' cases and the protocol models'
-findings, release 1.0's RTL (frozen at commit 888be45), the reference model and
-the bench (release 1.2: twelve runs, 100% of lines and branches, 28 of 30 and 18
-of 20 mutants caught), constraints for both modes with the clock transition
-limit, the layout to a merged GDS with decap cells and a post-route ECO stage,
-release 1.1's and release 1.2's functional ECOs, release 1.3's spare cells and
-release 1.4's fill with its density, fill-aware timing and electromigration
-checks, release 1.5's TICK_SEEN bit by the metal and via masks alone from
-spare cells, each on the layout before it with its own sign-off, erratum U1 from release 1.2
-on, the route-only script for metal-only changes with its trials on the spare
-and the filled layout, the hand-off views by
-mode and corner with the abstract checked against the layout (`make views`),
-and the whole sign-off runs with the project's own checks (clock tree on
-extracted parasitics at every corner and mode, worst paths by class within a
-few picoseconds of sign-off, scan shift through every chain).
+findings; release 1.6's RTL (release 1.5's patched copy with the two mends),
+the reference model and the bench (twelve runs, 100% of lines and branches, 28 of 30 and 18 of 20 mutants
+caught); constraints for
+both modes with the clock transition limit; the layout flow from synthesis to a
+merged, filled GDS with the spares, the clock tree's aims, a post-route ECO and
+the net classes; release 1.6's whole sign-off run with every own check (scan
+shift through every chain, the floorplan and TopMetal2 checks, the fill's
+distances, the clock tree and the path report on sign-off's parasitics, the
+fill-aware timing, electromigration, the spare check, the four-state reset
+check, the densities, the change set, DARK's saturation run, and the
+macro-pin and gain-pin checks with their failing inputs); and the hand-off views
+of both releases (`make views`).
 
 Open and known weak points:
 
@@ -335,138 +231,93 @@ Open and known weak points:
   stops at a frame-latency assertion was not traced further. The bench is
   locked, so the case stays in.
 - The grade's trunk rule asks for two cuts a via, which the router does not
-  honour: every trunk net's driver sits on one Via1 cut (worst clock net 0.601
-  of its 125 C limit). Five of its 162 trunk nets keep the default rule, which
-  would have sent them round the macros.
-- The grade's tree does not keep the bank clocks ahead of their capture
-  registers, as the plan asked (107 to 169 ps after them at the slow corner);
-  the bank read keeps +0.460 ns without it.
-- The grade's fill-aware check agrees with sign-off's timing to 8 ps rather
-  than 5, since its worst fast-corner setup path ends at a bank enable, where
-  the two timers read the memories' slew thresholds apart.
-- No timing at placement with the fill bound by class was made for the grade,
-  since the bound is taken from routed wires; the class derivation on the
-  routed layout stands in for it.
-- Whole sign-off runs now go three at a time on four threads each, 12.6 to
-  15.0 GB each (run release-2.0), 19 GB on ten threads (grade-1), so the release
-  run takes about four hours rather than three.
-
+  honour, so every trunk net's driver sits on one Via1 cut; trunk nets that the
+  rule would send round the macros keep the default rule. In run grade-1 the
+  grade's tree also left the bank clocks 107 to 169 ps after their capture
+  registers rather than ahead of them; that was not measured again on the
+  layouts from release 1.6's RTL.
+- The bench may not reach inside the design, so the checker on the gain
+  macros' enable and write pins runs in the project's own simulation of the
+  bench's two reset runs (`make release-gain-pins`), not in sign-off's bench
+  and gate-level runs. The bench's GAIN read-back after a reset cannot fail in
+  zero-delay simulation, since the kit's model only flags the window.
+- A GAIN write that meets a core reset completes or is dropped whole only if
+  the reset reaches the write register's data before the address register's.
+  In release 1.6's development layout the earliest arrivals are 1.550 and
+  2.906 ns at the slow corner, but no check of the project watches that order.
+- A core reset leaves the corner-turn contents undefined (specification,
+  section Clocks, modes and resets): the banks' enables, write enable and
+  address select still clear at once, and the macro-pin check covers the gain
+  macros alone.
 - The installed Verilator rejects `sequence` declarations, so the one
   parameterised sequence that serves the latency and handshake checks runs in
   the four-state simulator only; sign-off's Verilator runs use equivalent
   `$past` assertions.
-- Four mutants survive the bench, all from release 1.0's RTL. 21 is proved
-  equal to the RTL from reset (`make mutant-proofs`); 24 and 102 are proved
-  at the unit level with PDR (`make mutant-units`), and 95 as well in 5,121 s
-  (`make mutant-units-open`, outside `make signoff`); 24 and 95 rest on an
-  argued window of the lanes' pattern, which a lane proof has not decided.
-  95 and 102 also break bank-read and bank-enable rules that are proved on
-  the RTL (specification, section Verification).
-- Erratum U1 stays open in releases 1.0 and 1.1: they show strip 0 of an
-  earlier load, and may refill its half while the frame reads it, if one
-  CONTROL write raises ENABLE and LOAD together while that load's halves are
-  FULL and a tick comes in the next cycle (specification, section Bank reads).
-  Software avoids it there by setting LOAD before ENABLE. Release 1.2 closes
-  it (bench run enable, which fails on release 1.1's RTL; unit proof
-  frame_halves without its assumption). The bench's case covers two good FULL
-  halves only; a bad or a single FULL half at the LOAD rise rests on the unit
-  proof, since with one half FULL the cycle is not visible at `rs_ready`.
-- Release 1.2's ECO script stops if the nets of the full-match terms differ
-  from the netlist; the fallback, copies of the 14 registers' data cones, was
-  tried outside the release (run earlier-strips-trial-1: equal to the RTL,
-  +0.612 ns setup in the ECO session, not signed off).
-- Release 1.3's spares cost 1.26 mW at the workload (26.09 against 24.83 mW):
-  0.51 mW in the new clock branches and repeaters, 0.35 mW in the leaves and
-  0.35 mW in the clocked spare flops. They also cost 30 ps of setup slack. Because the
-  lanes' clocks are gated, the spare flops' clock reaches them between 1.124
-  and 1.732 ns at the slow corner, against 1.419 to 1.633 ns at the functional
-  registers; a change that uses a spare flop must time it with that arrival.
-- The route-only script reports, but does not prevent, wires of other nets
-  that the router moves to make way: two in release 1.5 (run tick-seen-2),
-  which cost `read_hold[0]` 10 ps of fill-aware setup slack. It takes
-  reconnections of existing pins only; choosing a free load for a new reset
-  or clock tap is left to the change script. It clears the fill on every
-  layer before routing, so TopMetal1's mask changed in release 1.5 for its
-  fill alone; putting back the removed shapes that no new wire needs would
-  keep such a mask.
-- Release 1.5 uses three clusters at the register port, so 525 functional
-  cells there, the used spares counted, no longer have a complete cluster
-  within 200 um (worst 310.6 um); a later change there must reach farther
-  clusters. Three tie cells of those clusters are left without loads.
-- The register-by-register comparisons of release 1.5 take the unused spare
-  flops out of the netlist copies and give the kept one its register's name
-  and, in release 1.4's copy, a core register's clear, since the comparison
-  pairs registers by name and a register with its data tied has no partner.
-- DARK saturates only after 5.3 million cycles, so its check is the bench's
-  dark_saturation run outside sign-off (`make dark-columns-saturation`, which
-  `make signoff` runs).
+- Four mutants survive release 1.6's draw: 23 (``count_flips`` never reset,
+  which ENABLE's clear at the first edge in reset hides), 27 and 96 (the
+  column reader's word and neighbour-bit windows) and 103 (one bank enable's
+  read term inverted). The bars are met; these four were not analysed further.
+  The proofs behind release 1.0's survivors (`make mutant-proofs`, `make
+  mutant-units`) cover the same logic of release 1.0's RTL, not these
+  mutants.
 - The static drop and the feed-point currents rest on an assumed chip
-  TopMetal2 grid (Integration notes, section Supply). The dynamic drop is a
+  TopMetal2 grid (integration notes, section Supply). The dynamic drop is a
   first-order estimate, not a simulation.
 - Sign-off's extraction leaves out the floating fill, so sign-off's timing and
   power, and the views' parasitics and models, are of the wires without it.
   The fill-aware timing check stands in with a bound that takes the fill as
-  grounded along every routed segment; its margins are thin (setup +0.035 ns,
-  the clock transition 2.1 ps under 150 ps), because a 512x32 bank's address
-  path and one clock trunk set the keep-aways. Metal1 fill near the cells' own
-  pins keeps the kit's minimum whatever the net's class, since the pins carry
-  no net name in the GDS, and the bound counts routed wire only.
+  grounded along every routed segment; its margins are thin (release 1.6: setup +0.041 ns in mode func,
+  the worst clock pin 125.3 ps against 150).
+  Its timing without the bound agrees with sign-off's to 15 ps in release 1.6
+  and 8 ps in release 2.0, not 5, because the worst paths start at a bank's
+  A_DOUT or end at a bank enable, where the two timers take the memories' slew
+  thresholds apart.
 - The current limits are the Process Specification's 105 C figures taken to
   125 C by Black's equation with an assumed 0.9 eV and n = 1 (0.2497 of each
-  limit); the document gives no derating of its own. Ungated clock nets are
-  taken at their own rate; the grid check still scales the whole current,
-  clock tree included, by 157/128, and the signal check adds each net's fill
-  bound, both on the safe side. The worst ungated clock net reads 0.865 of its
-  125 C limit on one Via1 cut. RMS and peak currents have no limit to check
-  against.
-- Metal2's global density has 0.57 points to spare over 35% (release 1.5). A later change
-  that adds keep-away or removes fill on Metal2 must measure it again.
-- A metal-only change's refill lays a new pattern beside the new wires, so fill
-  thins a little near a change (3,257 shapes removed, 2,988 put back in
-  release 1.5).
+  limit); the document gives no derating of its own. RMS and peak currents have
+  no limit to check against. Release 1.6's worst grid segment reads 0.659 of
+  its 125 C limit and its worst clock net 0.422, on one Via1 cut.
+- Metal2's global density has 0.55 points to spare over 35% in release 1.6 and
+  0.14 in release 2.0. A later change that adds keep-away or removes fill on
+  Metal2 must measure it again.
 - Open risk: the block is timed on the platform's nominal extraction rules,
   scaled by 1.12 and 0.88. The kit's own min, nom and max rules, which its set-up
   leaves out, give 2.7 times the wire capacitance and line-to-line coupling
-  five times what the process data's sidewall plates allow (run extraction-1).
-  Timed on them as an analysis, release 1.0 misses setup by 6.062 ns on the
-  register crossing (`held_addr[2]` to `read_hold[7]`, 771 endpoints in func) and
-  by 5.559 ns on core_clk paths, and the clock transition reaches 0.259 ns.
-- The path report reads the memory read and address setup classes 7.8 and
-  2.3 ps below sign-off, because the two timers take the memories' 30-70% slew
-  thresholds differently (run paths-1).
+  five times what the process data's sidewall plates allow (run extraction-1);
+  timed on them as an analysis, release 1.0 missed setup by 6.062 ns. Release
+  1.6 was not timed on them.
 - The bench does not reach the 32-bit wrap of the tick count, and the rtl check
-  rests 291 of 14,711 compare points (the lanes' multipliers) on random cycles.
+  rests part of its compare points (the lanes' multipliers) on random cycles.
+- The ECO goals of releases 1.1 to 1.5 were last run at commit 63b28a6; the
+  commits since change files that they share (the post-route ECO script, the
+  register comparison, the scan check's bad inputs), and they were not run
+  again.
+- The integration notes give release 1.5's figures, each with its run, outside
+  their section Release 1.6, which gives release 1.6's own.
+- Whole sign-off runs go side by side on four threads each, 14.2 to 14.4 GB
+  and 2,001 to 2,281 s each (run release-1.6).
 
 ## Use
 
 The tools that the project needs are the sign-off command `signoff`; the
-synthesis, layout, simulation and equivalence programs named in Tools (in tools/);
+synthesis, layout, simulation and equivalence programs named in tools/;
 OpenROAD-flow-scripts with the ihp-sg13g2 platform; the IHP SG13G2 kit in
 `$PDK_ROOT`; Verilator, KLayout's Python module, Python 3, SymbiYosys with Yosys
-and ABC for `make mutant-units` and, for `make model`, Rumur.
+and ABC for the unit proofs and, for `make model`, Rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench with coverage and mutants, the lock, design and bench of releases 1.1 and 1.2, the configurations, lock, design and bench of release 2.0, the configurations of release 1.3 and its trial with release 1.3's lock and design, the configurations of release 1.4, its density and its filled trial, the lock, design and bench of release 1.5 and its configurations, the reference model's own tests for every release (release 1.5's against a model that never sets TICK_SEEN), four-state reset check, flow through global placement, floorplan check, equivalence of the placed netlist, early sign-off |
-| `make layout` | synthesis to release 1.0's final GDS, through the post-route ECO |
-| `make dark-columns` | release 1.1: the patched copy, its synthesis, the ECO on release 1.0's layout and its final GDS |
-| `make earlier-strips` | release 1.2: the patched copy, its synthesis, the change set and the netlist edit checked before layout, the ECO on release 1.1's layout and its final GDS |
-| `make spare-cells` | release 1.3: the cluster points, the spare-cell ECO on release 1.2's layout and its final GDS |
-| `make fill` | release 1.4: the net classes, the metal fill into release 1.3's layout, its final GDS with Activ and GatPoly fill |
-| `make tick-seen` | release 1.5: the patched copy, its synthesis, the change set and the edited netlist proved and timed before layout, the metal-only change on release 1.4's layout by the route-only script, the refill, the final GDS with release 1.4's front-end fill, the front-end comparison and the changed masks |
-| `make signoff` | every release's layout first, then for each release the project's own checks, the whole sign-off run, the clock-tree check and the path report on its parasitics: release 1.0, release 1.1 (with DARK's saturation run), release 1.2 (with its unit proofs), release 1.3 (with its spare-cluster check), release 1.4 (with its density configuration, fill check, fill-aware timing and electromigration checks) and release 1.5 (with its density configuration, fill check, fill-aware timing, electromigration checks, spare check with the used spares, densities and the bench's TICK_SEEN runs on release 1.4's RTL) and release 2.0 (with its density configuration, fill-aware timing, electromigration, spare check, table proofs, comparison with release 1.5, four-state reset check and densities). Three releases run side by side, each whole sign-off run on four pinned threads, its peak memory and length written to build/signoff-runs |
-| `make grade-final`, `make grade-fill` | release 2.0: release 1.5's RTL at 7.8125 ns, synthesis to the final GDS with spares, the trunk rule and the tree's aims, then the net classes from its own timing and the fill |
-| `make signoff-grade` | release 2.0's own checks and whole sign-off run (also part of `make signoff`) |
-| `make grade-table-proofs`, `make grade-changes` | the unit proofs behind the table multicycle with their bad inputs; release 1.5's netlist against the grade's, register by register |
-| `make spare-trial` | the metal-only trial outside the release: spares on release 1.1's layout, release 1.2's mask from one cluster by the route-only script, scan shift, changed layers, a change that adds a cell (which must be refused), and its sign-off |
-| `make fill-trial`, `make signoff-fill-trial` | the metal-only trial on a filled layout, outside the release: fill cleared and refilled, front-end layers compared, a moved Activ fill shape that the comparison must fail, and its sign-off |
-| `make spare-cells-table` | the document Spare cells, from a final DEF (`SPARE_FINAL_DEF`), with the spares in use marked (`SPARE_USED`); the committed one is release 1.5's |
-| `make earlier-strips-bench-before`, `make earlier-strips-trial-cones` | the bench's enable run on release 1.1's RTL, which must fail; the fallback ECO by cone copies, outside the release |
-| `make views` | after `make signoff`: release 1.5's GDS, LEF (checked against the DEF), netlist, SDC and Liberty for modes func and shift at three corners, SPEF per corner, pin table check, into build/views, and the same of release 2.0 into build/views_128mhz, whose pin table must equal release 1.5's |
+| `make ci` | the test command: release 1.6's lock, design, bench, coverage and mutants; release 2.0's configurations and its lock, design and bench; release 1.6's configurations, the reference model's tests against a model that never sets TICK_SEEN, the four-state reset check, the flow through global placement with the floorplan check, equivalence of the placed netlist and sign-off's early run |
+| `make release-fill` | release 1.6: the patched copy, synthesis, the flow to the final GDS with the post-route ECO, the net classes and the fill |
+| `make grade-fill` | release 2.0: the same from release 1.6's copy at 7.8125 ns |
+| `make signoff` | both releases' layouts, then each release's own checks, whole sign-off run and the checks on its parasitics, side by side on four pinned threads each, with peak memory and length written to build/signoff-runs. Release 1.6 adds the change set, DARK's saturation run, the macro-pin and gain-pin checks; release 2.0 the table proofs, the comparison with release 1.6 and the same pin checks |
+| `make signoff-release`, `make signoff-grade` | one release's part of `make signoff` |
+| `make release-gain-pins`, `make release-macro-pins`, `make release-changes` | the mends' own checks, each with its failing inputs |
+| `make views` | after `make signoff`: GDS, LEF (checked against the DEF), netlist, SDC and Liberty for modes func and shift at three corners, SPEF per corner and the pin table check, for release 1.6 into build/views and for release 2.0 into build/views_128mhz |
+| `make release-picture` | the layout picture of release 1.6 from its GDS |
 | `make extraction-basis`, `make extraction-corners` | the extraction rules against the process data, and the layout timed on the kit's own rules (outside CI) |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make mutant-proofs` | the proof that a surviving mutant equals the RTL, and a real bug that it must reject (outside CI) |
-| `make mutant-units` | unit proofs of the other survivors and of the bank rules, each against a bad input (outside CI; `make mutant-units-open` runs the long ones: 95 at the banks, about 85 minutes, and the undecided lane pattern) |
+| `make mutant-proofs`, `make mutant-units` | proofs behind surviving mutants of release 1.0's RTL, each against a bad input (outside CI) |
 | `make decap-probe` | the kit's decap cells beside every library cell under the kit's DRC (outside CI) |
 
 The test command is `make ci`. build/ holds every result, and `make` rebuilds
@@ -483,7 +334,7 @@ it from the committed files.
 - Pin positions, generated from the final DEF (doc/)
 - Spare cells, every spare with its cell and place, generated from the final
   DEF (doc/)
-- Runs, the table of layout runs and their records, the release run included
+- Runs, the table of layout runs and their records, the release runs included
   (runs/)
 - Protocol models (protocol/)
 - Tools, the programs and which runs each step (tools/)
