@@ -2495,6 +2495,11 @@ proofs of the surviving mutants (in tests/).
   enable rule, which is proved on the RTL, and is proved at the unit level
   (30 s) to give the same read data in every cycle in which a bank is captured.
 
+Release 1.6's draw gives the same four changes as 23, 27, 96 and 103. ``make
+release-mutant-proofs`` runs the proof of 21 and the unit proofs of 24 and 102
+with their bad inputs on release 1.6's tree, and ``make
+release-mutant-proofs-open`` the bank-level proof of 95.
+
 In releases 1.0 and 1.1 the memory units assume that no tick is accepted in
 the cycle in which LOAD rises, the case given in section Bank reads. For
 release 1.2, ``make earlier-strips-units`` runs the frame-halves unit without

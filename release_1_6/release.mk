@@ -15,7 +15,7 @@ RELEASE_SETTINGS = IMPL=$(RELEASE) FLOW_BUILD=$(RELEASE)/flow IMPL_PERIOD=8.68 I
   IMPL_PATCHES="$(sort $(wildcard release_1_6/*.patch))" IMPL_CONSTRAINTS_DIR=constraints \
   IMPL_FLOW_SDC=constraints/flow_filled.sdc IMPL_SIGNOFF_CONFIG=signoff/$(TOP)_1_6.toml \
   IMPL_DENSITY_CONFIG=signoff/$(TOP)_1_6_density.toml IMPL_VIEWS=$(BUILD)/views IMPL_FILL_TOLERANCE=0.015 IMPL_EM_HOT_FACTOR=10 \
-  IMPL_MORE_CHECKS="release-changes release-dark-saturation" ECO_REPAIR_DESIGN=1
+  IMPL_MORE_CHECKS="release-changes release-dark-saturation release-mutant-proofs" ECO_REPAIR_DESIGN=1
 
 RELEASE_GOALS := source synth place cts route final parasitics classes fill spares-check signoff-density timing em \
   config xprop density macro-pins gain-pins check-floorplan equivalence early
@@ -98,3 +98,46 @@ release-dark-saturation: release-source
 	  echo "FAIL  the saturation run passed the copy of tests/cases/dark_frames_wrap.patch"; exit 1; fi
 	grep "^FAIL  test=dark_saturation" $(RELEASE_SATURATION)/wrap.txt
 	echo "PASS  the saturation run fails the copy where DARK wraps"
+
+# Release 1.6's draw leaves release 1.0's survivors 21, 24, 95 and 102 (now 23, 27, 96 and 103). The proof of 21 and
+# the unit proofs of 24 and 102, each with its bad input, run again here on release 1.6's tree; 95's unit proof takes
+# about 85 minutes and is left to make mutant-units-open on release 1.0's RTL.
+RELEASE_MUTANTS := $(abspath $(RELEASE))/mutants
+
+release_mutant_proof = (cd $(RELEASE_SOURCE)/src && bash $(CURDIR)/tools/mutant_proof.sh \
+  --patch $(CURDIR)/$(MUTANT_CASES)/$(1).patch --work $(RELEASE_MUTANTS)/$(1) --files $(RELEASE_MUTANTS)/files.f \
+  --top $(TOP) $(MUTANT_PORTS) $(foreach library,$(MUTANT_LIBS),--lib $(library)) --define FUNCTIONAL \
+  $(foreach box,$(MUTANT_BOXES_$(1)),--box $(box)) --budget $(MUTANT_BUDGET) --threads $(MUTANT_THREADS) \
+  --expect $(2)) 2>&1 | tee $(RELEASE_MUTANTS)/$(1).log
+
+release_unit_proof = (cd $(RELEASE_SOURCE)/src && bash $(CURDIR)/scripts/unit_proof.sh --unit $(CURDIR)/tests/units/$(1).sv \
+  --work $(RELEASE_MUTANTS)/$(1)$(if $(2),_$(2)) $(foreach file,$(UNIT_RTL_$(1)),--rtl $(file)) \
+  $(foreach file,$(UNIT_MODELS_$(1)),--model $(CURDIR)/$(file)) \
+  $(if $(2),--patch $(CURDIR)/$(MUTANT_CASES)/$(2).patch $(if $(UNIT_RENAME_$(1)),--rename $(UNIT_RENAME_$(1)))) \
+  $(UNIT_OPTIONS_$(1)) --timeout $(or $(UNIT_TIMEOUT_$(1)),$(UNIT_TIMEOUT)) --expect $(3)) 2>&1 \
+  | tee $(RELEASE_MUTANTS)/$(1)$(if $(2),_$(2)).log
+
+.PHONY: release-mutant-proofs
+
+release-mutant-proofs: release-source setup
+	rm -rf $(RELEASE_MUTANTS) && mkdir -p $(RELEASE_MUTANTS)
+	sed 's#.*/src/##' $(RELEASE_SOURCE)/files.f > $(RELEASE_MUTANTS)/files.f
+	$(call release_mutant_proof,$(MUTANT_BAD),different)
+	grep "^mutant_proof: PASS $(MUTANT_BAD) differs from the original RTL" $(RELEASE_MUTANTS)/$(MUTANT_BAD).log
+	$(call release_mutant_proof,21,equal)
+	$(call release_unit_proof,column_reader_equal,24,proved)
+	$(call release_unit_proof,column_reader_equal,bug_last_neighbour_kept,failed)
+	$(call release_unit_proof,corner_turn_equal,102,proved)
+	$(call release_unit_proof,corner_turn_equal,bug_bank_address_half_a,failed)
+	$(call release_unit_proof,corner_turn_enables,,proved)
+	$(call release_unit_proof,corner_turn_enables,102,failed)
+	echo "PASS  release 1.6's survivors 23, 27 and 103 proved, each proof failing its bad input"
+
+# 95 (now 96) at the banks, about 85 minutes, outside make signoff
+.PHONY: release-mutant-proofs-open
+
+release-mutant-proofs-open: release-source setup
+	mkdir -p $(RELEASE_MUTANTS)
+	$(call release_unit_proof,column_reader_banks_equal,bug_left_neighbour_kept,failed)
+	$(call release_unit_proof,column_reader_banks_equal,95,proved)
+	echo "PASS  release 1.6's survivor 96 proved at the banks, the proof failing its bad input"

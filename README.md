@@ -253,13 +253,16 @@ Open and known weak points:
   parameterised sequence that serves the latency and handshake checks runs in
   the four-state simulator only; sign-off's Verilator runs use equivalent
   `$past` assertions.
-- Four mutants survive release 1.6's draw: 23 (``count_flips`` never reset,
-  which ENABLE's clear at the first edge in reset hides), 27 and 96 (the
-  column reader's word and neighbour-bit windows) and 103 (one bank enable's
-  read term inverted). The bars are met; these four were not analysed further.
-  The proofs behind release 1.0's survivors (`make mutant-proofs`, `make
-  mutant-units`) cover the same logic of release 1.0's RTL, not these
-  mutants.
+- Four mutants survive release 1.6's draw, the same changes as release 1.0's
+  survivors 21, 24, 95 and 102: 23 (``count_flips`` never reset), 27 and 96
+  (the column reader's neighbour-bit and word windows) and 103 (one bank
+  enable's read term inverted). `make release-mutant-proofs`, run on release
+  1.6's tree outside run release-1.6 and now part of `make signoff`, proves 23
+  equal to the RTL from reset and 27 and 103 at the unit level with PDR, each
+  proof failing its bad input. 96 rests on the bank-level unit proof (`make
+  release-mutant-proofs-open`, about 85 minutes, ⟦M96⟧), and 27 and 96 also
+  rest on an argued window of the lanes' pattern, which a lane proof has not
+  decided.
 - The static drop and the feed-point currents rest on an assumed chip
   TopMetal2 grid (integration notes, section Supply). The dynamic drop is a
   first-order estimate, not a simulation.
@@ -310,9 +313,10 @@ and ABC for the unit proofs and, for `make model`, Rumur.
 | `make ci` | the test command: release 1.6's lock, design, bench, coverage and mutants; release 2.0's configurations and its lock, design and bench; release 1.6's configurations, the reference model's tests against a model that never sets TICK_SEEN, the four-state reset check, the flow through global placement with the floorplan check, equivalence of the placed netlist and sign-off's early run |
 | `make release-fill` | release 1.6: the patched copy, synthesis, the flow to the final GDS with the post-route ECO, the net classes and the fill |
 | `make grade-fill` | release 2.0: the same from release 1.6's copy at 7.8125 ns |
-| `make signoff` | both releases' layouts, then each release's own checks, whole sign-off run and the checks on its parasitics, side by side on four pinned threads each, with peak memory and length written to build/signoff-runs. Release 1.6 adds the change set, DARK's saturation run, the macro-pin and gain-pin checks; release 2.0 the table proofs, the comparison with release 1.6 and the same pin checks |
+| `make signoff` | both releases' layouts, then each release's own checks, whole sign-off run and the checks on its parasitics, side by side on four pinned threads each, with peak memory and length written to build/signoff-runs. Release 1.6 adds the change set, DARK's saturation run, the proofs behind its surviving mutants, the macro-pin and gain-pin checks; release 2.0 the table proofs, the comparison with release 1.6 and the same pin checks |
 | `make signoff-release`, `make signoff-grade` | one release's part of `make signoff` |
 | `make release-gain-pins`, `make release-macro-pins`, `make release-changes` | the mends' own checks, each with its failing inputs |
+| `make release-mutant-proofs` | the proofs behind release 1.6's surviving mutants, each against a bad input (`make release-mutant-proofs-open` runs the long one, outside `make signoff`) |
 | `make views` | after `make signoff`: GDS, LEF (checked against the DEF), netlist, SDC and Liberty for modes func and shift at three corners, SPEF per corner and the pin table check, for release 1.6 into build/views and for release 2.0 into build/views_128mhz |
 | `make release-picture` | the layout picture of release 1.6 from its GDS |
 | `make extraction-basis`, `make extraction-corners` | the extraction rules against the process data, and the layout timed on the kit's own rules (outside CI) |
