@@ -1216,7 +1216,10 @@ two ``reg_clk`` edges after ``reg_rst_n`` rises.
 
 The specification (section Clocks, modes and resets) sets no order between the
 two. Either reset can be asserted alone at any time, and the two can be
-released in either order or together. A register request presented in the
+released in either order or together. A core reset keeps the GAIN table, whose
+macros' enable and write pins it clears at the next ``core_clk`` edge, and
+leaves the corner-turn contents undefined; the BLEND and ramp tables are
+cleared. A register request presented in the
 first cycle after a release is performed normally once the core is out of
 reset.
 
