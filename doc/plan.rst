@@ -1951,11 +1951,11 @@ two bits agreeing at every step. Each of these runs fails on release 1.4's RTL
 Release 1.6: strip count and gain memory enables
 ================================================
 
-Release 1.6 has release 1.5's function, register map and cycle timing, with
-two changes that show at the ports or in the memories. It is a new
-implementation from the RTL on release 1.5's outline, keep-out, macros and
-their places, ports, pin positions and supply grid, and a chip takes it in
-place of release 1.5 with no change to its floorplan or software.
+Release 1.6 has release 1.5's function, register map and cycle timing, with two
+changes that show at the ports or in the memories. It is a new implementation
+from the RTL on release 1.5's outline, keep-out, macros and their places,
+ports, pin positions and supply grid, and a chip takes it in place of release
+1.5 with no change to its floorplan or software.
 
 Strip count at a falling LOAD
 -----------------------------
@@ -1964,27 +1964,32 @@ The strip count is 0 from the first cycle in which LOAD is low (section Halves
 and strip numbers). The formatter clears it from ``load_next``, at the same
 edge at which ``rs_ready`` takes its LOAD-low value. A tick in that cycle
 therefore finds no strip above P, so a tick whose period no half holds takes
-rule 5, a dark frame with UNDERRUN, and not rule 4. In releases 1.0 to 1.5 (erratum U2) the count
-was cleared from the registered LOAD and kept its old value in that one cycle,
-so such a tick could take rule 4 and send the dark frame without UNDERRUN. The
-next accepted tick set the bit. No other user of LOAD acts later than the
-cycle after the write at the ports: ENABLE, the halves and the tile all change
-with the registered bit, and a FILLING half that returns to FREE one cycle
-later is not seen, since with LOAD low no word is taken.
+rule 5, a dark frame with UNDERRUN, and not rule 4. In releases 1.0 to 1.5
+(erratum U2) the count was cleared from the registered LOAD and kept its old
+value in that one cycle, so such a tick could take rule 4 and send the dark
+frame without UNDERRUN. The next accepted tick set the bit. No other user of
+LOAD acts later than the cycle after the write at the ports: ENABLE, the halves
+and the tile all change with the registered bit, and a FILLING half that
+returns to FREE one cycle later is not seen, since with LOAD low no word is
+taken.
 
 Gain memory enables at a core reset
 -----------------------------------
 
-The gain macros keep their contents through a core reset (section Clocks,
-modes and resets). ``gain_memory`` drives A_MEN of both RM_IHPSG13_1P_64x64
-macros from ``macro_enable`` through an AND gate with ``scan_en``, A_WEN and
-A_REN from ``macro_write``, and A_ADDR from a register without a reset. A_DIN
-and A_BM come from the register port's held data and address, which are
-clocked by ``reg_clk`` and stay still from before a GAIN write is performed
-until after it. ``macro_enable`` and ``macro_write`` have no asynchronous clear: a core
+The gain macros keep their contents through a core reset (section Clocks, modes
+and resets). ``gain_memory`` drives A_MEN of both RM_IHPSG13_1P_64x64 macros
+from ``macro_enable`` through an AND gate with ``scan_en``, A_WEN and A_REN
+from ``macro_write``, and A_ADDR from a register without a reset. A_DIN and
+A_BM come from the register port's held data and address, which are clocked by
+``reg_clk`` and stay still from before a GAIN write is performed until after
+it. ``macro_enable`` and ``macro_write`` have no asynchronous clear: a core
 reset clears them at the next ``core_clk`` edge, on a path that is timed for
-setup and hold into the macros like every other. A GAIN write in flight at the reset is either
-completed at that edge or never started, and no other word changes. In
+setup and hold into the macros like every other. A GAIN write in flight at the
+reset is either completed at that edge or never started, and no other word
+changes, provided that the reset reaches the write register's data before the
+address register's. In run release-1.6-1's layout the reset reaches the first
+from 1.55 ns and the second from 2.91 ns at the slow corner, but no check
+holds that order. In
 releases 1.0 to 1.5 (erratum U3) both registers were cleared asynchronously, so
 a core reset could change A_MEN or A_WEN at any point of a cycle, inside the
 window from 0.46 ns before to 0.38 ns after the macro's clock edge, for which
@@ -2003,29 +2008,27 @@ Release 1.6 is synthesised, placed and routed anew at 8.68 ns with the flow of
 release 2.0 and release 1.x's constraints for sign-off: release 1.3's spare
 clusters placed before the clock tree, the tree's transition aims and
 repeaters, the ``core_clk`` trunk rule, every data net held to 0.6 ns of
-transition and 0.4 ns of setup margin in the repairs (section Release 2.0:
-128 MHz grade), and the net classes and fill of release 1.4 derived from its
-own timing. The post-route ECO also repairs load and transition on the
-parasitics scaled to sign-off's slow corner. Synthesis gives 29,811 cells and
-4,238 flops.
+transition and 0.4 ns of setup margin in the repairs (section Release 2.0: 128
+MHz grade), and the net classes and fill of release 1.4 derived from its own
+timing. The post-route ECO also repairs load and transition on the parasitics
+scaled to sign-off's slow corner. Synthesis gives 29,811 cells and 4,238 flops.
 
 The sign-off configuration ``glv_datapath_1_6`` includes release 1.x's limits
 and is frozen against the release's own floorplan DEF, with the ports, pins,
-pin order and outline kept through routing and fill. Its fault entries put
-back each fault and must fail: the strip count cleared from the registered
-LOAD fails the bench's underrun run, and the asynchronous clear of the gain
-enables fails a checker bound to the gain macros (``make release-gain-pins``),
-which stops where A_MEN or A_WEN changes away from a rising ``core_clk`` edge.
-The bench may not reach inside the design, so the checker runs in the
-project's own simulation of the bench's two reset runs, at the release's
-period. ``make release-macro-pins`` traces every input pin of the gain macros
-back through the logic of the synthesised and the final netlist, and fails
-where a register with an asynchronous clear or a reset port reaches one;
-release 1.5's netlist must fail it. ``make release-changes`` compares release
-1.5's netlist with release 1.6's, both synthesised at 8.68 ns, register by
-register, and exactly the strip count and the two enable registers may
-differ. Release 1.5's fault entries for TICK_SEEN stand in release 1.6's
-configuration too.
+pin order and outline kept through routing and fill. Its fault entries put back
+each fault and must fail: the strip count cleared from the registered LOAD
+fails the bench's underrun run, and the asynchronous clear of the gain enables
+fails a checker bound to the gain macros (``make release-gain-pins``), which
+stops where A_MEN or A_WEN changes away from a rising ``core_clk`` edge. The
+bench may not reach inside the design, so the checker runs in the project's own
+simulation of the bench's two reset runs, at the release's period. ``make
+release-macro-pins`` traces every input pin of the gain macros back through the
+logic of the synthesised and the final netlist, and fails where a register with
+an asynchronous clear or a reset port reaches one; release 1.5's netlist must
+fail it. ``make release-changes`` compares release 1.5's netlist with release
+1.6's, both synthesised at 8.68 ns, register by register, and exactly the strip
+count and the three gain enable and write registers may differ. Release 1.5's
+fault entries for TICK_SEEN stand in release 1.6's configuration too.
 
 The ECO scripts and patches of releases 1.1 to 1.5 stay in eco/ with their
 configurations, outside ``make signoff`` and CI. Release 1.6 takes their RTL,

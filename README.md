@@ -241,8 +241,9 @@ Open and known weak points:
   zero-delay simulation, since the kit's model only flags the window.
 - A GAIN write that meets a core reset completes or is dropped whole only if
   the reset reaches the write register's data before the address register's.
-  In release 1.6's development layout the earliest arrivals are 1.550 and
-  2.906 ns at the slow corner, but no check of the project watches that order.
+  In release 1.6's development layout (run release-1.6-1) the reset reaches the
+  first from 1.550 ns and the second from 2.906 ns at the slow corner, but no
+  check of the project holds that order.
 - A core reset leaves the corner-turn contents undefined (specification,
   section Clocks, modes and resets): the banks' enables, write enable and
   address select still clear at once, and the macro-pin check covers the gain
