@@ -849,7 +849,9 @@ grade; integration notes, section Release 2.0) was worked through before its
 layout against release 1.5's layout, fill-aware margins, constraints, limits,
 RTL and bench, and against the grade's draft limits (N1 to N9). Run grade-1 is
 the grade's development run, whose layout the release run release-2.0 rebuilt
-byte for byte from a clean checkout.
+byte for byte from a clean checkout. Since release 1.6 the grade builds from
+release 1.6's RTL, so the rows' comparisons with release 1.5's RTL and layout
+are now made against release 1.6's.
 
 .. list-table::
    :header-rows: 1
