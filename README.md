@@ -259,7 +259,8 @@ Open and known weak points:
   1.6's tree outside run release-1.6 and now part of `make signoff`, proves 23
   equal to the RTL from reset and 27 and 103 at the unit level with PDR, each
   proof failing its bad input. 96 rests on the bank-level unit proof (`make
-  release-mutant-proofs-open`, about 85 minutes, ⟦M96⟧), and 27 and 96 also
+  release-mutant-proofs-open`, proved in 4,604 s at commit a43f404), and 27
+  and 96 also
   rest on an argued window of the lanes' pattern, which a lane proof has not
   decided.
 - The static drop and the feed-point currents rest on an assumed chip
